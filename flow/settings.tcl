@@ -1,0 +1,143 @@
+# PATHS
+proc env_default {name value} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    set ::env($name) $value
+  }
+}
+
+env_default BUILD_DIR build/gonzales_fsc
+env_default NETLIST $::env(BUILD_DIR)/synth.v
+env_default SDC_FUNC constraints/gonzales_fsc_func.sdc
+env_default SDC_SHIFT constraints/gonzales_fsc_shift.sdc
+file mkdir $::env(BUILD_DIR)
+
+# Each stage reads the checkpoint of the one before unless IN_DB and OUT_DB say otherwise.
+proc stage_checkpoints {previous current} {
+  if {$previous ne ""} {
+    env_default IN_DB $::env(BUILD_DIR)/$previous.odb
+    if {![file exists $::env(IN_DB)]} {
+      error "checkpoint $::env(IN_DB) is missing"
+    }
+  }
+  env_default OUT_DB $::env(BUILD_DIR)/$current.odb
+  set ::report_dir $::env(BUILD_DIR)/reports
+  file mkdir $::report_dir
+}
+
+if {![info exists ::env(FLOW_HOME)] || ![file isdirectory $::env(FLOW_HOME)/platforms/asap7]} {
+  error "FLOW_HOME must point at a flow installation that holds platforms/asap7"
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+set design gonzales_fsc
+set thread_count 4
+
+# LIBRARIES
+# LVT is the main flavour and SLVT is allowed up to a quarter of the cells. The RVT
+# buffers are read for the port driver of the constraints only and are never used.
+set flavours {L SL}
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set macro_masters {fakeram7_256x32 fakeram_256x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $flavours {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend cell_lefs $platform/lef/$master.lef
+}
+
+proc corner_libraries {corner} {
+  set tag $::corner_tag($corner)
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]
+    }
+    lappend files $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  lappend files {*}[glob $::lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
+  foreach master $::macro_masters {
+    lappend files $::lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc read_libraries {} {
+  set_thread_count $::thread_count
+  source $::platform/liberty_suppressions.tcl
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+}
+
+# Loads a checkpoint with its constraints and wire values.
+proc load_checkpoint {} {
+  read_libraries
+  read_db $::env(IN_DB)
+  read_sdc $::env(SDC_FUNC)
+  set_dont_use $::dont_use
+  set_wire_values
+}
+
+# WIRES
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set global_route_adjustment 0.25
+
+# The platform estimates clock wires at the average of all layers. The tree is
+# routed on M5 and above, whose resistance is well under half of that.
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
+}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.53
+set aspect_ratio 1.6
+set notch_share 0.5                ;# the notch is the northeast W/2 x H/2
+set die_margin 1.08                ;# core to die edge, four rows
+set macro_halo 1.08                ;# rows are cut this far from each SRAM
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Regions as shares of the core box: x0 x1 y0 y1.
+set region(delay_row) {0.00 0.29 0.00 0.50}
+set region(lanes) {0.29 0.77 0.00 0.50}
+set region(output_end) {0.77 1.00 0.00 0.50}
+set region(correlator) {0.00 0.50 0.50 1.00}
+
+# Lag-sum SRAM from the inside corner of the notch, in microns.
+set lag_sram_east_gap 2.0
+set lag_sram_north_gap 2.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_pin_share 0.42
+
+# POWER GRID
+set supply_pin_layer M7
+
+# PLACEMENT
+set place_density 0.65
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_prefix SDFH
