@@ -136,7 +136,7 @@ set clock_pin_share 0.42
 set supply_pin_layer M7
 
 # PLACEMENT
-set place_density 0.65
+set place_density uniform
 
 # SCAN
 set scan_chain_count 8

@@ -48,11 +48,16 @@ def plain(name):
 # INPUTS
 def read_settings(path):
     values = {}
+    regions = {}
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^set\s+(\w+)\s+(\S+)", line)
             if match:
                 values[match.group(1)] = match.group(2)
+            match = re.match(r"^set\s+region\((\w+)\)\s+\{([^}]*)\}", line)
+            if match:
+                regions[match.group(1)] = [float(v) for v in match.group(2).split()]
+    values["regions"] = regions
     return values
 
 
@@ -415,6 +420,31 @@ def check_macros(shape, design, masters, halo):
         fail("halo: %d cells in all lie within the SRAM halos" % crowded)
 
 
+def report_regions(shape, design, masters, regions):
+    # The plan runs each region at 48% to 58% with its SRAMs. This is a figure for
+    # the run record, not a pass or fail.
+    if not regions:
+        fail("settings: no placement regions")
+        return
+    areas = dict((name, 0.0) for name in regions)
+    boxes = {}
+    for name, (x0, x1, y0, y1) in regions.items():
+        boxes[name] = (shape["x0"] + x0 * shape["width"], shape["y0"] + y0 * shape["height"],
+                       shape["x0"] + x1 * shape["width"], shape["y0"] + y1 * shape["height"])
+    for component in design["components"].values():
+        if component["x"] is None:
+            continue
+        box = footprint(component, masters)
+        for name, region in boxes.items():
+            width = min(box[2], region[2]) - max(box[0], region[0])
+            height = min(box[3], region[3]) - max(box[1], region[1])
+            if width > 0 and height > 0:
+                areas[name] += width * height
+    for name, region in sorted(boxes.items()):
+        size = (region[2] - region[0]) * (region[3] - region[1])
+        note("region %-12s %7.1f um2, density %.1f%%" % (name, size, 100 * areas[name] / size))
+
+
 def check_layers(design):
     top = LAYER_ORDER.index(TOP_LAYER)
     used = set(layer for layer, width, points in design["wires"])
@@ -521,6 +551,7 @@ def main():
         check_notch(shape, design, masters)
         check_pins(shape, design)
         check_macros(shape, design, masters, float(settings.get("macro_halo", "nan")))
+        report_regions(shape, design, masters, settings["regions"])
     check_layers(design)
     check_chains(chains, design, masters)
 
