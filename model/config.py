@@ -75,6 +75,7 @@ class Parser:
             if not good:
                 self.dropped += 1
                 self.register = None
+            # A header with a count of zero is a complete packet of no words.
             self.state = "data" if self.remaining else "done"
             return None
         if self.state == "data":

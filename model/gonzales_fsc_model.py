@@ -1,12 +1,3 @@
-"""Bit-exact, cycle-exact reference model of Gonzales-FSC at its ports.
-
-    blk = Block(lags=16)
-    out_tvalid, out_tdata, out_tuser = blk.step(rst_n, ant)
-
-``ant`` holds one ``(tvalid, tdata, tuser)`` tuple per antenna for the edge,
-and ``step`` returns the outputs as they are sampled at that same edge.
-"""
-
 from model.config import COMMIT_OFFSET, CONTROL, DELAY, PHASE, Parser, Registers
 from model.correlator import Correlator, LagSums, requantize
 from model.lane import Lane, clamp, input_sample
@@ -21,6 +12,11 @@ ABORT_WAIT = 8192
 
 class Block:
     """The whole block, advanced one clock edge per call of ``step``.
+
+    ``step(rst_n, ant)`` takes one ``(tvalid, tdata, tuser)`` tuple per antenna
+    and returns ``(out_tvalid, out_tdata, out_tuser)`` as sampled at that edge,
+    which is the output register loaded at the edge before.  ``trace`` names an
+    antenna whose internals are printed at every position.
 
     Attributes kept for tests, over all resets:
 
@@ -40,7 +36,9 @@ class Block:
         self.half = lags // 2
         self.sweep = 16 * lags
         self.trace = trace
-        self.reset_pipe = [0, 0, 0]             # power-up counts as reset
+        # The reset registers start low, so the block is in reset from
+        # power-up until rst_n has been sampled high.
+        self.reset_pipe = [0, 0, 0]
         self.out = (0, 0, 0)
         self.in_reset = True
         self.position = None
@@ -155,6 +153,7 @@ class Block:
         self.pending_run = None
         for antenna, result in enumerate(run["antennas"]):
             generator = self.lanes[antenna].generator
+            # A commit counts at its effective position.
             delay_kept = self.delay_commit[antenna] is not None and self.delay_commit[antenna] >= run["start"]
             phase_kept = self.phase_commit[antenna] is not None and self.phase_commit[antenna] >= run["start"]
             # An invalid result is reported as discarded for both quantities.
@@ -207,6 +206,8 @@ class Block:
         s_i = z[0][0] + z[1][0] + z[2][0] + z[3][0]
         s_q = z[0][1] + z[1][1] + z[2][1] + z[3][1]
 
+        # Thresholds apply to the position being requantized, not to the
+        # position at which the correlator uses the value.
         t_ant = self.registers.t_ant
         t_ref = self.registers.t_ref
         levels = []
@@ -220,6 +221,10 @@ class Block:
         if dumped is not None:
             self.lag_sums.accumulate(self.bank, *dumped)
 
+        # A request is seen after the drain request of the same position.
+        # Position 3 mod 4 is the readout slot of the lag-sum schedule, and
+        # its read comes before the status word of the same position, so a
+        # holding register emptied by that word is refilled at the next slot.
         if readout_request:
             self.request_readout(n)
         if n % 4 == 3:
@@ -247,6 +252,8 @@ class Block:
         if self.swap == n:
             self.finish_integration(n)
 
+        # The count has reached the length once n - start >= length, and
+        # the tracker is idle again from its apply position on.
         if self.drain_request is None:
             idle = self.tracker_idle_at is None or n >= self.tracker_idle_at
             if self.length_reached is None and idle and n - self.start >= self.settings["length"]:

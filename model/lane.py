@@ -98,7 +98,9 @@ class DelayBuffer:
 
     def __init__(self):
         self.samples = []                      # x[p] since reset
-        self.slot_tag = [None] * 4             # None: empty since reset
+        # Reset leaves every slot empty rather than tagged with word 0, which
+        # keeps positions 1 and 2 blanked after reset at zero delay.
+        self.slot_tag = [None] * 4
         self.slot_data = [None] * 4
 
     def write(self, sample):

@@ -55,6 +55,8 @@ class StatusGenerator:
         self.estimates.append((position, words))
 
     def start_readout(self, readout):
+        # A readout can start while the previous packet still sends its last
+        # words, and its header then waits for that packet's trailer.
         self.readouts.append(readout)
 
     def running_readout(self):
@@ -74,6 +76,7 @@ class StatusGenerator:
 
     def slot(self, n):
         """Status word for the blanked slot of position n, or None."""
+        # A packet can use the slot of the position at which it becomes ready.
         if self.current is None:
             ready = [words for position, words in self.estimates if position <= n]
             if ready:
