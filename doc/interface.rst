@@ -33,7 +33,7 @@ Reset
 - ``out_tvalid`` and ``out_tuser`` are low and ``out_tdata`` is zero,
 - every clock gate is open, so gated registers are cleared too.
 
-Edge ``E0 = h+3`` is the first edge at which a sample is taken from the antenna ports. It is position 0. The sample taken at edge ``E0+p`` is position ``p`` of each antenna, and position ``p`` of the combined stream leaves the block as described under Latency. A configuration word on ``ant0`` at edge ``E0`` is accepted like any later one. There is only one clock domain, so there is no partial reset.
+Edge ``E0 = h+3`` is the first edge at which a sample is taken from the antenna ports. It is position 0. The sample taken at edge ``E0+p`` is position ``p`` of each antenna, and position ``p`` of the combined stream leaves the block as described under Latency. A configuration word on ``ant0`` at edge ``E0`` is accepted like any later one. There is only one clock domain, so there is no partial reset. The block must be reset after power-up before ``E0``.
 
 Antenna samples
 ---------------
@@ -52,7 +52,7 @@ Each antenna ``a`` has a delay generator that gives, for every position ``p``, a
 ===========  ======================  ==================================================
 State        Width and unit          Update
 ===========  ======================  ==================================================
-``P``        44-bit signed, 2^-32    predicted delay, ``P += rate`` every position
+``P``        44-bit signed, 2^-32    predicted delay, ``P += rate`` every position (wraps)
 ``rate``     32-bit signed, 2^-32    from the DELAY register
 ``F``        32-bit, 2^-32 turn      predicted phase, ``F += frate`` every position (wraps)
 ``frate``    32-bit signed           from the PHASE register
@@ -70,14 +70,14 @@ Position ``p`` uses the state before the position's own update, so ``P`` advance
 
 The output at position ``p`` is the input interpolated at the point ``p - t10/1024``, which lies ``f/1024`` of a sample after tap ``m = p - D``.
 
-A committed DELAY register sets ``P = delay << 16`` and ``rate``, and clears ``xd`` and ``vd``, from its effective position on (see Configuration). A committed PHASE register sets ``F`` and ``frate`` and clears ``xp`` and ``vp`` alike. A tracker result replaces ``xd, vd`` or ``xp, vp`` from its apply position on (see Tracker).
+A committed DELAY register sets ``P = min(delay, 500 * 2^16) << 16`` and ``rate``, and clears ``xd`` and ``vd``, from its effective position on (see Configuration). A committed PHASE register sets ``F`` and ``frate`` and clears ``xp`` and ``vp`` alike. A tracker result replaces ``xd, vd`` or ``xp, vp`` from its apply position on (see Tracker).
 
 Delay buffer and tap check
 --------------------------
 
 Samples are written in pairs: word ``w`` holds ``x[2w]`` in bits [15:0] and ``x[2w+1]`` in bits [31:16], each as ``{I, Q}``, at SRAM address ``w mod 256``.
 
-Reads serve positions in pairs ``(p, p+1)`` with ``p`` even. For each pair one word is read, ``W = floor((p + 3 - D_{p+1}) / 2)``, and stored in window slot ``W mod 4`` with the tag ``W mod 1024``. The window has four slots. Position ``p`` and ``p+1`` see the window after the read of their own pair.
+Reset empties the window: no slot holds a tag until it is written by a read. Reads serve positions in pairs ``(p, p+1)`` with ``p`` even. For each pair one word is read, ``W = floor((p + 3 - D_{p+1}) / 2)``, and stored in window slot ``W mod 4`` with the tag ``W mod 1024``. The window has four slots. Position ``p`` and ``p+1`` see the window after the read of their own pair.
 
 Position ``p`` uses the four taps ``s = m-1, m, m+1, m+2`` with ``m = p - D_p``. A tap is good when all of these hold:
 
@@ -85,7 +85,27 @@ Position ``p`` uses the four taps ``s = m-1, m, m+1, m+2`` with ``m = p - D_p``.
 - slot ``(s >> 1) mod 4`` holds the tag ``(s >> 1) mod 1024``,
 - the sample is not the blank marker.
 
-Position ``p`` of the antenna is **blanked** if any tap is not good. A blanked position has the value zero everywhere downstream. With a constant delay the window always holds the taps, so only blanked inputs and the first few positions after reset (at most ``D+3``) are blanked. A step of the delay blanks a few positions. Their exact number for each step size and each parity of ``p`` and ``D`` follows from the rules above, and the model computes it. A step up of one or two samples blanks nothing.
+Position ``p`` of the antenna is **blanked** if any tap is not good. A blanked position has the value zero everywhere downstream. With a constant delay the window always holds the taps, so only blanked inputs and the first few positions after reset (at most ``D+3``) are blanked. A step of the delay blanks a few positions. A step up of one sample never blanks anything. The table gives the number of positions blanked by a single step of ``k`` samples from a constant delay ``D`` of 100 or 101, by the parity of the first position ``p`` that uses the new delay (from the model's ``model/step_blanking.py``).
+
+=============  ========  ========  ========  ========
+Step ``k``     D even,   D even,   D odd,    D odd,
+               p even    p odd     p even    p odd
+=============  ========  ========  ========  ========
+-8             3         3         4         3
+-7             4         4         3         3
+-6             3         3         4         4
+-5             4         4         3         3
+-4             3         3         4         4
+-3             4         4         3         2
+-2             3         3         4         3
+-1             4         4         0         0
+0, +1          0         0         0         0
++2, +3, +4     0         1         0         0
++5             0         1         1         0
++6             1         1         2         1
++7             2         2         3         2
++8             3         3         4         3
+=============  ========  ========  ========  ========
 
 Farrow filter
 -------------
@@ -164,8 +184,8 @@ Integrations
 
 After reset bank 0 integrates, integration number 0 begins at position 0, and no finished bank exists. An integration counts its positions from its first. Its end goes through three steps:
 
-1. **Drain request.** At the first position where the count has reached the integration length, the tracker is idle and no lag readout is running, the drain is requested. A readout that is still running ``8192`` positions after the count reached the length and the tracker went idle is aborted, and the drain is requested then.
-2. **Drain.** The drain starts at the next position ``d`` with ``d mod (16 * LAGS) = 0`` (the start of a dump sweep) and freezes the correlator for ``16 * LAGS`` positions, so every cell is dumped once into the integrating bank and cleared.
+1. **Drain request.** At the first position ``n`` where the count has reached the integration length (``n - start >= length``), the tracker is idle and no lag readout is running, the drain is requested. A readout that is still running ``8192`` positions after the count reached the length and the tracker went idle is aborted, and the drain is requested then.
+2. **Drain.** The drain starts at the first position ``d`` at or after the request with ``d mod (16 * LAGS) = 0`` (the start of a dump sweep) and freezes the correlator for ``16 * LAGS`` positions, so every cell is dumped once into the integrating bank and cleared.
 3. **Swap.** At position ``s = d + 16 * LAGS`` the banks swap. The integration number increases by one, the new integration begins at ``s``, and the bank just finished becomes the finished bank. The integration length and the tracker settings that the next integration uses are taken at ``s``.
 
 The length used is ``d - (first position of the integration)``, and the status packets report it. The drain does not wait for blanking, so an integration without blanked samples ends at its programmed length.
@@ -173,7 +193,7 @@ The length used is ``d - (first position of the integration)``, and the status p
 Tracker
 -------
 
-The tracker runs once after each swap on the finished bank, antenna by antenna, and its results are applied at position ``s + 1024``. It is busy from ``s`` until then. For antenna ``a``, with ``SHIFT`` and ``PEAK_MIN`` from the TRACKER register:
+The tracker runs once after each swap on the finished bank, antenna by antenna, and its results are applied at position ``s + 1024``. It is busy at positions ``s`` to ``s + 1023`` and idle from ``s + 1024``. The Kalman updates start from the correction states in force at ``s``. For antenna ``a``, with ``SHIFT`` and ``PEAK_MIN`` from the TRACKER register:
 
 1. For each lag index ``i = 0 .. LAGS-1`` (lag ``i - H``): ``pr = clamp(Re >>> SHIFT, -32768, 32767)``, ``pi`` likewise from Im, and the power ``P_i = pr^2 + pi^2``.
 2. The peak ``j`` is the index of the largest ``P_i``, the lowest index on a tie. The result is **valid** if ``P_j >= PEAK_MIN``.
@@ -185,7 +205,7 @@ The tracker runs once after each swap on the finished bank, antenna by antenna, 
    - ``xd' = clamp26(xd + vd + floor((alpha_d * ed + 128) / 256))``, ``vd' = clamp26(vd + floor((beta_d * ed + 128) / 256))``
    - ``xp' = (xp + vp + floor((alpha_p * ep + 128) / 256)) mod 2^16``, ``vp' = clamp16(vp + floor((beta_p * ep + 128) / 256))``
 
-At the apply position each antenna's new ``xd, vd`` replace the old ones if the result is valid and the antenna's DELAY register was not committed at any position from the start of the measured integration up to and including the apply position. The same holds for ``xp, vp`` and the PHASE register. Otherwise the old state is kept, and the result is reported as discarded. Because a tracker result only replaces corrections, a newly committed prediction is never overwritten by a measurement made before it.
+At the apply position each antenna's new ``xd, vd`` replace the old ones if the result is valid and the antenna's DELAY register was not committed at any position from the start of the measured integration up to and including the apply position. The same holds for ``xp, vp`` and the PHASE register. Otherwise the old state is kept, and the result is reported as discarded. An invalid result is reported as discarded for both quantities. Because a tracker result only replaces corrections, a newly committed prediction is never overwritten by a measurement made before it.
 
 CORDIC
 ~~~~~~
@@ -209,7 +229,7 @@ data            the word goes to the next shadow word; after the last, commit an
 done            the word is ignored
 ==============  =========================================================================
 
-A separator returns the parser to idle from any state and drops a packet that had not received all its words. A packet whose register is unknown, or whose count differs from the register's size, is received and dropped whole. So at least one separator must come between two packets, and a short or broken packet can never change a register.
+A separator returns the parser to idle from any state and drops a packet that had not received all its words. A packet whose register is unknown, or whose count differs from the register's size, is received and dropped whole. A header with a count of zero is a complete packet and is dropped. So at least one separator must come between two packets, and a short or broken packet can never change a register.
 
 A packet completed by the configuration word taken at edge ``E0+q`` commits all its words at once, with the **effective position** ``c = q + 8``: a datapath register governs positions ``c`` and later, and a setting taken at an integration start governs the first integration that begins at or after ``c``.
 
@@ -230,7 +250,7 @@ Multi-word fields are little-endian: word 0 holds bits [15:0]. A delay above 500
 Status packets
 --------------
 
-Status words use blanked output slots, with ``out_tuser = 2'b11``. One packet is sent at a time, each word in the next blanked slot. A packet that is ready waits for the one being sent. When both kinds are ready at once the estimates go first.
+Status words use blanked output slots, with ``out_tuser = 2'b11``. One packet is sent at a time, each word in the next blanked slot, starting with the slot of the position at which the packet becomes ready. A packet that is ready waits for the one being sent. When both kinds are ready at once the estimates go first. An estimates packet that has not started when the next one becomes ready is replaced by it.
 
 **Estimates** are sent after every tracker run, ready at the apply position, 14 words:
 
@@ -248,11 +268,11 @@ Word    Content
 
 **Lag readout.** Writing CONTROL bit 0 requests a readout of the finished bank, in lag order: antenna 0 lags ``-H`` to ``H-1``, then antennas 1, 2 and 3. The packet is a header ``{4'h2, number[7:0], 12'(12 * LAGS + 1)}``, three words per lag sum ``{re[23:0]}``, ``{im[15:0], re[31:24]}``, ``{8'h00, im[31:16]}``, and a trailer ``{4'h3, number[7:0], aborted, 4'b0, lags_sent[6:0]}``.
 
-- A request while a readout is pending or running is ignored.
+- A request while a readout is pending or running, or while its packet is still being sent, is ignored.
 - A request while a drain is requested or running, or before the first swap after reset, is held and the readout starts at the next swap, on the bank that has just finished.
 - Otherwise the readout starts at once.
 
-The readout reads one lag sum in a readout slot of the schedule when its three-word holding register is empty, and the register empties when its third word is sent. The readout is running from its start until its last lag sum is read. An aborted readout sends what it has read and then the trailer with ``aborted`` set.
+The readout slots are the positions ``n`` with ``n mod 4 = 3``. The readout reads one lag sum in a readout slot when its three-word holding register is empty, and the register empties when its third word is sent. A read in slot ``n`` comes before the status word of slot ``n``, and its data can be sent from the next blanked slot after ``n``. A held readout starts at the swap ``s`` and its header is ready at ``s``. The readout is running from its start until its last lag sum is read. An aborted readout sends zero in place of every lag sum it did not read, so every lag packet has the length that its header gives, and the trailer gives ``aborted`` and the number of lag sums read.
 
 Requests that can meet
 ----------------------
