@@ -111,11 +111,24 @@ set lag_x [snap [expr {$xn - $lag_sram_east_gap - $lag_width}] $site_width]
 set lag_y [snap [expr {$yn + $lag_sram_north_gap}] $row_height]
 place_macro -macro_name [$lag_sram getName] -location [list $lag_x $lag_y] -orientation R0
 
+set notch [odb::Rect [to_dbu $xn] [to_dbu $yn] [to_dbu $x1] [to_dbu $y1]]
+set core [odb::Rect [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+set placed {}
 foreach inst [concat $delay_srams $lag_srams] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set rect [$box getBox]
+  if {![$core contains $rect] || [$notch overlaps $rect]} {
+    error "[$inst getName] leaves the L-shaped core"
+  }
+  foreach other $placed {
+    if {[[[$other getBBox] getBox] overlaps $rect]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
 }
 
 # PINS

@@ -19,6 +19,28 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/5_detail_place_$net.rpt
+}
+
+# THRESHOLD MIX
+set cell_count 0
+set slvt_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_count
+  }
+}
+set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
+puts [format "cells %d, SLVT %d (%.1f%%)" $cell_count $slvt_count $slvt_share]
+if {$slvt_share > $slvt_limit} {
+  error "SLVT cells exceed $slvt_limit% of the cells"
+}
 
 # REPORTS
 estimate_parasitics -placement

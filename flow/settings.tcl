@@ -137,6 +137,7 @@ set supply_pin_layer M7
 
 # PLACEMENT
 set place_density uniform
+set slvt_limit 25.0
 
 # SCAN
 set scan_chain_count 8
