@@ -46,6 +46,7 @@ if {$slvt_share > $slvt_limit} {
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/5_setup_paths.rpt
 report_design_area
 if {![check_setup -unconstrained_endpoints]} {
