@@ -1,0 +1,98 @@
+DESIGN := gonzales_fsc
+BUILD_DIR := build/$(DESIGN)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+NETLIST := $(BUILD_DIR)/synth.v
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LAGS :=
+
+# The stage scripts find their files through NETLIST, SDC_FUNC, SDC_SHIFT and BUILD_DIR,
+# and each reads the checkpoint IN_DB and writes OUT_DB (see tools/tools.mk).
+export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR
+
+include tools/tools.mk
+
+STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_detail_place
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl))
+PLACED := $(BUILD_DIR)/5_detail_place
+
+# The last netlist of the flow: the placed one once a placement exists, else synthesis.
+EQUIV_NETLIST ?= $(if $(wildcard $(PLACED).odb),$(PLACED).v,$(NETLIST))
+
+.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# A stage is redone only when the content of one of its inputs changes, not its date.
+stamp = $(addprefix $(BUILD_DIR)/stamps/,$(addsuffix .sum,$(1)))
+
+$(BUILD_DIR)/stamps/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json $(SDC_FUNC) tools/synth.tcl)
+	$(run_synthesis)
+	$(call check_slvt_share,$@)
+
+# LAYOUT
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+pdn: $(BUILD_DIR)/2_pdn.odb
+global_place: $(BUILD_DIR)/3_global_place.odb
+scan_stitch: $(BUILD_DIR)/4_scan_stitch.odb
+place: $(PLACED).odb $(PLACED).v
+
+LAYOUT_INPUTS := $(call stamp,$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT))
+
+$(BUILD_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,flow/1_floorplan.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,1_floorplan,,$@)
+
+$(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb $(call stamp,flow/2_pdn.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,2_pdn,$<,$@)
+
+$(BUILD_DIR)/3_global_place.odb: $(BUILD_DIR)/2_pdn.odb $(call stamp,flow/3_global_place.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,3_global_place,$<,$@)
+
+$(BUILD_DIR)/4_scan_stitch.odb: $(BUILD_DIR)/3_global_place.odb $(call stamp,flow/4_scan_stitch.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,4_scan_stitch,$<,$@)
+
+$(PLACED).odb: $(BUILD_DIR)/4_scan_stitch.odb $(call stamp,flow/5_detail_place.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,5_detail_place,$<,$@)
+
+$(PLACED).v: $(PLACED).odb
+	$(call export_netlist,$<,$@)
+	$(call check_slvt_share,$@)
+
+# CHECKS
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	$(call check_equivalence,$(EQUIV_NETLIST))
+
+early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+early_synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff_early_synth
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# CI runs the quick checks first and the layout after them.
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+
+signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+clean:
+	rm -rf $(BUILD_DIR)

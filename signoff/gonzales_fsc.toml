@@ -1,0 +1,55 @@
+include = "signoff/gonzales_fsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gonzales_fsc/synth.v"
+def = "build/gonzales_fsc/final.def"
+gds = "build/gonzales_fsc/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gonzales_fsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gonzales_fsc_shift.sdc"]
+
+# SHIFT PORT BUDGETS
+# Every port gets 4 ns of the 10 ns shift period, not only the scan ports.
+[[timing.port]]
+name = "ant*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# MEMORIES
+# The kit's models OR each write into the old word, so the testbench's own models stand in.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan cells after the floorplan and stitched after global placement"
