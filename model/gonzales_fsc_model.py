@@ -330,7 +330,8 @@ class Block:
     # LAG READOUT
 
     def request_readout(self, n):
-        if self.readout_held or self.status.running_readout() is not None:
+        # A request is ignored until the trailer of the last readout has been sent.
+        if self.readout_held or self.status.readout_in_flight():
             return
         if self.drain_request is not None or self.finished_bank is None:
             self.readout_held = True

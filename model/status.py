@@ -29,6 +29,7 @@ class Readout:
         self.next_cell = 0
         self.aborted = False
         self.header_sent = False
+        self.zero_words = None                  # words of zero fill left after an abort
 
     @property
     def running(self):
@@ -46,7 +47,7 @@ class StatusGenerator:
 
     def __init__(self):
         self.estimates = []                     # (ready position, words) waiting to be sent
-        self.readouts = []                      # started readouts, oldest first
+        self.readouts = []                      # started readout until its trailer is sent
         self.current = None
         self.index = 0
         self.holding = None                     # (readout, words, read position)
@@ -55,9 +56,12 @@ class StatusGenerator:
         self.estimates.append((position, words))
 
     def start_readout(self, readout):
-        # A readout can start while the previous packet still sends its last
-        # words, and its header then waits for that packet's trailer.
+        # The header can wait for an estimates packet that is being sent.
         self.readouts.append(readout)
+
+    def readout_in_flight(self):
+        """True from a readout's start until its trailer has been sent."""
+        return bool(self.readouts)
 
     def running_readout(self):
         for readout in self.readouts:
@@ -108,8 +112,15 @@ class StatusGenerator:
             if not holding[1]:
                 self.holding = None
             return word
-        if not readout.running:
-            self.readouts.pop(0)
-            self.current = None
-            return readout.trailer()
-        return None
+        if readout.running:
+            return None
+        # An aborted readout sends zero for each lag sum it did not read, so
+        # the packet keeps the length its header gives.
+        if readout.zero_words is None:
+            readout.zero_words = 3 * (readout.cells - readout.next_cell)
+        if readout.zero_words:
+            readout.zero_words -= 1
+            return 0
+        self.readouts.pop(0)
+        self.current = None
+        return readout.trailer()
