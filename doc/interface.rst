@@ -272,7 +272,7 @@ Word    Content
 - A request while a drain is requested or running, or before the first swap after reset, is held and the readout starts at the next swap, on the bank that has just finished.
 - Otherwise the readout starts at once.
 
-The readout slots are the positions ``n`` with ``n mod 4 = 3``. The readout reads one lag sum in a readout slot when its three-word holding register is empty, and the register empties when its third word is sent. A read in slot ``n`` comes before the status word of slot ``n``, and its data can be sent from the next blanked slot after ``n``. A held readout starts at the swap ``s`` and its header is ready at ``s``. The readout is running from its start until its last lag sum is read. An aborted readout sends zero in place of every lag sum it did not read, so every lag packet has the length that its header gives, and the trailer gives ``aborted`` and the number of lag sums read.
+The readout slots are the positions ``n`` with ``n mod 4 = 3``. The readout reads one lag sum in a readout slot when its three-word holding register is empty, and the register empties when its third word is sent. A read in slot ``n`` comes before the status word of slot ``n``, and its data can be sent from the next blanked slot after ``n``. A held readout starts at the swap ``s`` and its header is ready at ``s``. The readout is running from its start until its last lag sum is read. An aborted readout sends zero in place of every lag sum it did not read, so every lag packet has the length that its header gives, and the trailer gives ``aborted`` and the number of lag sums read. The zero words do not wait for readout slots and may use any blanked slot from the abort position on, that position's own slot included. An abort at a readout slot comes before that slot's read. Within one position, a configuration request is handled before the slot's status word, so a request at the position whose slot carries a trailer is still ignored.
 
 Requests that can meet
 ----------------------
