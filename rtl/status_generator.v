@@ -1,0 +1,402 @@
+// Status packets in blanked output slots: tracker estimates and lag readouts.
+module status_generator #(
+  parameter LAGS = 16
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+  input  wire         blank,                 // combiner, stage 16
+
+  // Estimates
+  input  wire         apply,                 // tracker, stage 3 of the apply position
+  input  wire [3:0]   estimate_valid,        // tracker results, stable from the apply pulse
+  input  wire [3:0]   estimate_edge,
+  input  wire [63:0]  estimate_m,
+  input  wire [39:0]  estimate_theta,
+  input  wire [103:0] estimate_xd,
+  input  wire [63:0]  estimate_xp,
+  input  wire [7:0]   estimate_number,
+  input  wire [23:0]  estimate_length,
+  input  wire [3:0]   discarded_delay,       // delay generators, from the cycle after the apply pulse
+  input  wire [3:0]   discarded_phase,
+
+  // Lag readout
+  input  wire         swap,                  // lag_accumulator, stage 18, the finished bank changes
+  input  wire         readout_start,         // lag_accumulator, stage 18
+  input  wire         readout_abort,         // lag_accumulator, stage 18
+  input  wire [7:0]   finished_number,       // lag_accumulator, number of the finished integration
+  output reg          readout_running,       // for the next position
+  output reg          readout_sending,
+  output reg          readout_read,          // held until readout_taken
+  output reg  [6:0]   readout_address,
+  input  wire         readout_taken,
+  input  wire [63:0]  readout_data,          // {re, im}
+  input  wire         readout_data_valid,    // two cycles after readout_taken
+
+  output reg          status_valid,          // stage 18
+  output reg  [23:0]  status_word
+);
+
+  localparam CELLS = 4 * LAGS;
+  localparam [11:0] LAG_WORDS = 12 * LAGS + 1;
+
+  // Every decision below is for the position whose stage-18 edge ends the cycle.
+
+  // SLOT
+  reg       blank_17;
+  reg [1:0] slot_phase;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      blank_17 <= 1'b1;
+      slot_phase <= 2'd0;
+    end else begin
+      blank_17 <= blank;
+      slot_phase <= slot_phase + 2'd1;
+    end
+  end
+
+  // Positions 3 mod 4 are the readout slots, two edges ahead of the phase count.
+  wire read_slot = slot_phase == 2'd1;
+
+  // ESTIMATES READY
+  // The results are taken one cycle before the apply position's decision, so an older
+  // packet that starts in that cycle still copies the older results.
+  reg [3:0] ready_count;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ready_count <= 4'd0;
+    end else if (apply) begin
+      ready_count <= 4'd14;
+    end else if (ready_count != 4'd0) begin
+      ready_count <= ready_count - 4'd1;
+    end
+  end
+
+  wire take_results = ready_count == 4'd1;
+
+  // Per antenna {valid, discarded_d, discarded_p, edge, m, theta, xp'[15:6], xd'[25:6]}
+  reg [59:0] pending [0:3];
+  reg [7:0]  pending_number;
+  reg [23:0] pending_length;
+  reg [59:0] sending [0:3];
+  reg [7:0]  sending_number;
+  reg [23:0] sending_length;
+  reg        estimates_ready;
+
+  wire pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rst | take_results),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  integer i;
+
+  always @(posedge pending_clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (rst) begin
+        pending[i] <= 60'd0;
+      end else begin
+        pending[i] <= {estimate_valid[i], discarded_delay[i], discarded_phase[i], estimate_edge[i],
+                       estimate_m[16*i +: 16], estimate_theta[10*i +: 10], estimate_xp[16*i+6 +: 10],
+                       estimate_xd[26*i+6 +: 20]};
+      end
+    end
+    if (rst) begin
+      pending_number <= 8'd0;
+      pending_length <= 24'd0;
+    end else begin
+      pending_number <= estimate_number;
+      pending_length <= estimate_length;
+    end
+  end
+
+  // READOUT STATE
+  reg       started;                         // header sent
+  reg       aborted;
+  reg [7:0] readout_number;
+  reg [6:0] next_cell;                       // lag sums read
+  reg [6:0] cells_sent;                      // lag sums sent, zero fill included
+  reg [1:0] word_index;
+  reg       holding_full;
+  reg       holding_waiting;                 // read done, data still on its way
+  reg       prefetch_valid;
+  reg [6:0] prefetch_cell;
+
+  wire       running_now = readout_start | (readout_running & ~readout_abort);
+  wire [6:0] cell_now = readout_start ? 7'd0 : next_cell;
+  wire       prefetch_hit = prefetch_valid && prefetch_cell == cell_now;
+  wire       read_now = read_slot && running_now && !holding_full;
+  wire       last_read = cell_now == CELLS - 1;
+  wire       running_next = running_now && !(read_now && last_read);
+  wire       sending_now = readout_sending | readout_start;
+
+  // PACKET CHOICE
+  reg       estimates_current;
+  reg [3:0] estimates_index;
+
+  wire send_estimates = estimates_current || (!started && estimates_ready);
+  wire send_header = !estimates_current && !started && !estimates_ready && sending_now;
+  wire send_readout = !estimates_current && started;
+  wire send_holding = send_readout && holding_full && !holding_waiting;
+  wire send_fill = send_readout && !holding_full && !read_now && !running_next && cells_sent != CELLS;
+  wire send_trailer = send_readout && !holding_full && !read_now && !running_next && cells_sent == CELLS;
+
+  wire start_estimates = blank_17 && !estimates_current && !started && estimates_ready;
+  wire cell_done = blank_17 && (send_holding || send_fill) && word_index == 2'd2;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      estimates_ready <= 1'b0;
+      estimates_current <= 1'b0;
+      estimates_index <= 4'd0;
+    end else begin
+      if (take_results) begin
+        estimates_ready <= 1'b1;
+      end else if (start_estimates) begin
+        estimates_ready <= 1'b0;
+      end
+      if (blank_17 && send_estimates) begin
+        estimates_index <= estimates_current ? estimates_index + 4'd1 : 4'd1;
+        estimates_current <= !(estimates_current && estimates_index == 4'd13);
+      end
+    end
+  end
+
+  wire sending_clk;
+
+  clock_gate u_sending_gate (
+    .clk         (clk),
+    .enable      (rst | start_estimates),
+    .test_enable (scan_en),
+    .gated_clk   (sending_clk)
+  );
+
+  always @(posedge sending_clk) begin
+    for (i = 0; i < 4; i = i + 1) begin
+      if (rst) begin
+        sending[i] <= 60'd0;
+      end else begin
+        sending[i] <= pending[i];
+      end
+    end
+    if (rst) begin
+      sending_number <= 8'd0;
+      sending_length <= 24'd0;
+    end else begin
+      sending_number <= pending_number;
+      sending_length <= pending_length;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      readout_running <= 1'b0;
+      readout_sending <= 1'b0;
+      started <= 1'b0;
+      aborted <= 1'b0;
+      readout_number <= 8'd0;
+      next_cell <= 7'd0;
+      cells_sent <= 7'd0;
+      word_index <= 2'd0;
+      holding_full <= 1'b0;
+    end else begin
+      readout_running <= running_next;
+
+      if (readout_start) begin
+        readout_number <= finished_number;
+        aborted <= 1'b0;
+      end else if (readout_abort && readout_running) begin
+        aborted <= 1'b1;
+      end
+
+      if (read_now) begin
+        next_cell <= cell_now + 7'd1;
+      end else if (readout_start) begin
+        next_cell <= 7'd0;
+      end
+
+      if (read_now) begin
+        holding_full <= 1'b1;
+      end else if (cell_done && send_holding) begin
+        holding_full <= 1'b0;
+      end
+
+      if (readout_start) begin
+        cells_sent <= 7'd0;
+        word_index <= 2'd0;
+      end else if (blank_17 && (send_holding || send_fill)) begin
+        word_index <= (word_index == 2'd2) ? 2'd0 : word_index + 2'd1;
+        if (word_index == 2'd2) begin
+          cells_sent <= cells_sent + 7'd1;
+        end
+      end
+
+      if (blank_17 && send_header) begin
+        started <= 1'b1;
+      end else if (blank_17 && send_trailer) begin
+        started <= 1'b0;
+      end
+
+      if (readout_start) begin
+        readout_sending <= 1'b1;
+      end else if (blank_17 && send_trailer) begin
+        readout_sending <= 1'b0;
+      end
+    end
+  end
+
+  // PREFETCH
+  // A readout slot leaves too little time for a fresh read, so the next lag sum is read
+  // ahead into the prefetch register, and cell 0 of the finished bank waits there while no
+  // readout runs. A read whose data is not in yet leaves the holding register waiting.
+  reg        fetch_requested;
+  reg        fetch_taken;
+  reg        fetch_stale;
+  reg [6:0]  waiting_cell;
+  reg [63:0] prefetch_data;
+  reg [63:0] holding_data;
+
+  wire [6:0] target_cell = holding_waiting ? waiting_cell : readout_running ? next_cell : 7'd0;
+  wire       target_held = prefetch_valid && prefetch_cell == target_cell;
+  wire       fetch_idle = !fetch_requested && !fetch_taken;
+  wire       fetch_arrives = readout_data_valid && fetch_taken && !fetch_stale;
+  wire       fill_holding = fetch_arrives && holding_waiting && readout_address == waiting_cell;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      readout_read <= 1'b0;
+      readout_address <= 7'd0;
+      fetch_requested <= 1'b0;
+      fetch_taken <= 1'b0;
+      fetch_stale <= 1'b0;
+      prefetch_valid <= 1'b0;
+      prefetch_cell <= 7'd0;
+      holding_waiting <= 1'b0;
+      waiting_cell <= 7'd0;
+    end else begin
+      if (fetch_idle && !target_held) begin
+        fetch_requested <= 1'b1;
+        readout_read <= 1'b1;
+        readout_address <= target_cell;
+      end else if (readout_taken) begin
+        fetch_requested <= 1'b0;
+        readout_read <= 1'b0;
+        fetch_taken <= 1'b1;
+      end else if (readout_data_valid) begin
+        fetch_taken <= 1'b0;
+      end
+
+      if (swap && fetch_taken) begin
+        fetch_stale <= 1'b1;
+      end else if (readout_data_valid) begin
+        fetch_stale <= 1'b0;
+      end
+
+      if (swap || (read_now && prefetch_hit)) begin
+        prefetch_valid <= 1'b0;
+      end else if (fetch_arrives && !fill_holding) begin
+        prefetch_valid <= 1'b1;
+        prefetch_cell <= readout_address;
+      end
+
+      if (read_now && !prefetch_hit) begin
+        holding_waiting <= 1'b1;
+        waiting_cell <= cell_now;
+      end else if (fill_holding) begin
+        holding_waiting <= 1'b0;
+      end
+    end
+  end
+
+  wire data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rst | read_now | fetch_arrives),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    if (rst) begin
+      prefetch_data <= 64'd0;
+      holding_data <= 64'd0;
+    end else begin
+      if (fetch_arrives && !fill_holding) begin
+        prefetch_data <= readout_data;
+      end
+      if (read_now && prefetch_hit) begin
+        holding_data <= prefetch_data;
+      end else if (fill_holding) begin
+        holding_data <= readout_data;
+      end
+    end
+  end
+
+  // WORDS
+  reg [23:0] estimates_word;
+  reg [59:0] antenna_fields;
+  reg [1:0]  antenna_word;
+
+  always @(*) begin
+    case (estimates_index)
+      4'd2, 4'd3, 4'd4:    antenna_fields = sending[0];
+      4'd5, 4'd6, 4'd7:    antenna_fields = sending[1];
+      4'd8, 4'd9, 4'd10:   antenna_fields = sending[2];
+      default:             antenna_fields = sending[3];
+    endcase
+    case (estimates_index)
+      4'd2, 4'd5, 4'd8, 4'd11: antenna_word = 2'd0;
+      4'd3, 4'd6, 4'd9, 4'd12: antenna_word = 2'd1;
+      default:                 antenna_word = 2'd2;
+    endcase
+    if (!estimates_current) begin
+      estimates_word = {4'h1, pending_number, 12'd13};
+    end else if (estimates_index == 4'd1) begin
+      estimates_word = sending_length;
+    end else if (antenna_word == 2'd0) begin
+      estimates_word = {4'b0000, antenna_fields[59:40]};
+    end else if (antenna_word == 2'd1) begin
+      estimates_word = {2'b00, antenna_fields[39:30], 2'b00, antenna_fields[29:20]};
+    end else begin
+      estimates_word = {{4{antenna_fields[19]}}, antenna_fields[19:0]};
+    end
+  end
+
+  reg [23:0] holding_word;
+
+  always @(*) begin
+    case (word_index)
+      2'd0:    holding_word = holding_data[55:32];
+      2'd1:    holding_word = {holding_data[15:0], holding_data[63:56]};
+      default: holding_word = {8'h00, holding_data[31:16]};
+    endcase
+  end
+
+  // STATUS WORD, stage 18
+  always @(posedge clk) begin
+    if (rst) begin
+      status_valid <= 1'b0;
+      status_word <= 24'd0;
+    end else begin
+      status_valid <= blank_17 && (send_estimates || send_header || send_holding || send_fill || send_trailer);
+      if (send_estimates) begin
+        status_word <= estimates_word;
+      end else if (send_header) begin
+        status_word <= {4'h2, readout_start ? finished_number : readout_number, LAG_WORDS};
+      end else if (send_holding) begin
+        status_word <= holding_word;
+      end else if (send_trailer) begin
+        status_word <= {4'h3, readout_number, aborted, 4'b0000, next_cell};
+      end else begin
+        status_word <= 24'd0;
+      end
+    end
+  end
+
+endmodule
