@@ -31,9 +31,7 @@ module tracker #(
   output reg          apply,                 // stage 3 of s+1024
   output wire [3:0]   apply_valid,
   output wire [103:0] apply_xd,
-  output wire [103:0] apply_vd,
   output wire [63:0]  apply_xp,
-  output wire [63:0]  apply_vp,
 
   // Estimates, stable from the apply pulse until the next run
   output wire [63:0]  estimate_m,
@@ -559,9 +557,7 @@ module tracker #(
   generate
     for (a = 0; a < 4; a = a + 1) begin : g_result
       assign apply_xd[26*a +: 26] = result_xd[a];
-      assign apply_vd[26*a +: 26] = result_vd[a];
       assign apply_xp[16*a +: 16] = result_xp[a];
-      assign apply_vp[16*a +: 16] = result_vp[a];
       assign estimate_m[16*a +: 16] = result_m[a];
       assign estimate_theta[10*a +: 10] = result_theta[a];
     end
