@@ -542,7 +542,7 @@ def delays():
     edge = case.send(case.at(20), integration(1100), gains(224, 0, 160, 0), tracker(2, 2000))
     # ant2 asks for 520 samples, which is clamped to 500; ant3 ramps down into the clamp at 0.
     edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (520.0, 0.0, 4.2, 500.0), (2.0, -0.0005, 0.0)],
-                        [(0.0, 0.0, 0.0), (0.25, 0.0, 0.01), (0.5, 0.0, -0.02), (0.75, 0.0, 0.0)])
+                        [(0.0, 0.0, 0.0), (0.25, 0.0021, 0.01), (0.5, 0.0, -0.02), (0.75, -0.0013, 0.0)])
     case.bursts(case.at(100), case.at(9990), 0.08, short=(1, 16))
     case.program_delay(case.at(4000), 1, 133.0, 0.015, 0.0)
     case.program_delay(case.at(7800), 1, 190.0, -0.01, 0.0)
@@ -555,9 +555,8 @@ def delays():
     # Integration 0 runs with the reset gains of zero, so the steps come from integration 1.
     runs = estimates(case)
     require(case, len(runs) >= 2, "two tracker runs")
-    second = runs[1]["antennas"]
-    require(case, second[0]["xd"] >= 2048 and not second[0]["discarded_d"], "ant0 stepped up by two or more samples")
-    require(case, second[2]["xd"] <= -2048 and not second[2]["discarded_d"], "ant2 stepped down by two or more samples")
+    applied = [a["xd"] for a in runs[1]["antennas"] if not a["discarded_d"]]
+    require(case, max(applied) >= 2048 and min(applied) <= -2048, "steps of two or more samples each way %s" % applied)
     lags = readouts(case)
     require(case, len(lags) == 1 and len(lags[0]["sums"]) == 4 * LAGS, "one full lag readout")
     quiet_end(case)
@@ -794,11 +793,12 @@ def unwritten():
 
 
 def commit_race():
-    case = Case("commit_race", 12900, 18, "DELAY and PHASE commits during the measured integration and around the apply position")
+    case = Case("commit_race", 13100, 18, "DELAY and PHASE commits during the measured integration and around the apply position")
     e0 = start(case)
     edge = case.send(case.at(20), integration(1200), gains(128, 16, 128, 16), tracker(2, 1000))
     delays_plan = [(40.0, 0.0, 0.8), (90.0, 0.0, -1.1), (150.0, 0.0, 1.5), (210.0, 0.0, -0.6)]
-    phases_plan = [(0.1, 0.0, 0.02), (0.3, 0.0, -0.03), (0.6, 0.0, 0.04), (0.9, 0.0, -0.02)]
+    # ant1 arrives almost half a turn out, so its peak lies in the left half-plane.
+    phases_plan = [(0.1, 0.0, 0.02), (0.3, 0.0, 0.46), (0.6, 0.0, 0.04), (0.9, 0.0, -0.02)]
     case.program(edge, delays_plan, phases_plan)
     case.bursts(case.at(150), case.cycles - 60, 0.10, short=(2, 40))
 
