@@ -124,12 +124,12 @@ module status_generator #(
   reg [1:0] word_index;
   reg       holding_full;
   reg       holding_waiting;                 // read done, data still on its way
-  reg       prefetch_valid;
-  reg [6:0] prefetch_cell;
+  reg [1:0] queue_valid;
+  reg [6:0] queue_cell;                      // cell at the head of the queue
 
   wire       running_now = readout_start | (readout_running & ~readout_abort);
   wire [6:0] cell_now = readout_start ? 7'd0 : next_cell;
-  wire       prefetch_hit = prefetch_valid && prefetch_cell == cell_now;
+  wire       queue_hit = queue_valid[0] && queue_cell == cell_now;
   wire       read_now = read_slot && running_now && !holding_full;
   wire       last_read = cell_now == CELLS - 1;
   wire       running_next = running_now && !(read_now && last_read);
@@ -251,65 +251,92 @@ module status_generator #(
   end
 
   // PREFETCH
-  // A readout slot leaves too little time for a fresh read, so the next lag sum is read
-  // ahead into the prefetch register, and cell 0 of the finished bank waits there while no
-  // readout runs. A read whose data is not in yet leaves the holding register waiting.
-  reg        fetch_requested;
+  // Reads can follow each other every four positions, and a lag sum takes longer than that
+  // from request to data, so the next two lag sums are read ahead into a queue, with a new
+  // request made while the previous one is still under way. While no readout runs, the
+  // queue holds cells 0 and 1 of the finished bank. A read whose data is not in yet leaves
+  // the holding register waiting for it.
+  reg        request_stale;
   reg        fetch_taken;
-  reg        fetch_stale;
+  reg        taken_stale;
+  reg [6:0]  taken_cell;
+  reg [6:0]  fetch_next;
   reg [6:0]  waiting_cell;
-  reg [63:0] prefetch_data;
+  reg [63:0] queue_data [0:1];
   reg [63:0] holding_data;
 
-  wire [6:0] target_cell = holding_waiting ? waiting_cell : readout_running ? next_cell : 7'd0;
-  wire       target_held = prefetch_valid && prefetch_cell == target_cell;
-  wire       fetch_idle = !fetch_requested && !fetch_taken;
-  wire       fetch_arrives = readout_data_valid && fetch_taken && !fetch_stale;
-  wire       fill_holding = fetch_arrives && holding_waiting && readout_address == waiting_cell;
+  wire       fetch_arrives = readout_data_valid && fetch_taken && !taken_stale;
+  wire       wait_now = holding_waiting || (read_now && !queue_hit);
+  wire [6:0] wait_cell = holding_waiting ? waiting_cell : cell_now;
+  wire       fill_holding = fetch_arrives && wait_now && taken_cell == wait_cell;
+  wire       push = fetch_arrives && !fill_holding;
+  wire       pop = read_now && queue_hit;
+  wire       reading_ends = readout_running && !running_next;
+  wire       flush = swap || reading_ends;
+
+  wire       request_useful = readout_read && !request_stale;
+  wire       taken_useful = fetch_taken && !taken_stale;
+  wire [1:0] queued = {1'b0, queue_valid[0] & ~pop} + {1'b0, queue_valid[1]}
+                      + {1'b0, request_useful} + {1'b0, taken_useful};
+  wire       request_free = !readout_read || readout_taken;
+  wire       fetch_now = request_free && !flush && queued < 2'd2 && fetch_next != CELLS;
 
   always @(posedge clk) begin
     if (rst) begin
       readout_read <= 1'b0;
       readout_address <= 7'd0;
-      fetch_requested <= 1'b0;
+      request_stale <= 1'b0;
       fetch_taken <= 1'b0;
-      fetch_stale <= 1'b0;
-      prefetch_valid <= 1'b0;
-      prefetch_cell <= 7'd0;
+      taken_stale <= 1'b0;
+      taken_cell <= 7'd0;
+      fetch_next <= 7'd0;
+      queue_valid <= 2'b00;
+      queue_cell <= 7'd0;
       holding_waiting <= 1'b0;
       waiting_cell <= 7'd0;
     end else begin
-      if (fetch_idle && !target_held) begin
-        fetch_requested <= 1'b1;
+      // A flush restarts the sequence at cell 0. A read that the holding register waits
+      // for is still taken, and any other read under way completes and is dropped.
+      if (fetch_now) begin
         readout_read <= 1'b1;
-        readout_address <= target_cell;
+        readout_address <= fetch_next;
+        request_stale <= 1'b0;
       end else if (readout_taken) begin
-        fetch_requested <= 1'b0;
         readout_read <= 1'b0;
+      end else if (flush && readout_read && !(wait_now && readout_address == wait_cell)) begin
+        request_stale <= 1'b1;
+      end
+
+      if (readout_taken) begin
         fetch_taken <= 1'b1;
+        taken_cell <= readout_address;
+        taken_stale <= request_stale || (flush && !(wait_now && readout_address == wait_cell));
       end else if (readout_data_valid) begin
         fetch_taken <= 1'b0;
+      end else if (flush && fetch_taken && !(wait_now && taken_cell == wait_cell)) begin
+        taken_stale <= 1'b1;
       end
 
-      if (swap && fetch_taken) begin
-        fetch_stale <= 1'b1;
-      end else if (readout_data_valid) begin
-        fetch_stale <= 1'b0;
+      if (flush) begin
+        fetch_next <= 7'd0;
+      end else if (fetch_now) begin
+        fetch_next <= fetch_next + 7'd1;
       end
 
-      if (swap || (read_now && prefetch_hit)) begin
-        prefetch_valid <= 1'b0;
-      end else if (fetch_arrives && !fill_holding) begin
-        prefetch_valid <= 1'b1;
-        prefetch_cell <= readout_address;
+      if (flush) begin
+        queue_valid <= 2'b00;
+      end else if (pop) begin
+        queue_valid <= {queue_valid[1] & push, queue_valid[1] | push};
+        queue_cell <= queue_cell + 7'd1;
+      end else if (push) begin
+        queue_valid <= {queue_valid[0], 1'b1};
+        if (!queue_valid[0]) begin
+          queue_cell <= taken_cell;
+        end
       end
 
-      if (read_now && !prefetch_hit) begin
-        holding_waiting <= 1'b1;
-        waiting_cell <= cell_now;
-      end else if (fill_holding) begin
-        holding_waiting <= 1'b0;
-      end
+      holding_waiting <= wait_now && !fill_holding;
+      waiting_cell <= wait_cell;
     end
   end
 
@@ -317,23 +344,30 @@ module status_generator #(
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (rst | read_now | fetch_arrives),
+    .enable      (rst | pop | push | fill_holding),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always @(posedge data_clk) begin
     if (rst) begin
-      prefetch_data <= 64'd0;
+      queue_data[0] <= 64'd0;
+      queue_data[1] <= 64'd0;
       holding_data <= 64'd0;
     end else begin
-      if (fetch_arrives && !fill_holding) begin
-        prefetch_data <= readout_data;
-      end
-      if (read_now && prefetch_hit) begin
-        holding_data <= prefetch_data;
-      end else if (fill_holding) begin
-        holding_data <= readout_data;
+      if (pop) begin
+        holding_data <= queue_data[0];
+        queue_data[0] <= queue_valid[1] ? queue_data[1] : readout_data;
+        queue_data[1] <= readout_data;
+      end else begin
+        if (fill_holding) begin
+          holding_data <= readout_data;
+        end
+        if (push && !queue_valid[0]) begin
+          queue_data[0] <= readout_data;
+        end else if (push) begin
+          queue_data[1] <= readout_data;
+        end
       end
     end
   end
