@@ -26,7 +26,8 @@ CHAIN_COUNT = 8
 DELAY_SRAM = "fakeram7_256x32"
 LAG_SRAM = "fakeram_256x64"
 SCAN_FLOP = re.compile(r"^SDFH")
-FOLLOW_THROUGH = re.compile(r"^(BUF|HB)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -479,7 +480,8 @@ def check_chains(chains, design, masters):
     if missing:
         fail("scan: %d scan flops are in no chain, such as %s" % (len(missing), sorted(missing)[0]))
 
-    # Each link is followed through buffers only, so the order in the layout is proved.
+    # Each link is followed through buffers and through inverters in pairs, which
+    # repair puts on the flop outputs, so the order in the layout is proved.
     by_pin = {}
     for name, net in design["nets"].items():
         for pin in net["pins"]:
@@ -487,20 +489,22 @@ def check_chains(chains, design, masters):
 
     def sinks(start):
         found = set()
-        todo = [start]
+        seen = set()
+        todo = [(start, 0)]
         while todo:
-            net = design["nets"].get(todo.pop())
-            if net is None:
+            name, inverted = todo.pop()
+            net = design["nets"].get(name)
+            if net is None or (name, inverted) in seen:
                 continue
+            seen.add((name, inverted))
             for instance, pin in net["pins"]:
                 component = components.get(instance)
-                if instance == "PIN":
-                    found.add(("PIN", pin))
-                elif component and FOLLOW_THROUGH.match(component["master"]) and pin == "A":
+                master = component["master"] if component else ""
+                if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                     output = by_pin.get((instance, "Y"))
                     if output:
-                        todo.append(output)
-                else:
+                        todo.append((output, inverted ^ bool(INVERTER.match(master))))
+                elif not inverted:
                     found.add((instance, pin))
         return found
 
