@@ -163,7 +163,7 @@ module tracker #(
         end
         KALMAN: begin
           step <= step + 4'd1;
-          if (step == 4'd8) begin
+          if (step == 4'd9) begin
             antenna <= antenna + 2'd1;
             lag_requested <= 5'd0;
             state <= antenna == 2'd3 ? DONE : READ;
@@ -181,6 +181,7 @@ module tracker #(
   reg               loaded;                  // lag sum in
   reg               reduced;                 // pr, pi in
   reg               square_real;
+  reg               square_wait;
   reg               square_imag;
   reg               power_ready;
   reg signed [31:0] sum_re;
@@ -198,13 +199,15 @@ module tracker #(
       loaded <= 1'b0;
       reduced <= 1'b0;
       square_real <= 1'b0;
+      square_wait <= 1'b0;
       square_imag <= 1'b0;
       power_ready <= 1'b0;
     end else begin
       loaded <= tracker_data_valid && state == READ;
       reduced <= loaded;
       square_real <= reduced;
-      square_imag <= square_real;
+      square_wait <= square_real;
+      square_imag <= square_wait;
       power_ready <= square_imag;
     end
   end
@@ -303,6 +306,18 @@ module tracker #(
 
   wire [10:0] quotient;
   wire [9:0]  theta;
+  reg         cordic_start;
+  reg         divider_start;
+
+  always @(posedge run_clk) begin
+    if (rst || swap) begin
+      cordic_start <= 1'b0;
+      divider_start <= 1'b0;
+    end else begin
+      cordic_start <= state == READ && last_lag_compared;
+      divider_start <= state == SOLVE && step == 4'd2 && !edge_peak;
+    end
+  end
 
   always @(posedge run_clk) begin
     if (state == SOLVE) begin
@@ -330,7 +345,7 @@ module tracker #(
   tracker_divider u_divider (
     .clk      (run_clk),
     .rst      (rst),
-    .start    (state == SOLVE && step == 4'd3 && !edge_peak),
+    .start    (divider_start),
     .dividend (dividend),
     .divisor  (divisor),
     .quotient (quotient),
@@ -340,7 +355,7 @@ module tracker #(
   tracker_cordic u_cordic (
     .clk   (run_clk),
     .rst   (rst),
-    .start (state == SOLVE && step == 4'd0),
+    .start (cordic_start),
     .x_in  (peak_pr),
     .y_in  (peak_pi),
     .theta (theta),
@@ -443,6 +458,10 @@ module tracker #(
   reg signed [20:0] correction_vd;
   reg signed [15:0] correction_xp;
   reg signed [15:0] correction_vp;
+  reg        [25:0] selected_xd;
+  reg        [25:0] selected_vd;
+  reg        [15:0] selected_xp;
+  reg        [15:0] selected_vp;
   reg signed [26:0] sum_xd_vd;
   reg        [15:0] sum_xp_vp;
 
@@ -483,23 +502,27 @@ module tracker #(
         4'd0: begin
           error_held <= error;
           theta_held <= theta;
-          sum_xd_vd <= {state_xd[antenna][25], state_xd[antenna]} + {state_vd[antenna][25], state_vd[antenna]};
-          sum_xp_vp <= state_xp[antenna] + state_vp[antenna];
+          selected_xd <= state_xd[antenna];
+          selected_vd <= state_vd[antenna];
+          selected_xp <= state_xp[antenna];
+          selected_vp <= state_vp[antenna];
         end
         4'd1: begin
           negated_error <= -{error_held[15], error_held};
           negated_theta <= -{{7{theta_held[9]}}, theta_held};
-        end
-        4'd4: begin
-          correction_xd <= rounded[22:2];
+          sum_xd_vd <= {selected_xd[25], selected_xd} + {selected_vd[25], selected_vd};
+          sum_xp_vp <= selected_xp + selected_vp;
         end
         4'd5: begin
-          correction_vd <= rounded[22:2];
+          correction_xd <= rounded[22:2];
         end
         4'd6: begin
-          correction_xp <= rounded[17:2];
+          correction_vd <= rounded[22:2];
         end
         4'd7: begin
+          correction_xp <= rounded[17:2];
+        end
+        4'd8: begin
           correction_vp <= rounded[17:2];
         end
         default: begin
@@ -510,9 +533,9 @@ module tracker #(
 
   // Saturation to 26 and 16 bits
   wire signed [27:0] next_xd = {sum_xd_vd[26], sum_xd_vd} + {{7{correction_xd[20]}}, correction_xd};
-  wire signed [26:0] next_vd = {state_vd[antenna][25], state_vd[antenna]} + {{6{correction_vd[20]}}, correction_vd};
+  wire signed [26:0] next_vd = {selected_vd[25], selected_vd} + {{6{correction_vd[20]}}, correction_vd};
   wire        [15:0] next_xp = sum_xp_vp + correction_xp;
-  wire signed [16:0] next_vp = {state_vp[antenna][15], state_vp[antenna]} + {correction_vp[15], correction_vp};
+  wire signed [16:0] next_vp = {selected_vp[15], selected_vp} + {correction_vp[15], correction_vp};
 
   function [25:0] clamp26;
     input signed [27:0] value;
@@ -532,7 +555,7 @@ module tracker #(
   wire [15:0] clamped_vp = (next_vp[16] != next_vp[15]) ? {next_vp[16], {15{~next_vp[16]}}} : next_vp[15:0];
 
   // RESULTS
-  wire store = state == KALMAN && step == 4'd8;
+  wire store = state == KALMAN && step == 4'd9;
 
   always @(posedge run_clk) begin
     if (rst) begin

@@ -1,4 +1,4 @@
-// Vectoring CORDIC for the phase of the peak lag sum, one iteration per cycle.
+// Vectoring CORDIC for the phase of the peak lag sum, one iteration in two cycles.
 module tracker_cordic (
   input  wire        clk,
   input  wire        rst,
@@ -14,6 +14,7 @@ module tracker_cordic (
   reg [15:0]        z;
   reg [3:0]         iteration;
   reg               running;
+  reg               adding;                  // second cycle of an iteration
 
   // ANGLE TABLE
   reg [15:0] angle;
@@ -38,25 +39,33 @@ module tracker_cordic (
   end
 
   // ROTATION
+  // The shift by the iteration count is registered before the add, so the barrel shifter
+  // and the adder each have a cycle of their own.
   wire signed [18:0] x_start = {{3{x_in[15]}}, x_in};
   wire signed [18:0] y_start = {{3{y_in[15]}}, y_in};
-  wire signed [18:0] x_step = x >>> iteration;
-  wire signed [18:0] y_step = y >>> iteration;
-  wire               rotate_down = ~y[18];
+  reg  signed [18:0] x_step;
+  reg  signed [18:0] y_step;
+  reg         [15:0] angle_step;
+  reg                rotate_down;
 
   assign busy = running;
 
   always @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
+      adding <= 1'b0;
       iteration <= 4'd0;
     end else if (start) begin
       running <= 1'b1;
+      adding <= 1'b0;
       iteration <= 4'd0;
     end else if (running) begin
-      iteration <= iteration + 4'd1;
-      if (iteration == 4'd13) begin
-        running <= 1'b0;
+      adding <= ~adding;
+      if (adding) begin
+        iteration <= iteration + 4'd1;
+        if (iteration == 4'd13) begin
+          running <= 1'b0;
+        end
       end
     end
   end
@@ -72,15 +81,20 @@ module tracker_cordic (
         y <= y_start;
         z <= 16'd0;
       end
+    end else if (running && !adding) begin
+      x_step <= x >>> iteration;
+      y_step <= y >>> iteration;
+      angle_step <= angle;
+      rotate_down <= ~y[18];
     end else if (running) begin
       if (rotate_down) begin
         x <= x + y_step;
         y <= y - x_step;
-        z <= z + angle;
+        z <= z + angle_step;
       end else begin
         x <= x - y_step;
         y <= y + x_step;
-        z <= z - angle;
+        z <= z - angle_step;
       end
     end
   end
