@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 env_default DEF $::env(BUILD_DIR)/5_detail_place.def
 env_default IMAGE [file rootname $::env(DEF)].png
-env_default IMAGE_WIDTH 1200
+
+# Cells smaller than a pixel are not drawn, so a block of this size needs about
+# 1000 pixels across before the placement shows.
+env_default IMAGE_WIDTH 1000
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
