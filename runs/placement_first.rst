@@ -29,7 +29,7 @@ Stitching puts a scan input on the output of every flop, and the same rotator en
     g_lane[1].u_farrow_filter.mu_9[2]$_DFF_P_ -> g_lane[1].u_farrow_filter.g_part[1].v2[11]$_DFF_P_   +11.3 ps
     g_lane[3].u_farrow_filter.mu_9[2]$_DFF_P_ -> g_lane[3].u_farrow_filter.g_part[0].v2[11]$_DFF_P_   +11.5 ps
 
-Hold is -14.7 ps at the write data pins of the delay SRAMs, which ask for 50 ps of hold. This is with ideal clocks and is left to hold repair after the clock tree, in the channels beside the SRAMs. No slew, capacitance or fanout limit is broken.
+The scan enable got its own tree of 308 buffers, at most 88 loads each, over 12,115 scan and clock-gate enable pins. Hold is -14.7 ps at the write data pins of the delay SRAMs, which ask for 50 ps of hold. This is with ideal clocks and is left to hold repair after the clock tree, in the channels beside the SRAMs. No slew, capacitance or fanout limit is broken.
 
 Regions and where the units went
 --------------------------------
@@ -72,6 +72,8 @@ Floorplan check
 - the lag-sum SRAM moved 10 um east and one delay SRAM unflipped: 9 violations, exit 1 (SRAM in the notch, pins facing west, position off the plan, 401 cells inside the halos);
 - 40 flops moved from chain 7 to chain 0: 4 violations, exit 1;
 - a DEF cut short and a missing chain file: exit 2.
+
+A later run through make, on the netlist after a change to the tracker (59,098 cells, 12,042 registers), gave +11.6 ps and the same picture.
 
 Not checked
 -----------
