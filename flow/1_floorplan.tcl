@@ -173,8 +173,8 @@ set output_ports [concat out_tvalid [bus_bits out_tuser 2] [bus_bits out_tdata 2
 set east_margin [expr {0.2 * $notch_y}]
 place_pin_row $output_ports $pin_layer_horizontal east [expr {$yn - $east_margin}] [expr {$y0 + $east_margin}]
 
-# Clock, reset and scan enable near the foot of the clock root. Each chain has its
-# input and output together under the eighth of the width that it is stitched in.
+# Clock, reset and scan enable near the foot of the clock root. The chains are cut
+# by x in the same order, so each has its input and output together under it.
 set clock_x [expr {$x0 + $clock_pin_share * $core_width}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$clock_x + 1.5}] 0] -force_to_die_boundary
@@ -190,10 +190,6 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place"
   }
 }
-
-# The outline figures are judged on the synthesized cells, so this view is written
-# before taps and scan cells change the area.
-write_def $::env(BUILD_DIR)/1_outline.def
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
