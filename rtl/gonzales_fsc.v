@@ -415,6 +415,8 @@ module gonzales_fsc #(
     .readout_taken      (readout_taken),
     .readout_data       (readout_data),
     .readout_data_valid (readout_data_valid),
+    .tracker_data       (tracker_data),
+    .tracker_data_valid (tracker_data_valid),
     .status_valid       (status_valid),
     .status_word        (status_word)
   );

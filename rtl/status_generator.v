@@ -32,6 +32,8 @@ module status_generator #(
   input  wire         readout_taken,
   input  wire [63:0]  readout_data,          // {re, im}
   input  wire         readout_data_valid,    // two cycles after readout_taken
+  input  wire [63:0]  tracker_data,          // lag_accumulator, the tracker's first read after a swap is cell 0
+  input  wire         tracker_data_valid,
 
   output reg          status_valid,          // stage 18
   output reg  [23:0]  status_word
@@ -256,6 +258,12 @@ module status_generator #(
   // request made while the previous one is still under way. While no readout runs, the
   // queue holds cells 0 and 1 of the finished bank. A read whose data is not in yet leaves
   // the holding register waiting for it.
+  //
+  // The readout port reaches the new finished bank two positions after a swap, too late for
+  // a readout that starts there. Cell 0 is then taken from the tracker's first read, which
+  // uses the tracker slot of the swap position and arrives three positions after it, ahead
+  // of the readout port's first lag sum.
+  reg        snoop_armed;
   reg        request_stale;
   reg        fetch_taken;
   reg        taken_stale;
@@ -265,10 +273,13 @@ module status_generator #(
   reg [63:0] queue_data [0:1];
   reg [63:0] holding_data;
 
-  wire       fetch_arrives = readout_data_valid && fetch_taken && !taken_stale;
-  wire       wait_now = holding_waiting || (read_now && !queue_hit);
-  wire [6:0] wait_cell = holding_waiting ? waiting_cell : cell_now;
-  wire       fill_holding = fetch_arrives && wait_now && taken_cell == wait_cell;
+  wire        snoop_arrives = snoop_armed && tracker_data_valid;
+  wire        fetch_arrives = snoop_arrives || (readout_data_valid && fetch_taken && !taken_stale);
+  wire [6:0]  arriving_cell = snoop_arrives ? 7'd0 : taken_cell;
+  wire [63:0] arriving_data = snoop_arrives ? tracker_data : readout_data;
+  wire        wait_now = holding_waiting || (read_now && !queue_hit);
+  wire [6:0]  wait_cell = holding_waiting ? waiting_cell : cell_now;
+  wire        fill_holding = fetch_arrives && wait_now && arriving_cell == wait_cell;
   wire       push = fetch_arrives && !fill_holding;
   wire       pop = read_now && queue_hit;
   wire       reading_ends = readout_running && !running_next;
@@ -277,7 +288,7 @@ module status_generator #(
   wire       request_useful = readout_read && !request_stale;
   wire       taken_useful = fetch_taken && !taken_stale;
   wire [1:0] queued = {1'b0, queue_valid[0] & ~pop} + {1'b0, queue_valid[1]}
-                      + {1'b0, request_useful} + {1'b0, taken_useful};
+                      + {1'b0, request_useful} + {1'b0, taken_useful | snoop_armed};
   wire       request_free = !readout_read || readout_taken;
   wire       fetch_now = request_free && !flush && queued < 2'd2 && fetch_next != CELLS;
 
@@ -290,6 +301,7 @@ module status_generator #(
       taken_stale <= 1'b0;
       taken_cell <= 7'd0;
       fetch_next <= 7'd0;
+      snoop_armed <= 1'b0;
       queue_valid <= 2'b00;
       queue_cell <= 7'd0;
       holding_waiting <= 1'b0;
@@ -317,10 +329,18 @@ module status_generator #(
         taken_stale <= 1'b1;
       end
 
-      if (flush) begin
+      if (swap) begin
+        fetch_next <= 7'd1;
+      end else if (flush) begin
         fetch_next <= 7'd0;
       end else if (fetch_now) begin
         fetch_next <= fetch_next + 7'd1;
+      end
+
+      if (swap) begin
+        snoop_armed <= 1'b1;
+      end else if (tracker_data_valid) begin
+        snoop_armed <= 1'b0;
       end
 
       if (flush) begin
@@ -331,7 +351,7 @@ module status_generator #(
       end else if (push) begin
         queue_valid <= {queue_valid[0], 1'b1};
         if (!queue_valid[0]) begin
-          queue_cell <= taken_cell;
+          queue_cell <= arriving_cell;
         end
       end
 
@@ -357,16 +377,16 @@ module status_generator #(
     end else begin
       if (pop) begin
         holding_data <= queue_data[0];
-        queue_data[0] <= queue_valid[1] ? queue_data[1] : readout_data;
-        queue_data[1] <= readout_data;
+        queue_data[0] <= queue_valid[1] ? queue_data[1] : arriving_data;
+        queue_data[1] <= arriving_data;
       end else begin
         if (fill_holding) begin
-          holding_data <= readout_data;
+          holding_data <= arriving_data;
         end
         if (push && !queue_valid[0]) begin
-          queue_data[0] <= readout_data;
+          queue_data[0] <= arriving_data;
         end else if (push) begin
-          queue_data[1] <= readout_data;
+          queue_data[1] <= arriving_data;
         end
       end
     end

@@ -76,11 +76,27 @@ module tracker #(
 
   assign tracker_busy = swap | (running && count != BUSY_COUNT);
 
+  // The read of cell 0 is requested for the tracker slot of the swap position itself, the
+  // first one that reads the new finished bank, so the status generator can take the same
+  // lag sum for a readout that starts at the swap.
+  reg [3:0] early_count;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      early_count <= 4'd0;
+    end else if (swap_early) begin
+      early_count <= 4'd14;
+    end else if (early_count != 4'd0) begin
+      early_count <= early_count - 4'd1;
+    end
+  end
+
+  wire early_read = early_count == 4'd1;
   wire run_clk;
 
   clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (rst | swap | running),
+    .enable      (rst | swap | running | early_read),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
@@ -173,6 +189,10 @@ module tracker #(
           state <= DONE;
         end
       endcase
+      if (early_read) begin
+        tracker_read <= 1'b1;
+        tracker_address <= 7'd0;
+      end
     end
   end
 
