@@ -291,7 +291,7 @@ module gonzales_fsc #(
   wire        swap;                        // stage 18
   wire        readout_start;
   wire        readout_abort;
-  wire [7:0]  integration_number;
+  wire [7:0]  integration_number;          // unused, packets carry finished_number
   wire [7:0]  finished_number;
   wire [23:0] length_used;
   wire        finished_bank_ready;
@@ -341,7 +341,6 @@ module gonzales_fsc #(
   );
 
   // TRACKER
-  wire        tracker_busy;
   wire [63:0] estimate_m;
   wire [39:0] estimate_theta;
   wire [3:0]  estimate_edge;
@@ -361,7 +360,6 @@ module gonzales_fsc #(
     .peak_min           (measured_peak_min),
     .integration_number (finished_number),
     .length_used        (length_used),
-    .tracker_busy       (tracker_busy),
     .tracker_read       (tracker_read),
     .tracker_address    (tracker_address),
     .tracker_taken      (tracker_taken),

@@ -83,7 +83,6 @@ module status_generator #(
   reg [7:0]  pending_number;
   reg [23:0] pending_length;
   reg [59:0] sending [0:3];
-  reg [7:0]  sending_number;
   reg [23:0] sending_length;
   reg        estimates_ready;
 
@@ -187,10 +186,8 @@ module status_generator #(
       end
     end
     if (rst) begin
-      sending_number <= 8'd0;
       sending_length <= 24'd0;
     end else begin
-      sending_number <= pending_number;
       sending_length <= pending_length;
     end
   end

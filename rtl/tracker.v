@@ -14,7 +14,6 @@ module tracker #(
   input  wire [31:0]  peak_min,
   input  wire [7:0]   integration_number,    // number of the integration that ends at the swap
   input  wire [23:0]  length_used,
-  output wire         tracker_busy,          // stage 18 timing, positions s to s+1023
 
   // Lag-sum reads
   output reg          tracker_read,          // held until tracker_taken
@@ -43,7 +42,7 @@ module tracker #(
 
   localparam HALF = LAGS / 2;
   localparam APPLY_COUNT = 10'd1007;         // swap at stage 18 to apply at stage 3, 1024 positions on
-  localparam BUSY_COUNT = 10'd1023;
+  localparam LAST_COUNT = 10'd1023;
 
   localparam READ = 3'd0;
   localparam SOLVE = 3'd1;
@@ -67,14 +66,12 @@ module tracker #(
         count <= 10'd0;
       end else if (running) begin
         count <= count + 10'd1;
-        if (count == BUSY_COUNT) begin
+        if (count == LAST_COUNT) begin
           running <= 1'b0;
         end
       end
     end
   end
-
-  assign tracker_busy = swap | (running && count != BUSY_COUNT);
 
   // The read of cell 0 is requested for the tracker slot of the swap position itself, the
   // first one that reads the new finished bank, so the status generator can take the same
