@@ -542,7 +542,7 @@ def delays():
     edge = case.send(case.at(20), integration(1100), gains(224, 0, 160, 0), tracker(2, 2000))
     # ant2 asks for 520 samples, which is clamped to 500; ant3 ramps down into the clamp at 0.
     edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (520.0, 0.0, 4.2, 500.0), (2.0, -0.0005, 0.0)],
-                        [(0.0, 0.0, 0.0), (0.25, 0.0021, 0.01), (0.5, 0.0, -0.02), (0.75, -0.0013, 0.0)])
+                        [(0.0, 0.0007071, 0.0), (0.25, 0.0021, 0.01), (0.5, 0.0, -0.02), (0.75, -0.0013, 0.0)])
     case.bursts(case.at(100), case.at(9990), 0.08, short=(1, 16))
     case.program_delay(case.at(4000), 1, 133.0, 0.015, 0.0)
     case.program_delay(case.at(7800), 1, 190.0, -0.01, 0.0)
@@ -593,8 +593,9 @@ def saturation():
         case.level[a].set(case.at(3500), 110.0)
     case.bursts(case.at(3600), case.at(4900), 0.05, short=(1, 8))
 
-    # Constant inputs fill every pre-accumulator to 18 per position; ant0 is turned by a quarter turn.
-    edge = case.send(case.at(4950), thresholds(128, 256), phase(0, 0.25))
+    # Constant inputs fill every pre-accumulator to 18 per position. ant0 is turned back by a
+    # quarter turn, so its imaginary sums reach the tracker's negative clamp.
+    edge = case.send(case.at(4950), thresholds(128, 256), phase(0, 0.75))
     case.constant(case.at(5000), RESET_LENGTH + 80 - 5000, range(4), 100, 100)
 
     # A request during the drain is held to the swap
@@ -813,6 +814,14 @@ def commit_race():
     case.program_delay(case.at(apply - 6 - COMMIT_OFFSET - 4), 3, *delays_plan[3])
     case.program_delay(case.at(apply - COMMIT_OFFSET - 4), 2, *delays_plan[2])
     case.program_phase(case.at(apply + 6 - COMMIT_OFFSET - 4), 0, *phases_plan[0])
+
+    # Settings that take effect exactly at the swaps that start integrations 1 and 2
+    case.packet(case.at(first - COMMIT_OFFSET - 2), *gains(160, 24, 160, 24))
+    second = first + 1280 + SWEEP
+    case.packet(case.at(second - COMMIT_OFFSET - 3), *tracker(1, 4000))
+
+    # A length committed 4 positions after a swap governs the integration after the next.
+    case.packet(case.at(second + 4 - COMMIT_OFFSET - 2), *integration(1300))
     case.finish()
 
     runs = estimates(case)
