@@ -75,10 +75,10 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(call check_equivalence,$(EQUIV_NETLIST))
 
 early: $(PLACED).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED).def
 
 early_synth: $(NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST) --out build/signoff_early_synth
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff_early_synth
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
@@ -92,7 +92,7 @@ ci:
 	$(MAKE) early
 
 signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

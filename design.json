@@ -2,44 +2,71 @@
   "top": "gonzales_fsc",
   "files": [
     "rtl/gonzales_fsc.v",
-    "rtl/input_port.v",
+    "rtl/clock_gate.v",
+    "rtl/combiner.v",
+    "rtl/config_framer.v",
+    "rtl/config_parser.v",
     "rtl/delay_buffer.v",
     "rtl/delay_generator.v",
     "rtl/farrow_filter.v",
-    "rtl/phase_rotator.v",
-    "rtl/combiner.v",
-    "rtl/requantizer.v",
-    "rtl/lag_correlator.v",
-    "rtl/lag_cell.v",
+    "rtl/input_port.v",
     "rtl/lag_accumulator.v",
-    "rtl/tracker.v",
-    "rtl/config_parser.v",
-    "rtl/status_generator.v",
+    "rtl/lag_cell.v",
+    "rtl/lag_correlator.v",
     "rtl/output_stage.v",
+    "rtl/phase_rotator.v",
+    "rtl/requantizer.v",
     "rtl/reset_tree.v",
-    "rtl/clock_gate.v",
     "rtl/sram_256x32.v",
-    "rtl/sram_256x64.v"
+    "rtl/sram_256x64.v",
+    "rtl/status_generator.v",
+    "rtl/tracker.v",
+    "rtl/tracker_cordic.v",
+    "rtl/tracker_divider.v",
+    "rtl/tracker_multiplier.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gonzales_fsc_tb",
-    "files": ["tb/gonzales_fsc_tb.sv"],
+    "files": [
+      "tb/gonzales_fsc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gonzales_fsc_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/gonzales_fsc_func.sdc", "constraints/gonzales_fsc_shift.sdc"]
+    "sdc": [
+      "constraints/gonzales_fsc_func.sdc",
+      "constraints/gonzales_fsc_shift.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
