@@ -44,10 +44,20 @@
       "tb/gonzales_fsc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=delays",
+      "+test=saturation",
+      "+test=config",
+      "+test=readout",
+      "+test=unwritten",
+      "+test=commit_race",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",

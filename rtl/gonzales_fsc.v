@@ -1,6 +1,6 @@
 // Four-antenna delay-tracking combiner with lag correlator, tracker and in-band status.
 module gonzales_fsc #(
-  parameter LAGS = 16
+  parameter LAGS = 12
 ) (
   input  wire        clk,
   input  wire        rst_n,

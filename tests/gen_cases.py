@@ -13,9 +13,11 @@ sys.path.insert(0, ROOT)
 from model import lane  # noqa: E402
 from model.gonzales_fsc_model import Block  # noqa: E402
 
-LAGS = 16
+LAGS = 12
 SWEEP = 16 * LAGS
 RESET_LENGTH = 8192
+FIRST_LENGTH = -(-RESET_LENGTH // SWEEP) * SWEEP   # the drain starts on a sweep boundary
+FIRST_SWAP = FIRST_LENGTH + SWEEP
 APPLY_OFFSET = 1024
 COMMIT_OFFSET = 8
 LATENCY = 20
@@ -356,7 +358,8 @@ def parse_status(words):
         number = words[index] >> 12 & 0xFF
         if kind == 1:
             body = words[index + 1:index + 14]
-            estimate = {"kind": "estimates", "number": number, "length": body[0] if body else None, "antennas": []}
+            estimate = {"kind": "estimates", "number": number, "first": index, "length": body[0] if body else None,
+                        "antennas": []}
             for a in range(4):
                 if len(body) < 4 + 3 * a:
                     break
@@ -410,6 +413,16 @@ def readouts(case):
 def require(case, condition, text):
     if not condition:
         raise SystemExit("%s: scenario goal not met: %s" % (case.name, text))
+
+
+def sent(case, kind, number):
+    """True once a whole packet of this kind and integration number has left."""
+    for packet in parse_status(case.status):
+        if packet["kind"] != kind or packet["number"] != number:
+            continue
+        if packet.get("complete") or len(packet.get("antennas", ())) == 4:
+            return True
+    return False
 
 
 def quiet_end(case, margin=200):
@@ -505,9 +518,13 @@ def reset_case():
     edge = case.program_delay(edge, 0, 3.0, 0.0, 0.4)
     case.bursts(case.at(60), case.at(1400), 0.10, short=(2, 40))
 
-    # One-edge reset pulse; every antenna carries a sample at E0
-    pulse = case.at(1400)
+    # One-edge reset pulse; every antenna carries a sample at E0. Its E0 comes an odd number of
+    # edges after the last one, so a lane whose cycle count missed the reset would pair its
+    # samples the wrong way round.
+    pulse = case.at(1401)
+    previous = e0
     e0 = case.reset(pulse, 1)
+    require(case, (e0 - previous) % 2 == 1, "an odd number of edges from the last E0 to the pulse's")
     edge = case.send(case.at(50), integration(1200), gains(128, 16, 128, 16), tracker(2, 1000), thresholds(120, 240))
     case.program(edge, [(3.0, 0.0, 0.4), (7.5, 0.0, -0.5), (12.25, 0.0, 0.3), (1.5, 0.0, 0.0)],
                  [(0.0, 0.0, 0.0), (0.1, 0.0, 0.02), (0.3, 0.0, -0.02), (0.7, 0.0, 0.0)])
@@ -522,13 +539,13 @@ def reset_case():
     edge = case.send(edge + 10, integration(1200), gains(128, 16, 128, 16), tracker(2, 1000))
     case.program(edge, [(3.0, 0.0, 0.4), (7.5, 0.0, -0.5), (12.25, 0.0, 0.3), (1.5, 0.0, 0.0)],
                  [(0.0, 0.0, 0.0), (0.1, 0.0, 0.02), (0.3, 0.0, -0.02), (0.7, 0.0, 0.0)])
-    case.bursts(case.at(200), case.at(RESET_LENGTH + 2 * SWEEP), 0.10, short=(2, 40))
-    case.bursts(case.at(RESET_LENGTH + 2 * SWEEP), case.cycles - 60, 0.30, short=(2, 24))
+    case.bursts(case.at(200), case.at(FIRST_SWAP + SWEEP), 0.10, short=(2, 40))
+    case.bursts(case.at(FIRST_SWAP + SWEEP), case.cycles - 60, 0.30, short=(2, 24))
     case.finish()
 
     require(case, case.model.epoch == 3, "three resets")
     last = [r for r in case.model.integrations if r["epoch"] == 3]
-    require(case, last and last[0]["length"] == RESET_LENGTH, "first integration after the last reset")
+    require(case, last and last[0]["length"] == FIRST_LENGTH, "first integration after the last reset")
     lags = readouts(case)
     require(case, len(lags) == 1 and lags[0]["number"] == 0 and len(lags[0]["sums"]) == 4 * LAGS, "readout of that integration")
     require(case, len(estimates(case)) == 1, "estimates of that integration")
@@ -537,7 +554,7 @@ def reset_case():
 
 
 def delays():
-    case = Case("delays", 12400, 13, "delays 0 and 500, ramps down and up, tracker steps each way, bursts of 1 to 16 samples")
+    case = Case("delays", 12500, 13, "delays 0 and 500, ramps down and up, tracker steps each way, bursts of 1 to 16 samples")
     e0 = start(case)
     edge = case.send(case.at(20), integration(1100), gains(224, 0, 160, 0), tracker(2, 2000))
     # ant2 asks for 520 samples, which is clamped to 500; ant3 ramps down into the clamp at 0.
@@ -596,11 +613,11 @@ def saturation():
     # Constant inputs fill every pre-accumulator to 18 per position. ant0 is turned back by a
     # quarter turn, so its imaginary sums reach the tracker's negative clamp.
     edge = case.send(case.at(4950), thresholds(128, 256), phase(0, 0.75))
-    case.constant(case.at(5000), RESET_LENGTH + 80 - 5000, range(4), 100, 100)
+    case.constant(case.at(5000), FIRST_LENGTH + 80 - 5000, range(4), 100, 100)
 
     # A request during the drain is held to the swap
-    case.send(case.at(RESET_LENGTH + 100), control())
-    case.bursts(case.at(RESET_LENGTH + SWEEP + 20), case.cycles - 60, 0.30, short=(2, 24))
+    case.send(case.at(FIRST_LENGTH + 100), control())
+    case.bursts(case.at(FIRST_SWAP + 20), case.cycles - 60, 0.30, short=(2, 24))
 
     rails = {"farrow": 0, "rotator": 0}
     farrow, rotate = lane.farrow, lane.rotate
@@ -646,7 +663,7 @@ def config():
     case = Case("config", 11400, 15, "two-word values without half writes, cut packets, gaps, unknown registers and wrong counts")
     e0 = start(case)
     # PEAK_MIN lies between the peak powers of the antennas in integration 1, so some results are invalid.
-    edge = case.send(case.at(20), gains(64, 8, 64, 8), tracker(2, 650000), thresholds(130, 260))
+    edge = case.send(case.at(20), gains(64, 8, 64, 8), tracker(2, 820000), thresholds(130, 260))
     case.bursts(case.at(80), case.at(8000), 0.06, short=(2, 30))
 
     # 255.0 to 256.0 and 255.75 to 256.0, with long gaps between the words
@@ -703,7 +720,7 @@ def config():
 
     registers = case.model.registers
     require(case, (registers.t_ant, registers.t_ref, registers.length) == (140, 290, 1100), "good packets took effect")
-    require(case, [r["length"] for r in case.model.integrations][:2] == [RESET_LENGTH, 9728 - RESET_LENGTH - SWEEP],
+    require(case, [r["length"] for r in case.model.integrations][:2] == [FIRST_LENGTH, -(-1100 // SWEEP) * SWEEP],
             "integration 1 used the good length")
     require(case, len(estimates(case)) == 2 and len(readouts(case)) == 1, "estimates and one readout")
     valid = [a["valid"] for a in estimates(case)[1]["antennas"]]
@@ -720,7 +737,7 @@ def readout():
     blanking = (2, 40)
 
     # A request that starts a readout 48 positions before integration 1 reaches its length
-    request = RESET_LENGTH + SWEEP + 1500 - 48
+    request = FIRST_SWAP + 1500 - 48
     case.bursts(case.at(100), case.at(request - 20), 0.10, short=blanking)
     case.advance(case.at(request - 20))
     require(case, len(case.model.integrations) == 1 and case.model.status.running_readout() is None, "idle before the request")
@@ -732,9 +749,12 @@ def readout():
     require(case, case.model.status.running_readout() is not None, "readout running at the second request")
     case.send(case.at(request + 600), control())
 
-    # A request during the drain is held to the swap
-    chunked_traffic(case, lambda m: m.drain_request is not None, 0.10, blanking)
-    case.send(case.done + 10, control())
+    # A request during the drain is held to the swap. It is sent once the trailer of readout 0 is
+    # out, because a request before that is ignored.
+    chunked_traffic(case, lambda m: m.drain_request is not None and not m.status.readout_in_flight(), 0.10, blanking)
+    edge = case.send(case.done + 10, control())
+    case.advance(edge + COMMIT_OFFSET + 8)
+    require(case, len(case.model.integrations) == 1 and case.model.readout_held, "request held in the drain")
     chunked_traffic(case, lambda m: len(m.integrations) >= 2, 0.10, blanking)
     chunked_traffic(case, lambda m: m.drain_request is not None, 0.10, blanking)
 
@@ -781,8 +801,8 @@ def unwritten():
     e0 = case.reset(case.at(1500), 3)
     edge = case.program(e0, [(400.0, 0.0, 0.3), (400.5, 0.0, -0.4), (250.0, 0.0, 0.2), (0.0, 0.0, 0.0)])
     case.send(edge, gains(128, 16, 128, 16), tracker(2, 1000), control())
-    case.bursts(case.at(600), case.at(RESET_LENGTH + SWEEP), 0.10, short=(2, 40))
-    case.bursts(case.at(RESET_LENGTH + SWEEP + 20), case.cycles - 60, 0.30, short=(2, 24))
+    case.bursts(case.at(600), case.at(FIRST_SWAP), 0.10, short=(2, 40))
+    case.bursts(case.at(FIRST_SWAP + 20), case.cycles - 60, 0.30, short=(2, 24))
     case.finish()
 
     require(case, case.model.epoch == 1, "one reset after power-up")
@@ -794,42 +814,58 @@ def unwritten():
 
 
 def commit_race():
-    case = Case("commit_race", 13100, 18, "DELAY and PHASE commits during the measured integration and around the apply position")
+    case = Case("commit_race", 14700, 18, "DELAY and PHASE commits during the measured integration and around the apply position, "
+                "estimates held until just before the next apply position")
     e0 = start(case)
     edge = case.send(case.at(20), integration(1200), gains(128, 16, 128, 16), tracker(2, 1000))
     delays_plan = [(40.0, 0.0, 0.8), (90.0, 0.0, -1.1), (150.0, 0.0, 1.5), (210.0, 0.0, -0.6)]
     # ant1 arrives almost half a turn out, so its peak lies in the left half-plane.
     phases_plan = [(0.1, 0.0, 0.02), (0.3, 0.0, 0.46), (0.6, 0.0, 0.04), (0.9, 0.0, -0.02)]
     case.program(edge, delays_plan, phases_plan)
-    case.bursts(case.at(150), case.cycles - 60, 0.10, short=(2, 40))
 
     # Integration 0 runs with the reset gains and every antenna was committed during it, so the
     # races are placed on integration 1 (from 8448) and its apply position.
-    first = RESET_LENGTH + SWEEP
+    first = FIRST_SWAP
+    length = -(-1200 // SWEEP) * SWEEP
+    second = first + length + SWEEP
+    apply = second + APPLY_OFFSET
+    next_apply = apply + length + SWEEP
+    later = -(-1400 // SWEEP) * SWEEP
+    last_apply = next_apply + later + SWEEP
+    # The blanking stops more than ant3's delay before integration 2's apply position, so no
+    # blanked sample reaches the output after it.
+    case.bursts(case.at(150), case.at(next_apply - 300), 0.10, short=(2, 40))
     case.program_delay(case.at(first + 500), 1, *delays_plan[1])
     case.program_phase(case.at(first + 800), 3, *phases_plan[3])
 
     # Commits 6 positions before, at, and 6 after the apply position of integration 1's results
-    apply = first + 1280 + SWEEP + APPLY_OFFSET
     case.program_delay(case.at(apply - 6 - COMMIT_OFFSET - 4), 3, *delays_plan[3])
     case.program_delay(case.at(apply - COMMIT_OFFSET - 4), 2, *delays_plan[2])
     case.program_phase(case.at(apply + 6 - COMMIT_OFFSET - 4), 0, *phases_plan[0])
 
     # Settings that take effect exactly at the swaps that start integrations 1 and 2
     case.packet(case.at(first - COMMIT_OFFSET - 2), *gains(160, 24, 160, 24))
-    second = first + 1280 + SWEEP
     case.packet(case.at(second - COMMIT_OFFSET - 3), *tracker(1, 4000))
 
     # A length committed 4 positions after a swap governs the integration after the next.
-    case.packet(case.at(second + 4 - COMMIT_OFFSET - 2), *integration(1300))
+    case.packet(case.at(second + 4 - COMMIT_OFFSET - 2), *integration(1400))
+
+    # Integration 2's estimates wait without a blanked slot until four positions before the next
+    # apply position, so they go out first although integration 3's results are already known.
+    # A blanked ant0 sample reaches the output 39 positions on, through the newest Farrow tap.
+    case.blank(case.at(last_apply - 4 - 39), 1, (0,))
+    case.bursts(case.at(last_apply + 40), case.cycles - 60, 0.30, short=(2, 24))
     case.finish()
 
     runs = estimates(case)
-    require(case, [run["length"] for run in runs] == [RESET_LENGTH, 1280, 1280], "three tracker runs")
+    require(case, [run["length"] for run in runs] == [FIRST_LENGTH, length, length, later], "four tracker runs")
     require(case, runs[2]["number"] == 2 and case.model.tracker_results[1]["apply"] == apply, "apply position as planned")
     flags = [[(a["valid"], a["discarded_d"], a["discarded_p"]) for a in run["antennas"]] for run in runs]
     require(case, flags[1] == [(1, 0, 0), (1, 1, 0), (1, 1, 0), (1, 1, 1)], "integration 1 discards %s" % flags[1])
     require(case, flags[2][2][1] == 1 and flags[2][3][1] == 1 and flags[2][0][2] == 1, "integration 2 discards %s" % flags[2])
+    headers = [case.status_edges[run["first"]] - case.e0 - LATENCY for run in runs]
+    require(case, [run["number"] for run in runs] == [0, 1, 2, 3] and headers[2] == last_apply - 4,
+            "integration 2's estimates sent just before the next apply position (%s)" % headers)
     quiet_end(case)
     return case
 
@@ -846,8 +882,8 @@ def sweeps():
     for count in (1, 2, 3):
         swap = after_swap(case, count, case.cycles - 1200)
         case.send(swap + 20, control())
-    case.advance_until(lambda m: any(p["kind"] == "readout" and p["number"] == 2 and p["complete"]
-                                     for p in parse_status(case.status)), case.cycles)
+    # Run until readout 2 and the estimates of integration 2 are both out.
+    case.advance_until(lambda m: sent(case, "readout", 2) and sent(case, "estimates", 2), case.cycles)
     case.finish(case.done + 300)
 
     lags = readouts(case)
