@@ -1,0 +1,66 @@
+# Set by the Makefile and tools.mk: DESIGN, BUILD_DIR, PLACED, RTL_FILES, LAGS, THREADS, SIM, PNR.
+# The checks take the netlist and database as they stand and never rebuild them.
+
+.PHONY: scan_sim xcheck broadcast_report
+
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_SEED := 1
+
+# The routed netlist and database once they exist, the placed ones before.
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(PLACED).v)
+CHECK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(PLACED).odb)
+CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/final.spef)
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+XCHECK_RTL ?= $(RTL_FILES)
+
+# CELL MODELS
+# The kit models its RVT cells only. The LVT and SLVT cells have the same functions, so
+# their models are the RVT ones under the other names, written into the build folder.
+# The primitives in them are guarded and so defined once.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+SRAM_MODELS := tb/fakeram7_256x32.v tb/fakeram_256x64.v
+NETLIST_MODELS := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+
+$(CHECK_DIR)/cells_%.v: $(CELL_MODELS)
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# $(1) run name, $(2) file list, $(3) top, $(4) pass line, $(5) options
+define simulate
+	$(SIM) sim -f $(2) --top $(3) --seed $(CHECK_SEED) --threads $(THREADS) $(5) > $(CHECK_DIR)/$(1).log 2>&1; \
+	  status=$$?; grep -v "warning" $(CHECK_DIR)/$(1).log | tail -20; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 $(CHECK_DIR)/$(1).log)" != "$(4)" ]; then \
+	    echo "$(1): failed, exit $$status, log $(CHECK_DIR)/$(1).log"; exit 1; fi
+endef
+
+# SCAN SHIFT
+scan_sim: $(NETLIST_MODELS)
+	test -s $(CHECK_NETLIST)
+	test -s $(SCAN_CHAINS)
+	python3 scripts/scan_chains_to_hex.py $(SCAN_CHAINS) $(CHECK_DIR)/scan_chains.hex --netlist $(CHECK_NETLIST)
+	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan_sim.f
+	$(call simulate,scan_sim,$(CHECK_DIR)/scan_sim.f,scan_shift_tb,SCAN PASS,-nospecify +chains=$(CHECK_DIR)/scan_chains.hex)
+	echo "scan_sim: every chain of $(CHECK_NETLIST) shifts as listed"
+
+# FOUR-STATE RESET
+# The RTL runs with the model of the clock gate cell, the netlist with every cell model.
+xcheck: $(NETLIST_MODELS)
+	test -s $(CHECK_NETLIST)
+	printf '%s\n' $(XCHECK_RTL) $(SRAM_MODELS) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck_rtl.f
+	$(call simulate,xcheck_rtl,$(CHECK_DIR)/xcheck_rtl.f,xcheck_tb,XCHECK PASS,-v $(CHECK_DIR)/cells_L.v $(if $(LAGS),-G LAGS=$(LAGS)))
+	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck_netlist.f
+	$(call simulate,xcheck_netlist,$(CHECK_DIR)/xcheck_netlist.f,xcheck_tb,XCHECK PASS,-nospecify)
+	echo "xcheck: the RTL and $(CHECK_NETLIST) leave no control output unknown after reset"
+
+# BROADCAST TREES
+BROADCAST_REPORT := $(BUILD_DIR)/reports/broadcast.txt
+
+broadcast_report:
+	mkdir -p $(CHECK_DIR)
+	test -s $(CHECK_DB)
+	rm -f $(BROADCAST_REPORT)
+	IN_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT=$(BROADCAST_REPORT) \
+	  $(PNR) -log $(CHECK_DIR)/broadcast_report.log scripts/broadcast_report.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/broadcast_report.log; exit 1; }
+	cat $(BROADCAST_REPORT)
