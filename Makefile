@@ -96,3 +96,5 @@ signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tools/checks.mk
