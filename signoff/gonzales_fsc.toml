@@ -15,6 +15,18 @@ sdc = ["constraints/gonzales_fsc_func.sdc"]
 name = "shift"
 sdc = ["constraints/gonzales_fsc_shift.sdc"]
 
+# FUNCTIONAL SCAN PORTS
+# The chains are idle in func, and their ports take the stream budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
 # SHIFT PORT BUDGETS
 # Every port gets 4 ns of the 10 ns shift period, not only the scan ports.
 [[timing.port]]
