@@ -98,3 +98,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include tools/checks.mk
+
+include flow/backend.mk

@@ -1,0 +1,56 @@
+# Included by the Makefile after tools/tools.mk, whose run_stage runs each stage.
+
+.PHONY: cts global_route detail_route finish gds views spef route
+
+BACKEND_SCRIPTS := flow/6_cts.tcl flow/7_global_route.tcl flow/8_detail_route.tcl flow/9_finish.tcl flow/10_views.tcl
+BACKEND_INPUTS := $(call stamp,$(filter-out $(BACKEND_SCRIPTS),$(FLOW_SHARED)) $(SDC_FUNC) $(SDC_SHIFT))
+
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+cts: $(BUILD_DIR)/6_cts.odb
+global_route: $(BUILD_DIR)/7_global_route.odb
+detail_route: $(BUILD_DIR)/8_detail_route.odb
+finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
+gds: $(BUILD_DIR)/final.gds
+views: $(VIEW_FILES)
+spef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
+route: finish gds views
+
+# CLOCK TREE AND ROUTING
+$(BUILD_DIR)/6_cts.odb: $(PLACED).odb $(call stamp,flow/6_cts.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,6_cts,$<,$@)
+
+$(BUILD_DIR)/7_global_route.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,flow/7_global_route.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,7_global_route,$<,$@)
+
+$(BUILD_DIR)/8_detail_route.odb: $(BUILD_DIR)/7_global_route.odb $(call stamp,flow/8_detail_route.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,8_detail_route,$<,$@)
+
+# FILL AND FINAL FILES
+# The finish stage writes the DEF and the netlist beside its checkpoint.
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_detail_route.odb $(call stamp,flow/9_finish.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,9_finish,$<,$@)
+	test -s $(BUILD_DIR)/final.def
+	test -s $(BUILD_DIR)/final.v
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+	test -s $@
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $< $@ > $(BUILD_DIR)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
+	grep "^merge_gds:" $(BUILD_DIR)/logs/merge_gds.log
+
+# VIEWS
+# Each corner is written in a session of its own, with its clock report. The
+# slow one also extracts the parasitics and writes the abstract and the constraints.
+$(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call stamp,flow/10_views.tcl scripts/clock_report.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,10_views,$<,$@)
+	cp $(BUILD_DIR)/logs/10_views.log $(BUILD_DIR)/logs/10_views_$*.log
