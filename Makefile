@@ -21,7 +21,7 @@ PLACED := $(BUILD_DIR)/5_detail_place
 # The last netlist of the flow: the placed one once a placement exists, else synthesis.
 EQUIV_NETLIST ?= $(if $(wildcard $(PLACED).odb),$(PLACED).v,$(NETLIST))
 
-.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench ci signoff clean FORCE
+.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench check_floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -81,13 +81,18 @@ early_synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff_early_synth
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# Holds the placed layout and the flow's settings to the floorplan and scan plan.
+check_floorplan: $(PLACED).def
+	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(PLACED).v --chains $(BUILD_DIR)/scan_chains.txt
 
 # CI runs the quick checks first and the layout after them.
 ci:
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
+	$(MAKE) check_floorplan
 	$(MAKE) equiv
 	$(MAKE) early
 
