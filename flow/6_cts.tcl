@@ -6,6 +6,12 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, next to the pin. The
+# scan enable is under case analysis here and keeps the tree it has.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them
 # well before the registers around them. Their clock pins are taken off the clock

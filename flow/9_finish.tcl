@@ -46,6 +46,24 @@ if {$tap_count == 0} {
   error "the taps are missing"
 }
 
+# Every signal port meets a buffer and nothing else.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      lappend unbuffered [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "[llength $unbuffered] ports meet logic with no buffer between, such as [lrange $unbuffered 0 4]"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/9_finish_$net.rpt
 }
