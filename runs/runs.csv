@@ -3,3 +3,7 @@ placement_first,first full synthesis (59616 cells),5_detail_place,11.3,0.0,-14.7
 placement_first_seeded,first full synthesis (59616 cells),5_detail_place,8.7,0.0,-14.2,0.0999 (placement),not routed,11928,61584,placement_first.rst
 placement_first_density65,first full synthesis (59616 cells),5_detail_place,9.3,0.0,-15.0,0.0985 (placement),not routed,11873,60913,placement_first.rst
 placement_make,synthesis after the tracker change (59098 cells),5_detail_place,11.6,0.0,-15.1,0.0990 (placement),not routed,11901,60451,placement_first.rst
+route_lags16,synthesis after the tracker change (59098 cells),10_views,24.5,0.0,8.5,0 (global route),0,12362,not counted,route_first.rst
+route_lags16_hold20,synthesis after the tracker change (59098 cells),7_global_route (stopped at the hold buffer limit),,,,,,,,route_first.rst
+route_first_unbuffered,synthesis at 12 lags (56186 cells),10_views,28.7,0.0,7.8,0 (global route),0,11842,not counted,route_first.rst
+route_first,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61866,route_first.rst
