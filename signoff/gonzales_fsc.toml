@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan cells after the floorplan and stitched after global placement"
+
+# NETLIST STRUCTURE
+# The configuration bit of TUSER is read on ant0 only, as the interface states.
+[[allow]]
+what = "unread_input"
+names = ["ant1_tuser[1]", "ant2_tuser[1]", "ant3_tuser[1]"]
+reason = "the configuration bit of TUSER is defined on ant0 only and is ignored on the other antennas"
