@@ -93,4 +93,5 @@ Not checked
 
 - The SRAMs have no layout in the kit, so the GDS holds them as empty cells and the decks check only their LEF pins.
 - The shift mode was timed by sign-off only. The flow repairs hold in the functional mode with the scan enable free, which covers the same chain links.
-- The timing views were written but not read back at a top level.
+- The timing views were written but not read back at a top level. The FF view gives out_tdata[0] a clock-to-output of 198 to 267 ps against 357 to 494 ps at SS, so each corner has its own delays.
+- The abstract is the bounding box of the L (206.064 x 129.6 um), since the kit's technology LEF has no OVERLAP layer. It obstructs the notch on every layer, M8 and M9 included, and elsewhere only the shapes of M1 to M7. Blocking every layer in use instead would also close M8 and M9 over the whole block, where the chip's grid runs, so the flow keeps the default.
