@@ -15,7 +15,7 @@ include tools/tools.mk
 
 STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_detail_place
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SHARED := $(filter-out $(wildcard flow/[0-9]*_*.tcl) flow/picture.tcl,$(wildcard flow/*.tcl))
 PLACED := $(BUILD_DIR)/5_detail_place
 
 # The last netlist of the flow: the placed one once a placement exists, else synthesis.
@@ -96,8 +96,12 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
-signoff: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole sign-off: every result rebuilt from the sources, the sign-off command, then
+# the project's own checks of what the command does not measure.
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) check_floorplan scan_sim xcheck broadcast_report
+	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 clean:
 	rm -rf $(BUILD_DIR)
