@@ -75,6 +75,33 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # session writes them.
 if {$corner eq "ss"} {
   write_abstract_lef $view_dir/$design.lef
+
+  # The abstract marks the notch as an obstruction on every layer. M8 and M9 belong to
+  # the chip's grid, which runs over the whole block, so their obstructions are dropped.
+  set lef_file [open $view_dir/$design.lef]
+  set lef_lines [split [read $lef_file] "\n"]
+  close $lef_file
+  set lef_file [open $view_dir/$design.lef w]
+  set in_obstruction 0
+  set layer ""
+  foreach line $lef_lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer in {M8 M9}} {
+        continue
+      }
+    }
+    if {$in_obstruction && $layer in {M8 M9} && [regexp {^\s*RECT} $line]} {
+      continue
+    }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    puts $lef_file $line
+  }
+  close $lef_file
   file copy -force $::env(SDC_FUNC) $view_dir/${design}_func.sdc
   file copy -force $::env(SDC_SHIFT) $view_dir/${design}_shift.sdc
 }
