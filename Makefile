@@ -21,7 +21,7 @@ PLACED := $(BUILD_DIR)/5_detail_place
 # The last netlist of the flow: the placed one once a placement exists, else synthesis.
 EQUIV_NETLIST ?= $(if $(wildcard $(PLACED).odb),$(PLACED).v,$(NETLIST))
 
-.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench check_floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench check_floorplan ci signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,6 +102,21 @@ signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan scan_sim xcheck broadcast_report
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
+
+# HAND-OFF
+# The views for chip integration, gathered in one folder with the pin order.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+handoff: route
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/pin_order.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
+	ls $(HANDOFF_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)
