@@ -57,7 +57,8 @@
       "+test=readout",
       "+test=unwritten",
       "+test=commit_race",
-      "+test=sweeps"
+      "+test=sweeps",
+      "+test=numbering"
     ]
   },
   "spec": "doc/specification.rst",

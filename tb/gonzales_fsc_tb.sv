@@ -3,6 +3,7 @@
 module gonzales_fsc_tb;
 
   localparam int ROWS = 32768;
+  localparam int MAX_CYCLES = 1 << 20;
   localparam int STATUS_ROWS = 4096;
   localparam int HEADER_ROWS = 16;
   localparam int REPORT_LIMIT = 8;
@@ -56,6 +57,7 @@ module gonzales_fsc_tb;
   // CASE FILES
   // A stimulus row is {3'b0, rst_n} and then, for ant0 to ant3, {1'b0, tuser, tvalid, tdata}.
   // An expected row is {1'b0, out_tvalid, out_tuser, out_tdata}.
+  // A line with the top bit set instead holds the row above it for the count in its low 16 bits.
   logic [83:0] stimulus [0:ROWS-1];
   logic [27:0] expected [0:ROWS-1];
   logic [31:0] status [0:STATUS_ROWS-1];
@@ -75,6 +77,12 @@ module gonzales_fsc_tb;
 
   // RUN STATE
   int          cycle;
+  int          stimulus_line;
+  int          stimulus_left;
+  int          expected_line;
+  int          expected_left;
+  logic [83:0] stimulus_row;
+  logic [27:0] expected_row;
   int          mismatches;
   int          status_seen;
   int          beats;
@@ -118,6 +126,8 @@ module gonzales_fsc_tb;
   // long or unreadable file is found before the run starts.
   task automatic load_case;
     string base;
+    int    total;
+    int    lines;
     base = {folder, "/", test_name};
     foreach (header[index])
       header[index] = '1;
@@ -139,7 +149,7 @@ module gonzales_fsc_tb;
     impulse_edge = int'(header[4]);
     window_start = int'(header[5]);
     window_end = int'(header[6]);
-    if (cycles < 8 || cycles >= ROWS || status_count >= STATUS_ROWS || compare_from >= cycles)
+    if (cycles < 8 || cycles >= MAX_CYCLES || status_count >= STATUS_ROWS || compare_from >= cycles)
       fail({base, ".hdr gives sizes out of range"});
     if (window_end > cycles || window_start > window_end || impulse_edge >= cycles)
       fail({base, ".hdr gives a window out of range"});
@@ -156,14 +166,43 @@ module gonzales_fsc_tb;
       $readmemh({base, ".status"}, status);
     end
 
-    for (int row = 0; row < cycles; row++) begin
-      if ((stimulus[row] & 84'hE_80000_80000_80000_80000) != 0)
-        fail($sformatf("%s.stim row %0d is missing or malformed", base, row));
-      if (expected[row][27])
-        fail($sformatf("%s.expect row %0d is missing or malformed", base, row));
+    // The lines of each file must cover the header's cycles exactly.
+    total = 0;
+    lines = 0;
+    while (total < cycles && lines < ROWS) begin
+      if (stimulus[lines] === '1)
+        fail($sformatf("%s.stim ends at line %0d, before cycle %0d", base, lines, total));
+      if (stimulus[lines][83]) begin
+        if (lines == 0 || stimulus[lines][82:16] != 0 || stimulus[lines][15:0] == 0)
+          fail($sformatf("%s.stim line %0d is a malformed repeat", base, lines));
+        total += int'(stimulus[lines][15:0]);
+      end else begin
+        if ((stimulus[lines] & 84'hE_80000_80000_80000_80000) != 0)
+          fail($sformatf("%s.stim line %0d is malformed", base, lines));
+        total++;
+      end
+      lines++;
     end
-    if (stimulus[cycles] !== '1 || expected[cycles] !== '1)
-      fail({base, ": the vector files are longer than the header says"});
+    if (total != cycles || (lines < ROWS && stimulus[lines] !== '1))
+      fail($sformatf("%s.stim does not hold exactly %0d cycles", base, cycles));
+
+    total = 0;
+    lines = 0;
+    while (total < cycles && lines < ROWS) begin
+      if (expected[lines] === '1)
+        fail($sformatf("%s.expect ends at line %0d, before cycle %0d", base, lines, total));
+      if (expected[lines][27]) begin
+        if (lines == 0 || expected[lines][26:16] != 0 || expected[lines][15:0] == 0)
+          fail($sformatf("%s.expect line %0d is a malformed repeat", base, lines));
+        total += int'(expected[lines][15:0]);
+      end else begin
+        total++;
+      end
+      lines++;
+    end
+    if (total != cycles || (lines < ROWS && expected[lines] !== '1))
+      fail($sformatf("%s.expect does not hold exactly %0d cycles", base, cycles));
+
     for (int row = 0; row < status_count; row++) begin
       if (status[row][31:24] != 0)
         fail($sformatf("%s.status row %0d is missing or malformed", base, row));
@@ -173,6 +212,29 @@ module gonzales_fsc_tb;
   endtask
 
   // DRIVE AND COMPARE
+  task automatic next_rows;
+    if (stimulus_left == 0) begin
+      if (stimulus[stimulus_line][83]) begin
+        stimulus_left = int'(stimulus[stimulus_line][15:0]);
+      end else begin
+        stimulus_row = stimulus[stimulus_line];
+        stimulus_left = 1;
+      end
+      stimulus_line++;
+    end
+    if (expected_left == 0) begin
+      if (expected[expected_line][27]) begin
+        expected_left = int'(expected[expected_line][15:0]);
+      end else begin
+        expected_row = expected[expected_line];
+        expected_left = 1;
+      end
+      expected_line++;
+    end
+    stimulus_left--;
+    expected_left--;
+  endtask
+
   task automatic drive(input logic [83:0] row);
     rst_n = row[80];
     ant0_tvalid = row[76];
@@ -194,7 +256,7 @@ module gonzales_fsc_tb;
     logic        want_valid;
     logic [1:0]  want_user;
     logic [23:0] want_data;
-    {want_valid, want_user, want_data} = expected[cycle][26:0];
+    {want_valid, want_user, want_data} = expected_row[26:0];
 
     if ($isunknown({out_tvalid, out_tuser, out_tdata}))
       mismatch("unknown output {tvalid, tuser, tdata}", {5'b0, want_valid, want_user, want_data},
@@ -246,6 +308,10 @@ module gonzales_fsc_tb;
     latency = -1;
     first_status_skew = -1;
     cycle = 0;
+    stimulus_line = 0;
+    stimulus_left = 0;
+    expected_line = 0;
+    expected_left = 0;
     scan_en = 1'b0;
     scan_in = 8'd0;
     drive('0);
@@ -267,11 +333,12 @@ module gonzales_fsc_tb;
     $display("test %s: %0d cycles, %0d status words, period %0.3f ns", test_name, cycles, status_count, period_ns);
 
     for (cycle = 0; cycle < cycles; cycle++) begin
+      next_rows();
       if (cycle >= compare_from) begin
         check();
         measure();
       end
-      drive(stimulus[cycle]);
+      drive(stimulus_row);
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
