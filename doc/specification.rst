@@ -31,7 +31,7 @@ Unit                  Copies  Function
 
 Every arithmetic stage rounds half up and saturates. Clock gates and the two SRAM types sit behind the wrappers ``clock_gate``, ``sram_256x32`` and ``sram_256x64``, so no kit cell is named in the RTL outside them.
 
-``LAGS`` is the only sizing parameter (lags per antenna, even, 12 to 24). The first synthesis sets it, see Size and outline.
+``LAGS`` is the only sizing parameter (lags per antenna, even, 12 to 24). The first synthesis set it to 12, see Size and outline.
 
 Pipeline and latency
 --------------------
@@ -42,18 +42,23 @@ The latency from an antenna port to the combined output at zero programmed delay
 Stage  Content
 =====  ======================================================================
 0      input port registers
-1-6    pairing register, SRAM write (one parity), SRAM read (the other), read data register
+1      pairing register
+2      SRAM write register (a word is written at the edge after its second sample)
 3      delay generator outputs (integer delay, fraction, phase)
-7-8    four-word window and tap selection, including the two-sample Farrow look-ahead
-9-12   Farrow coefficients and three Horner steps
-13     division by six, round and saturate
-14-15  rotator multiply, then add, round and saturate
+4      read address of the pair, from the delay of its second position
+5      SRAM read
+6      four-word window, which is also the read data register
+7-8    tap selection and tap check, including the two-sample Farrow look-ahead
+9      Farrow coefficients
+10-12  three Horner steps
+13     exact division by six, round and saturate
+14-15  rotator products, then add, round and saturate
 16     four-way sum and saturation
-17-18  two wire stages across the south strip (requantizer and correlator tap here)
+17-18  two wire stages across the south strip
 19     output registers, seen by the receiver one cycle later
 =====  ======================================================================
 
-The correlator reads the aligned antennas at stage 15 and the sums at stage 16. The requantizer registers the 4-level values at stage 17, and the lag cells accumulate at stage 18.
+The requantizer takes the aligned antennas at stage 15 and the sums at stage 16 and registers the 4-level values at stage 17. The correlator registers its inputs at stage 18, next to the lag cells, and the pre-accumulators hold the product of a position at stage 19. Every dump, drain and swap is timed by the position it belongs to, so these internal stages do not show at the ports.
 
 Delay steps
 -----------
@@ -141,10 +146,12 @@ The outline is a 1.6 : 1 rectangle of width ``W`` and height ``H`` with its nort
 
 The clock tree, repair and hold buffers add about 15% inside that core later. At the planned 7,250 um2 of cells the core is about 17,650 um2 and the box about 194 x 121 um. The flow derives the outline from the synthesized netlist, so it follows the netlist, and the regions are shares of the box.
 
+The first synthesis of the full RTL gave 59,098 cells at 16 lags and 56,186 at 12, with the lanes about 6,000 cells above the plan. Every lag count lies above 50,000, and 12 comes nearest, so the block uses ``LAGS = 12`` (runs/lags_choice.rst). The tracker then sees delay errors from -6 to +5 samples. The outline derived from it is a box of 206.1 x 129.6 um.
+
 Floorplan
 ---------
 
-Data flows west to east along the south strip below the notch, and the correlator fills the west arm above it.
+Data flows west to east along the south strip below the notch, and the correlator fills the west arm above it. The placer knows regions only as fences, which the tree and repair buffers cannot join, so the flow places freely and uses the regions to measure density. A start seeded from the regions put every unit where the table has it, but with 27% more wire and a peak routing demand near capacity (runs/placement_first.rst).
 
 ==================  ==================  ===================  ==========================================================
 Region              x                   y                    Contents
@@ -158,7 +165,7 @@ lag-sum SRAM        W/2 - 19 to W/2 - 2 H/2 + 2 to H/2 + 44  at the inside corne
 
 The antenna ports lie on the west edge of the south strip in antenna order. The output ports lie on the east edge below the notch. ``clk``, ``rst_n`` and the scan ports lie on the south edge, with ``clk`` at 0.42 W below the centroid of the L. Nothing faces the notch.
 
-The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock tree root sits near the centroid of the L, and the SRAM clock pins are hung on the register tree after it is built.
+The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder roots the tree just north of the pin, because a root buffer placed at the centroid was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). The SRAM clock pins are hung on the register tree after it is built.
 
 Vt and layers
 -------------
