@@ -171,3 +171,8 @@ Vt and layers
 -------------
 
 LVT cells are used without restriction and SLVT cells for at most 25% of the cells. Routing uses M1 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ff0c8bd, the last change to rtl/, which set ``LAGS`` to 12. The first whole sign-off runs on the routed layout called for no change to the RTL, and the bench covered 99.3% of its lines and 98.6% of its branches at that point. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
