@@ -7,4 +7,4 @@ route_lags16,synthesis after the tracker change (59098 cells),10_views,24.5,0.0,
 route_lags16_hold20,synthesis after the tracker change (59098 cells),7_global_route (stopped at the hold buffer limit),,,,,,,,route_first.rst
 route_first_unbuffered,synthesis at 12 lags (56186 cells),10_views,28.7,0.0,7.8,0 (global route),0,11842,not counted,route_first.rst
 route_first,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61866,route_first.rst
-signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global route),0,9662,61861,signoff_clean.rst
+signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_clean.rst
