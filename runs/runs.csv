@@ -8,3 +8,6 @@ route_lags16_hold20,synthesis after the tracker change (59098 cells),7_global_ro
 route_first_unbuffered,synthesis at 12 lags (56186 cells),10_views,28.7,0.0,7.8,0 (global route),0,11842,not counted,route_first.rst
 route_first,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61866,route_first.rst
 signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_clean.rst
+placement_regions_free,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61861,placement_regions.rst
+placement_regions_seeded_unbuffered,synthesis at 12 lags (56186 cells),9_finish (stopped: scan_en meets a scan flop),22.7,0.0,7.6,19 tracks (global route),0,,not counted,placement_regions.rst
+placement_regions_seeded,synthesis at 12 lags (56186 cells),10_views,17.7,0.0,8.9,15 tracks (global route),0,11933,62629,placement_regions.rst
