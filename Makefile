@@ -85,7 +85,7 @@ bench:
 
 # Holds the placed layout and the flow's settings to the floorplan and scan plan.
 check_floorplan: $(PLACED).def
-	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(PLACED).v --chains $(BUILD_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
 
 # CI runs the quick checks first and the layout after them.
 ci:
