@@ -151,7 +151,7 @@ The first synthesis of the full RTL gave 59,098 cells at 16 lags and 56,186 at 1
 Floorplan
 ---------
 
-Data flows west to east along the south strip below the notch, and the correlator fills the west arm above it. The placer knows regions only as fences, which the tree and repair buffers cannot join, so the flow places freely and uses the regions to measure density. A start seeded from the regions put every unit where the table has it, but with 27% more wire and a peak routing demand near capacity (runs/placement_first.rst).
+Data flows west to east along the south strip below the notch, and the correlator fills the west arm above it. The placer knows regions only as fences, which the tree and repair buffers cannot join, so the flow places freely and uses the regions to measure density. A start seeded from the regions put every unit where the table has it, but with 27% more wire and a peak routing demand near capacity (runs/placement_first.rst, runs/placement_regions.rst).
 
 ==================  ==================  ===================  ==========================================================
 Region              x                   y                    Contents
