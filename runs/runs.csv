@@ -11,3 +11,4 @@ signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global
 placement_regions_free,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61861,placement_regions.rst
 placement_regions_seeded_unbuffered,synthesis at 12 lags (56186 cells),9_finish (stopped: scan_en meets a scan flop),22.7,0.0,7.6,19 tracks (global route),0,,not counted,placement_regions.rst
 placement_regions_seeded,synthesis at 12 lags (56186 cells),10_views,17.7,0.0,8.9,15 tracks (global route),0,11933,62629,placement_regions.rst
+signoff_final,synthesis at 12 lags (56186 cells),sign-off (PASS),30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_final.rst
