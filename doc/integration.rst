@@ -30,7 +30,7 @@ Outline and pins
 
 The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. LEF describes a rectangle only and the kit's technology file has no overlap layer, so the abstract marks the notch as an obstruction on M1 to M7 and the device layers. M8 and M9 are left free over the whole box, notch included, for the chip's grid. The top must therefore allow the timing block to overlap the notch of the abstract, or place from the DEF outline.
 
-The pin order file is written from the routed DEF by ``scripts/pin_order.py``. In the run of commit 4d7d7f0 it gave:
+The pin order file is written from the routed DEF by ``scripts/pin_order.py``. In the sign-off run of commit d934e9a it gave:
 
 - 76 pins on the west edge, y from 45 to 63 um: the four antenna streams, ``ant3`` southmost and ``ant0`` northmost,
 - 27 pins on the east edge below the notch, y up to 53 um: ``out_tvalid``, ``out_tdata``, ``out_tuser``,
