@@ -68,3 +68,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# OUTLINE
+# Bounding box of the L at 53% starting utilization of the frozen netlist:
+# 206.064 x 129.6 um, so 26,706 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 26710
