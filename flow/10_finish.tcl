@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-stage_checkpoints 8_detail_route final
+stage_checkpoints 9_eco final
 set ::clock_tree_built 1
 load_checkpoint
 
@@ -65,7 +65,7 @@ if {[llength $unbuffered] > 0} {
 }
 
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $report_dir/9_finish_$net.rpt
+  check_power_grid -net $net -error_file $report_dir/10_finish_$net.rpt
 }
 
 # OUTPUTS

@@ -1,8 +1,8 @@
 # Included by the Makefile after tools/tools.mk, whose run_stage runs each stage.
 
-.PHONY: cts global_route detail_route finish gds views spef route
+.PHONY: cts global_route detail_route eco finish gds views spef route
 
-BACKEND_SCRIPTS := flow/6_cts.tcl flow/7_global_route.tcl flow/8_detail_route.tcl flow/9_finish.tcl flow/10_views.tcl
+BACKEND_SCRIPTS := flow/6_cts.tcl flow/7_global_route.tcl flow/8_detail_route.tcl flow/9_eco.tcl flow/10_finish.tcl flow/11_views.tcl
 BACKEND_INPUTS := $(call stamp,$(filter-out $(BACKEND_SCRIPTS),$(FLOW_SHARED)) $(SDC_FUNC) $(SDC_SHIFT))
 
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -13,6 +13,7 @@ KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 cts: $(BUILD_DIR)/6_cts.odb
 global_route: $(BUILD_DIR)/7_global_route.odb
 detail_route: $(BUILD_DIR)/8_detail_route.odb
+eco: $(BUILD_DIR)/9_eco.odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
 gds: $(BUILD_DIR)/final.gds
 views: $(VIEW_FILES)
@@ -29,10 +30,15 @@ $(BUILD_DIR)/7_global_route.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,flow/7_glob
 $(BUILD_DIR)/8_detail_route.odb: $(BUILD_DIR)/7_global_route.odb $(call stamp,flow/8_detail_route.tcl) $(BACKEND_INPUTS)
 	$(call run_stage,8_detail_route,$<,$@)
 
+# ECO
+# Runs on every routed database, and says so when it has nothing to repair.
+$(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_detail_route.odb $(call stamp,flow/9_eco.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,9_eco,$<,$@)
+
 # FILL AND FINAL FILES
 # The finish stage writes the DEF and the netlist beside its checkpoint.
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_detail_route.odb $(call stamp,flow/9_finish.tcl) $(BACKEND_INPUTS)
-	$(call run_stage,9_finish,$<,$@)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/9_eco.odb $(call stamp,flow/10_finish.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,10_finish,$<,$@)
 	test -s $(BUILD_DIR)/final.def
 	test -s $(BUILD_DIR)/final.v
 
@@ -51,6 +57,6 @@ $(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call stamp,flow/10_views.tcl scripts/clock_report.tcl) $(BACKEND_INPUTS)
-	$(call run_stage,10_views,$<,$@)
-	cp $(BUILD_DIR)/logs/10_views.log $(BUILD_DIR)/logs/10_views_$*.log
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call stamp,flow/11_views.tcl scripts/clock_report.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,11_views,$<,$@)
+	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$*.log
