@@ -16,10 +16,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
-# MODE
-# This mode times the chains alone, so the scan enable is held high.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -28,6 +24,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The scan enable is timed as data in this mode, so that its tree reaches every SE
+# pin within the budget. Both the shift and the capture paths are therefore timed.
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
