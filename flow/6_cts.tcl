@@ -7,9 +7,17 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # PORT BUFFERS
-# Every port that switches meets a buffer of its own, next to the pin. The
-# scan enable is under case analysis here and keeps the tree it has.
+# Every port that switches meets a buffer of its own, next to the pin. The port
+# buffering leaves out the scan enable, which is held by case analysis here and
+# already drives its tree, so its buffer is put in by hand at the pin.
 buffer_ports -inputs -outputs
+
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable_box [$scan_enable_port getBBox]
+set scan_enable_location [list [expr {double([$scan_enable_box xCenter]) / $dbu}] \
+  [expr {double([$scan_enable_box yCenter]) / $dbu}]]
+insert_buffer -net [[$scan_enable_port getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+  -location $scan_enable_location -buffer_name scan_en_port_buffer -net_name scan_en_tree
 detailed_placement
 
 # SRAM CLOCK PINS
