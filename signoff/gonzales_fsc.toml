@@ -1,10 +1,14 @@
 include = "signoff/gonzales_fsc.limits.toml"
 design = "design.json"
 
+# The build folder can be changed with -D build=FOLDER, to judge a trial layout.
+[vars]
+build = "build/gonzales_fsc"
+
 [files]
-synth = "build/gonzales_fsc/synth.v"
-def = "build/gonzales_fsc/final.def"
-gds = "build/gonzales_fsc/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
