@@ -2,9 +2,9 @@
 
 module gonzales_fsc_tb;
 
-  localparam int ROWS = 32768;
+  localparam int ROWS = 1 << 18;
   localparam int MAX_CYCLES = 1 << 20;
-  localparam int STATUS_ROWS = 4096;
+  localparam int STATUS_ROWS = 8192;
   localparam int HEADER_ROWS = 16;
   localparam int REPORT_LIMIT = 8;
   localparam logic [31:0] MAGIC = 32'h6f5c_0001;
@@ -88,14 +88,19 @@ module gonzales_fsc_tb;
   int          beats;
   int          latency;
   int          first_status_skew;
+  int          samples;
+  int          blanked;
+  int          estimates_seen;
+  int          readouts_seen;
+  int          lag_sums;
+  int          packet_left;
+  logic [3:0]  packet_kind;
   bit          loaded;
   bit          done;
 
-  // The caller is held after $finish, so nothing it would print next can follow the verdict.
   task automatic fail(input string reason);
     $display("BENCH FAIL: %s", reason);
-    $finish;
-    wait (1'b0);
+    $fatal(1, "bench failed");
   endtask
 
   function automatic bit readable(input string path);
@@ -211,6 +216,24 @@ module gonzales_fsc_tb;
       fail({base, ".status is longer than the header says"});
   endtask
 
+  // STATUS PACKETS
+  // The expected words are split into packets by the lengths in their headers. A readout's
+  // trailer gives the number of lag sums it carried.
+  task automatic tally(input logic [23:0] word);
+    if (packet_left == 0) begin
+      packet_kind = word[23:20];
+      packet_left = int'(word[11:0]);
+      if (packet_kind == 4'h1)
+        estimates_seen++;
+      else if (packet_kind == 4'h2)
+        readouts_seen++;
+    end else begin
+      packet_left--;
+      if (packet_left == 0 && packet_kind == 4'h2)
+        lag_sums += int'(word[6:0]);
+    end
+  endtask
+
   // DRIVE AND COMPARE
   task automatic next_rows;
     if (stimulus_left == 0) begin
@@ -273,15 +296,22 @@ module gonzales_fsc_tb;
     if (first_status_skew < 0 && (out_tuser === 2'b11) != (want_user == 2'b11))
       first_status_skew = cycle;
 
+    if (want_valid && want_user[0])
+      blanked++;
     if (!want_user[0]) begin
       if (out_tdata !== want_data)
         mismatch("out_tdata", 32'(want_data), 32'(out_tdata));
+      if (want_valid)
+        samples++;
     end else if (out_tuser === 2'b11) begin
-      if (status_seen >= status_count)
+      if (status_seen >= status_count) begin
         mismatch($sformatf("status word %0d beyond the expected %0d", status_seen, status_count), 32'hx,
                  32'(out_tdata));
-      else if (out_tdata !== status[status_seen][23:0])
-        mismatch($sformatf("status word %0d", status_seen), status[status_seen], 32'(out_tdata));
+      end else begin
+        if (out_tdata !== status[status_seen][23:0])
+          mismatch($sformatf("status word %0d", status_seen), status[status_seen], 32'(out_tdata));
+        tally(status[status_seen][23:0]);
+      end
       status_seen++;
     end else if (out_tdata !== 24'd0) begin
       mismatch("blanked slot without a status word", 32'd0, 32'(out_tdata));
@@ -307,6 +337,13 @@ module gonzales_fsc_tb;
     beats = 0;
     latency = -1;
     first_status_skew = -1;
+    samples = 0;
+    blanked = 0;
+    estimates_seen = 0;
+    readouts_seen = 0;
+    lag_sums = 0;
+    packet_left = 0;
+    packet_kind = 4'h0;
     cycle = 0;
     stimulus_line = 0;
     stimulus_left = 0;
@@ -357,8 +394,10 @@ module gonzales_fsc_tb;
     if (window_end > window_start)
       $display("FIGURE samples_per_cycle %0.3f", real'(beats) / real'(window_end - window_start));
     $display("FIGURE cycles %0d", cycles);
-    $display("test %s: %0d cycles compared, %0d status words matched", test_name, cycles - compare_from,
-             status_seen);
+    $display("test %s: %0d cycles, %0d integrations reported, %0d lag readouts, %0d lag sums compared", test_name,
+             cycles, estimates_seen, readouts_seen, lag_sums);
+    $display("test %s: %0d output samples compared, %0d blanked slots, %0d status words, %0d mismatches", test_name,
+             samples, blanked, status_seen, mismatches);
     $display("BENCH PASS");
     $finish;
   end
