@@ -122,5 +122,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include tools/checks.mk
+include tools/sustained.mk
 
 include flow/backend.mk
