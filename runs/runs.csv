@@ -12,3 +12,7 @@ placement_regions_free,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,
 placement_regions_seeded_unbuffered,synthesis at 12 lags (56186 cells),9_finish (stopped: scan_en meets a scan flop),22.7,0.0,7.6,19 tracks (global route),0,,not counted,placement_regions.rst
 placement_regions_seeded,synthesis at 12 lags (56186 cells),10_views,17.7,0.0,8.9,15 tracks (global route),0,11933,62629,placement_regions.rst
 signoff_final,synthesis at 12 lags (56186 cells),sign-off (PASS),30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_final.rst
+eco_first_global_route_margin,synthesis at 12 lags (56186 cells),8_detail_route (hold margin -5 ps at global route only),26.9,0.0,3.0,1 track (global route),0,11788,not counted,eco_first.rst
+eco_first_route,synthesis at 12 lags (56186 cells),8_detail_route (setup -20 and hold -5 ps margins at clock tree and global route),22.2,0.0,-3.3,2 tracks (global route),0,11669,59208,eco_first.rst
+eco_first,synthesis at 12 lags (56186 cells),11_views (ECO with 57 hold buffers and 1 resize),22.2,0.0,1.0,2 tracks (global route before the ECO),0,11673,59265,eco_first.rst
+eco_signoff_layout,synthesis at 12 lags (56186 cells),9_eco (nothing to repair),26.8,0.0,9.1,1 track (global route),0,11869,61861,eco_first.rst
