@@ -42,12 +42,14 @@ if {[llength $sram_clock_pins] != 5} {
 }
 
 # TREE
-# Wire values for the clock are those of M5, where the tree is routed.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+# Wire values for the clock are those of M5, where the tree is routed. Large
+# buffers drive the long upper branches and small ones the leaves, and the root
+# net gets the tree's wider spacing.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -max_skew $clock_max_skew -apply_ndr root_only
 
 # The tree begins with the buffers that the clock port drives.
 set clock_port_net [[$block findBTerm clk] getNet]
