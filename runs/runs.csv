@@ -16,3 +16,7 @@ eco_first_global_route_margin,synthesis at 12 lags (56186 cells),8_detail_route 
 eco_first_route,synthesis at 12 lags (56186 cells),8_detail_route (setup -20 and hold -5 ps margins at clock tree and global route),22.2,0.0,-3.3,2 tracks (global route),0,11669,59208,eco_first.rst
 eco_first,synthesis at 12 lags (56186 cells),11_views (ECO with 57 hold buffers and 1 resize),22.2,0.0,1.0,2 tracks (global route before the ECO),0,11673,59265,eco_first.rst
 eco_signoff_layout,synthesis at 12 lags (56186 cells),9_eco (nothing to repair),26.8,0.0,9.1,1 track (global route),0,11869,61861,eco_first.rst
+scan_enable_free,synthesis at 12 lags (56186 cells),11_views (scan_en port buffer),25.7,0.0,8.1,4 tracks (global route),0,11884,not counted,scan_enable.rst
+scan_enable_seeded,synthesis at 12 lags (56186 cells),11_views (seeded start with the scan_en port buffer),16.6,0.0,8.8,24 tracks (global route),0,11957,not counted,scan_enable.rst
+clock_tree_four_sizes,synthesis at 12 lags (56186 cells),10_finish (four buffer sizes and a BUFx24 root),27.3,0.0,7.8,5 tracks (global route),0,11846,not counted,clock_tree_trial.rst
+clock_tree_leaf40,synthesis at 12 lags (56186 cells),6_cts (four sizes with leaf clusters of 40; dropped),20.6,0.0,7.5,not routed,not routed,,not counted,clock_tree_trial.rst
