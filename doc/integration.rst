@@ -12,7 +12,7 @@ Views
 File                        Content
 ==========================  ===========================================================
 ``gonzales_fsc.gds``        layout, kit cells as instances, SRAMs as empty cells
-``gonzales_fsc.lef``        abstract (pins on M4 and M5, obstructions on M1 to M7)
+``gonzales_fsc.lef``        abstract (pins on M4, M5 and M7, obstructions over the L)
 ``gonzales_fsc_ss.lib``     timing view at SS, 0.63 V, 100 C
 ``gonzales_fsc_ff.lib``     timing view at FF
 ``gonzales_fsc.v``          routed netlist (without fill cells)
@@ -25,10 +25,31 @@ File                        Content
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares its port figures with flat timing of the routed layout. With the views written again from the layout of the sign-off pass of commit d934e9a, every figure agreed within 0.65 ps (runs/views.rst):
+
+================  ====================================  ===========  ===========
+Ports             Figure                                SS (ps)      FF (ps)
+================  ====================================  ===========  ===========
+antenna inputs    latest input, before the edge         85.7         48.0
+antenna inputs    earliest input, after the edge        151.2        100.6
+``rst_n``         latest input, before the edge         -42.3        -20.2
+``rst_n``         earliest input, after the edge        144.3        95.8
+``scan_in``       latest input, before the edge         -31.5        -17.4
+``scan_in``       earliest input, after the edge        148.6        97.6
+stream outputs    clock to output, late                 390.5        217.9
+stream outputs    clock to output, early                307.7        176.1
+``scan_out``      clock to output, late                 350.2        198.4
+``scan_out``      clock to output, early                270.6        157.9
+================  ====================================  ===========  ===========
+
+Times count from the clock edge at the clock port, with the constraints' port driver (BUFx4) on every input and 4 fF on every output, and include the 27 ps setup and 8 ps hold uncertainties. A negative latest input may arrive that long after the edge. Three antenna inputs (``tuser[1]`` of ``ant1`` to ``ant3``, which the block ignores) have no path and are left out.
+
 Outline and pins
 ----------------
 
-The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. LEF describes a rectangle only and the kit's technology file has no overlap layer, so the abstract marks the notch as an obstruction on M1 to M7 and the device layers. M8 and M9 are left free over the whole box, notch included, for the chip's grid. The top must therefore allow the timing block to overlap the notch of the abstract, or place from the DEF outline.
+The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself.
+
+LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. On the layout of the sign-off pass it found no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
 The pin order file is written from the routed DEF by ``scripts/pin_order.py``. In the sign-off run of commit d934e9a it gave:
 
@@ -67,6 +88,26 @@ Clock, reset and test
 ``rst_n`` is synchronous and registered at the port, so it needs no synchronizer at the top, only the 490 ps input budget. The block is in reset from the third edge after ``rst_n`` falls until the third edge after it rises.
 
 Scan is full scan on eight chains of about 1,433 flops each, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. The scan flops have only an inverting output, so a chain inverts its data when its length of inverting links is odd. ``build/gonzales_fsc/scan_chains.txt`` lists each chain in order, and ``make scan_sim`` shifts through every chain of the routed netlist.
+
+Broadcast and enable trees
+--------------------------
+
+``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the layout of the sign-off pass of commit d934e9a with its extracted parasitics, timed with the shift constraints of commit 16c41d8, which treat ``scan_en`` as data with a 4 ns budget:
+
+============================================  ==========  =======  ======  ======  ======  ========  =======
+Tree                                          Mode        Sources  Sinks   Levels  Fanout  Setup SS  Hold FF
+============================================  ==========  =======  ======  ======  ======  ========  =======
+freeze to the lag cells' clock gates          functional  8        48      0       7       596.7     65.8
+freeze to the products                        functional  8        693     2       59      56.1      46.2
+antenna samples                               functional  32       778     2       23      35.1      45.1
+reference stages                              functional  192      1,135   3       6       30.7      13.9
+reset stages (``pin_reset``, ``tree_reset``)  functional  2        14      3       10      576.2     18.0
+reset copies (``rst[0]`` to ``rst[12]``)      functional  13       1,295   6       63      238.8     21.7
+clock gate enables                            functional  57       57      1       2       218.8     65.8
+scan enable                                   shift       1 port   11,523  14      67      5,082.5   5.0
+============================================  ==========  =======  ======  ======  ======  ========  =======
+
+Slacks are in ps. Levels are the buffers and inverters between the source and the farthest sink, and the fanout is the largest number of loads on one net of the tree. The scan enable reaches every SE pin, those of the 11,466 scan flops and of the 57 clock gates. Its hold slack of 5.0 ps at FF is the smallest in the table. That layout predates the port buffer of ``scan_en`` (commit 99dda2d), so the tree of a new build will differ.
 
 Latency
 -------

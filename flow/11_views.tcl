@@ -60,6 +60,65 @@ read_spef $spef
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT_DB)
 
+# OCV IN THE DELAY ARCS
+# The timing model holds the derates in its setup and hold arcs but writes its
+# clock-to-output and clock tree arcs at nominal delay, up to 18 ps off flat timing
+# at SS. Those arcs are scaled here by the constraints' own derates, so the view
+# carries the block's OCV in every arc. The early arcs are the groups with an sdf_cond.
+foreach line $lines {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> side value kind]} {
+    set derate($side,$kind) $value
+  }
+}
+foreach side {early late} {
+  if {![info exists derate($side,cell)] || ![info exists derate($side,net)] || $derate($side,cell) != $derate($side,net)} {
+    error "the views need one $side derate for cells and nets alike in $::env(SDC_FUNC)"
+  }
+  set derate($side) $derate($side,cell)
+}
+
+set handle [open $::env(OUT_DB)]
+set liberty [split [read -nonewline $handle] \n]
+close $handle
+set scaled {}
+set factor ""
+set table_count 0
+foreach line $liberty {
+  if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+    set arc_type ""
+    set early 0
+    set group_tables 0
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> arc_type]} {
+  } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+    if {$group_tables > 0} {
+      error "an sdf_cond follows the delay tables of its arc in $::env(OUT_DB)"
+    }
+    set early 1
+  } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+    switch $arc_type {
+      rising_edge - falling_edge { set factor [expr {$early ? $derate(early) : $derate(late)}] }
+      max_clock_tree_path { set factor $derate(late) }
+      min_clock_tree_path { set factor $derate(early) }
+      default { error "delay table in an arc of type '$arc_type' in $::env(OUT_DB), which the views cannot derate" }
+    }
+    incr group_tables
+    incr table_count
+  } elseif {$factor ne "" && [regexp {^\s*\}} $line]} {
+    set factor ""
+  } elseif {$factor ne "" && [regexp {"([^"]*)"} $line -> values]} {
+    set values_scaled [join [lmap value [split $values ,] {format %.2f [expr {$value * $factor}]}] ,]
+    set line [string map [list "\"$values\"" "\"$values_scaled\""] $line]
+  }
+  lappend scaled $line
+}
+if {$table_count == 0} {
+  error "no clock-to-output or clock tree arc found in $::env(OUT_DB)"
+}
+set handle [open $::env(OUT_DB) w]
+puts $handle [join $scaled \n]
+close $handle
+puts "derated $table_count delay tables by $derate(early) and $derate(late)"
+
 # CLOCK REPORT
 set clock_report_file $report_dir/10_clock_$corner.rpt
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
@@ -74,34 +133,19 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # The abstract and the constraints are the same at every corner, so the slow
 # session writes them.
 if {$corner eq "ss"} {
-  write_abstract_lef $view_dir/$design.lef
-
-  # The abstract marks the notch as an obstruction on every layer. M8 and M9 belong to
-  # the chip's grid, which runs over the whole block, so their obstructions are dropped.
-  set lef_file [open $view_dir/$design.lef]
-  set lef_lines [split [read $lef_file] "\n"]
-  close $lef_file
-  set lef_file [open $view_dir/$design.lef w]
-  set in_obstruction 0
-  set layer ""
-  foreach line $lef_lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    }
-    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      if {$layer in {M8 M9}} {
-        continue
-      }
-    }
-    if {$in_obstruction && $layer in {M8 M9} && [regexp {^\s*RECT} $line]} {
-      continue
-    }
-    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set in_obstruction 0
-    }
-    puts $lef_file $line
+  # The abstract writer blocks the whole bounding box, notch included. Its obstructions
+  # are clipped to the die outline of the DEF beside the database, and M8 and M9 are
+  # left free over the whole block for the chip's grid.
+  set lef $view_dir/$design.lef
+  set box_lef $view_dir/${design}_box.lef
+  file delete -force $lef
+  write_abstract_lef $box_lef
+  set layout_def [file rootname $::env(IN_DB)].def
+  if {![file exists $layout_def]} {
+    error "$layout_def is missing, and the abstract is clipped to its outline"
   }
-  close $lef_file
+  puts [exec python3 [file join [file dirname [info script]] .. scripts clip_abstract.py] \
+    $box_lef $lef --def $layout_def --free-layers M8 M9]
   file copy -force $::env(SDC_FUNC) $view_dir/${design}_func.sdc
   file copy -force $::env(SDC_SHIFT) $view_dir/${design}_shift.sdc
 }

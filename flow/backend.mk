@@ -53,10 +53,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py
 # VIEWS
 # Each corner is written in a session of its own, with its clock report. The
 # slow one also extracts the parasitics and writes the abstract and the constraints.
+# The abstract is clipped to the die outline of final.def.
 $(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(call stamp,flow/11_views.tcl scripts/clock_report.tcl) $(BACKEND_INPUTS)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
 	$(call run_stage,11_views,$<,$@)
 	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$*.log
+
+include flow/views.mk
