@@ -1,7 +1,7 @@
 # Set by the Makefile and tools.mk: DESIGN, BUILD_DIR, PLACED, RTL_FILES, LAGS, THREADS, SIM, PNR.
 # The checks take the netlist and database as they stand and never rebuild them.
 
-.PHONY: scan_sim xcheck broadcast_report
+.PHONY: scan_sim xcheck broadcast_report check_views
 
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_SEED := 1
@@ -56,11 +56,34 @@ xcheck: $(NETLIST_MODELS)
 # BROADCAST TREES
 BROADCAST_REPORT := $(BUILD_DIR)/reports/broadcast.txt
 
+# Setup is read in a session at SS and hold in one at FF, which writes the report.
 broadcast_report:
 	mkdir -p $(CHECK_DIR)
 	test -s $(CHECK_DB)
-	rm -f $(BROADCAST_REPORT)
-	IN_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT=$(BROADCAST_REPORT) \
-	  $(PNR) -log $(CHECK_DIR)/broadcast_report.log scripts/broadcast_report.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(CHECK_DIR)/broadcast_report.log; exit 1; }
+	rm -f $(BROADCAST_REPORT) $(basename $(BROADCAST_REPORT))_setup.txt
+	for corner in ss ff; do \
+	  CORNER=$$corner IN_DB=$(CHECK_DB) SPEF=$(CHECK_SPEF) REPORT=$(BROADCAST_REPORT) \
+	    $(PNR) -log $(CHECK_DIR)/broadcast_report_$$corner.log scripts/broadcast_report.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/broadcast_report_$$corner.log; exit 1; }; \
+	done
 	cat $(BROADCAST_REPORT)
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# Per corner, one session reads the routed layout and writes its port figures, and a
+# second times the view in a wrapper and compares. The views and the flat side must
+# agree within the script's tolerance.
+check_views:
+	mkdir -p $(CHECK_DIR)
+	test -s $(BUILD_DIR)/final.odb
+	test -s $(BUILD_DIR)/final.spef
+	for corner in $(VIEW_CORNERS); do \
+	  rm -f $(CHECK_DIR)/views_$$corner.txt $(BUILD_DIR)/reports/views_$$corner.txt; \
+	  for side in flat view; do \
+	    SIDE=$$side CORNER=$$corner IN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef \
+	      VIEW=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib NETLIST=$(BUILD_DIR)/final.v \
+	      FIGURES=$(CHECK_DIR)/views_$$corner.txt REPORT=$(BUILD_DIR)/reports/views_$$corner.txt \
+	      $(PNR) -log $(CHECK_DIR)/check_views_$${side}_$$corner.log scripts/check_views.tcl > /dev/null 2>&1 \
+	      || { tail -20 $(CHECK_DIR)/check_views_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  cat $(BUILD_DIR)/reports/views_$$corner.txt; \
+	done
