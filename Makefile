@@ -90,6 +90,7 @@ check_floorplan: $(PLACED).def
 # CI runs the quick checks first and the layout after them.
 ci:
 	$(MAKE) bench
+	$(MAKE) sustained_rtl
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check_floorplan
@@ -100,7 +101,8 @@ ci:
 # the project's own checks of what the command does not measure.
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check_floorplan scan_sim xcheck broadcast_report
+	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
+	$(MAKE) sustained latency freeze_check
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # HAND-OFF
