@@ -72,7 +72,7 @@ For antenna ``a`` and lag ``l`` from ``-LAGS/2`` to ``LAGS/2 - 1`` the lag cell 
 
 Each cell has two 14-bit pre-accumulators that add and hold in one cycle. The short synchronous accumulator emptied into wider storage follows both reference documents (MMA Correlator ASIC Specification, section 2.2; Australia Telescope Correlator Chip, accumulator and result registers). The dump sequencer empties one cell into the lag-sum SRAM every four cycles, so a cell is emptied every ``16 x LAGS`` cycles and holds at most 18 x 16 x 24 = 6,912, inside the 14-bit range of 8,191.
 
-The freeze stops every pre-accumulator at once, as the blanking input of both reference chips does. It is asserted while any sample in the lag window is blanked and while the drain runs. It is registered once per antenna row, and each copy drives the clock gates of that row, one gate per lag cell, so it reaches the pre-accumulators in the same cycle as the sample it marks. A cell's gate enable is (not frozen) or (dumped now) or (reset): a frozen cell must still be cleared when it is emptied, and a synchronous reset must reach cells whose gates would otherwise be closed.
+The freeze stops every pre-accumulator at once, as the blanking input of both reference chips does. It is asserted while any sample in the lag window is blanked and while the drain runs. It is registered twice per half row of lag cells (eight copies of each kind). One copy drives the clock gates of the half row's cells, one gate per lag cell, and the other zeroes their products, so the freeze reaches the pre-accumulators in the same cycle as the sample it marks. A cell's gate enable is (not frozen) or (dumped now) or (reset): a frozen cell must still be cleared when it is emptied, and a synchronous reset must reach cells whose gates would otherwise be closed.
 
 Integrations and banks
 ----------------------
@@ -118,7 +118,7 @@ Timing budget
 At SS the period of 889 ps loses 27 ps to uncertainty, about 35 ps to the 5% OCV derate on data and clock, and about 100 ps to the scan flop's clock-to-output and setup (SDFHx1 at SS has 94 ps from clock to QN and about 28 ps of setup). About 690 ps is left for logic and wire in every stage. The critical structures are pipelined or replicated in the RTL rather than left to the placer:
 
 - the pre-accumulator add and hold (a 14-bit add and a two-way select, one stage),
-- the freeze and antenna broadcasts (one register copy per antenna row, and copies along the row),
+- the freeze and antenna broadcasts (register copies for each half row of lag cells),
 - the Farrow multiply and add (one Horner step per stage),
 - the SRAM read into the window (registered on both sides of the macro),
 - the reset fan-out (two register levels, a copy per unit).
