@@ -246,6 +246,25 @@ def read_def_vias(path):
     return vias
 
 
+def read_def_rules(path):
+    """Returns {rule: {layer: width}} for the non-default rules that the DEF defines."""
+    rules = {}
+    for words in def_statements(path, "NONDEFAULTRULES", required=False):
+        widths = {}
+        index = 2
+        while index < len(words):
+            if words[index] == "+" and words[index + 1] == "LAYER":
+                layer = words[index + 2]
+                if words[index + 3] != "WIDTH":
+                    fail(f"{path}: rule {words[1]} gives {layer} no width")
+                widths[layer] = int(words[index + 4])
+                index += 5
+            else:
+                index += 1
+        rules[words[1]] = widths
+    return rules
+
+
 # DEF orientations as rotations and mirrors about the cell's origin.
 ORIENTATIONS = {"N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
                 "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135}
@@ -269,8 +288,9 @@ class Wiring:
 
     STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 
-    def __init__(self, widths, vias, add, source):
+    def __init__(self, widths, vias, add, source, rules=None):
         self.widths, self.vias, self.add, self.source = widths, vias, add, source
+        self.rules = rules or {}
         self.count = 0
 
     def statement(self, words, special):
@@ -278,6 +298,12 @@ class Wiring:
         width = 0
         last = None
         index = 0
+        rule = {}
+        if "NONDEFAULTRULE" in words:
+            name = words[words.index("NONDEFAULTRULE") + 1]
+            if name not in self.rules:
+                fail(f"{self.source}: {words[1]} takes the rule {name}, which the DEF does not define")
+            rule = self.rules[name]
         while index < len(words):
             word = words[index]
             if word == "+" and words[index + 1] in self.STARTS or word == "NEW":
@@ -291,6 +317,13 @@ class Wiring:
                     width = self.widths.get(layer)
                     if width is None:
                         fail(f"{self.source}: {words[1]} runs on {layer}, which has no default width")
+                    # A tapered segment takes the default width, others the net's rule.
+                    if words[index] == "TAPER":
+                        index += 1
+                    elif words[index] == "TAPERRULE":
+                        fail(f"{self.source}: {words[1]} has a TAPERRULE, which this check does not read")
+                    else:
+                        width = rule.get(layer, width)
                 last = None
             elif word == "+":
                 key = words[index + 1]
@@ -462,8 +495,9 @@ def main():
 
     vias = dict(tech_vias)
     vias.update(read_def_vias(arguments.def_file))
+    rules = read_def_rules(arguments.def_file)
     for section, special in (("SPECIALNETS", True), ("NETS", False)):
-        wiring = Wiring(widths, vias, add, arguments.def_file)
+        wiring = Wiring(widths, vias, add, arguments.def_file, rules)
         for words in def_statements(arguments.def_file, section):
             wiring.statement(words, special)
         print(f"check_abstract: {wiring.count} {section.lower()} read")
