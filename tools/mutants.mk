@@ -1,0 +1,76 @@
+# MUTANT PROOFS
+# Mutants 96 and 102 of the sign-off's draw change no output, so no bench can catch them.
+# Each is patched into a copy of the RTL, and the units it touches are proved equal to the
+# unchanged ones from reset, with their other inputs free.
+.PHONY: mutants mutant_096 mutant_102
+
+MUTANT_DIR := $(BUILD_DIR)/mutants
+MUTANT_PATCHES ?= tests/mutants
+MUTANT_LAGS := $(or $(LAGS),12)
+
+ACCUMULATOR_FILES := rtl/lag_accumulator.v rtl/sram_256x64.v tests/mutants/accumulator_masked.v
+PARSER_FILES := rtl/config_parser.v rtl/config_framer.v rtl/lag_accumulator.v rtl/clock_gate.v \
+                rtl/sram_256x64.v tests/mutants/parser_accumulator.v
+TRACKER_FILES := rtl/tracker.v rtl/tracker_cordic.v rtl/tracker_divider.v rtl/tracker_multiplier.v rtl/clock_gate.v
+
+# The tracker's divider, CORDIC and multiplier are black boxes, compared at their pins, to
+# keep their arithmetic out of the proof. They are the same modules in both designs.
+TRACKER_BOXES := tracker_multiplier tracker_divider tracker_cordic
+
+# $(1) mutant number
+define mutant_copy
+	rm -rf $(MUTANT_DIR)/$(1)
+	mkdir -p $(MUTANT_DIR)/$(1)/tests
+	cp -r rtl $(MUTANT_DIR)/$(1)/
+	cp -r tests/mutants $(MUTANT_DIR)/$(1)/tests/
+	patch -p1 -s -d $(MUTANT_DIR)/$(1) < $(MUTANT_PATCHES)/$(1).patch
+endef
+
+# $(1) proof folder, $(2) source folder, $(3) top, $(4) files, $(5) black boxes
+define mutant_synthesis
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cd $(2) && TOP=$(3) FILES="$(4)" BLACKBOXES="$(5)" LAGS=$(MUTANT_LAGS) THREADS=$(THREADS) \
+	  NETLIST=$(abspath $(1))/in/net.v STAGES_DIR=$(abspath $(1))/in/stages \
+	  $(SYNTH) $(CURDIR)/tools/mutant_synth.tcl > $(abspath $(1))/synth.log 2>&1 \
+	  || { tail -20 $(abspath $(1))/synth.log; exit 1; }
+endef
+
+# Each netlist is proved against the unchanged RTL and against its own, which together
+# prove the two RTL versions equal.
+# $(1) proof folder, $(2) reference name, $(3) source folder, $(4) top, $(5) files, $(6) black boxes,
+# $(7) top of the netlist
+define mutant_proof
+	cd $(3) && $(SYNTH) ref --top $(4) -G LAGS=$(MUTANT_LAGS) $(addprefix --blackbox ,$(6)) \
+	  $(addprefix --lib ,$(LIBERTY_SS)) -o $(abspath $(1))/in/$(2).v $(5) > $(abspath $(1))/$(2).ref.log 2>&1 \
+	  || { tail -20 $(abspath $(1))/$(2).ref.log; exit 1; }
+	sed -e "s|@GOLDEN@|$(2)|g; s|@GOLDEN_TOP@|$(4)|; s|@TOP@|$(7)|; s|@THREADS@|$(THREADS)|" \
+	  -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_SS),'$(lib)',)|; s|,\]|]|" tools/mutant_equiv.yaml > $(1)/$(2).yaml
+	cd $$(realpath $(1)) && $(EQUIV) --config $(2).yaml > $(2).run.log 2>&1; \
+	  status=$$?; grep "Verdict" $(2).run.log | tail -1; \
+	  if [ $$status -ne 0 ]; then tail -8 $(2).run.log; echo "$(1): not proved against $(2), exit $$status"; exit 1; fi
+endef
+
+mutants: mutant_096 mutant_102
+
+# The mutant loads the accumulator's length in every cycle but the one before the swap pulse,
+# and the tracker reads it only with that pulse. The accumulator is proved with its length
+# output masked by the pulse, and the tracker is proved to read the length only through it.
+mutant_096:
+	$(call mutant_copy,096)
+	$(call mutant_synthesis,$(MUTANT_DIR)/096/accumulator,$(MUTANT_DIR)/096,accumulator_masked,$(ACCUMULATOR_FILES),)
+	$(call mutant_proof,$(MUTANT_DIR)/096/accumulator,unchanged,$(CURDIR),accumulator_masked,$(ACCUMULATOR_FILES),,accumulator_masked)
+	$(call mutant_proof,$(MUTANT_DIR)/096/accumulator,mutated,$(MUTANT_DIR)/096,accumulator_masked,$(ACCUMULATOR_FILES),,accumulator_masked)
+	$(call mutant_synthesis,$(MUTANT_DIR)/096/tracker,$(CURDIR),tracker_masked,$(TRACKER_FILES) tests/mutants/tracker_masked.v,$(TRACKER_BOXES))
+	$(call mutant_proof,$(MUTANT_DIR)/096/tracker,unmasked,$(CURDIR),tracker,$(TRACKER_FILES),$(TRACKER_BOXES),tracker_masked)
+	$(call mutant_proof,$(MUTANT_DIR)/096/tracker,masked,$(CURDIR),tracker_masked,$(TRACKER_FILES) tests/mutants/tracker_masked.v,$(TRACKER_BOXES),tracker_masked)
+	@echo "mutant_096: the lag accumulator and tracker equal the unchanged ones from reset"
+
+# The settings pulse reaches the lag accumulator alone, so the parser and accumulator are
+# proved together with the pulse inside.
+mutant_102:
+	$(call mutant_copy,102)
+	$(call mutant_synthesis,$(MUTANT_DIR)/102/parser,$(MUTANT_DIR)/102,parser_accumulator,$(PARSER_FILES),)
+	$(call mutant_proof,$(MUTANT_DIR)/102/parser,unchanged,$(CURDIR),parser_accumulator,$(PARSER_FILES),,parser_accumulator)
+	$(call mutant_proof,$(MUTANT_DIR)/102/parser,mutated,$(MUTANT_DIR)/102,parser_accumulator,$(PARSER_FILES),,parser_accumulator)
+	@echo "mutant_102: the configuration parser and lag accumulator equal the unchanged ones from reset"
