@@ -90,6 +90,7 @@ check_floorplan: $(PLACED).def
 # CI runs the quick checks first and the layout after them.
 ci:
 	$(MAKE) bench
+	$(MAKE) unit
 	$(MAKE) sustained_rtl
 	$(MAKE) synth
 	$(MAKE) place
@@ -102,7 +103,7 @@ ci:
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained latency freeze_check
+	$(MAKE) sustained latency freeze_check unit mutants
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # HAND-OFF
@@ -125,5 +126,7 @@ clean:
 
 include tools/checks.mk
 include tools/sustained.mk
+include tools/units.mk
+include tools/mutants.mk
 
 include flow/backend.mk
