@@ -233,17 +233,17 @@ A separator returns the parser to idle from any state and drops a packet that ha
 
 A packet completed by the configuration word taken at edge ``E0+q`` commits all its words at once, with the **effective position** ``c = q + 8``: a datapath register governs positions ``c`` and later, and a setting taken at an integration start governs the first integration that begins at or after ``c``.
 
-===========  =====  ======  ============================================================  ==========  =========
-Register     Addr   Words   Fields (word 0 first, each 16 bits)                           Reset       Effect
-===========  =====  ======  ============================================================  ==========  =========
-CONTROL      0x00   1       bit 0 requests a lag readout; other bits ignored               0           at ``c``
-INTEGRATION  0x01   2       integration length in positions, bits [15:0], [31:16]         8192        next start
-THRESHOLDS   0x02   2       ``T_ant`` in word 0 [10:0], ``T_ref`` in word 1 [12:0]        128, 256    at ``c``
-GAINS        0x03   2       word 0 ``{beta_d, alpha_d}``, word 1 ``{beta_p, alpha_p}``     0           next start
-TRACKER      0x04   3       word 0 [4:0] ``SHIFT``, ``PEAK_MIN`` in words 1 and 2         0, 1        next start
-DELAY_A      0x10+A 4       delay (unsigned, 2^-16 sample) in words 0-1, rate in 2-3      0           at ``c``
-PHASE_A      0x20+A 4       phase (2^-32 turn) in words 0-1, rate in 2-3                  0           at ``c``
-===========  =====  ======  ============================================================  ==========  =========
+===========  ======  =====  ==========================================================  ========  ==========
+Register     Addr    Words  Fields (word 0 first, each 16 bits)                         Reset     Effect
+===========  ======  =====  ==========================================================  ========  ==========
+CONTROL      0x00    1      bit 0 requests a lag readout; other bits ignored            0         at ``c``
+INTEGRATION  0x01    2      integration length in positions, bits [15:0], [31:16]       8192      next start
+THRESHOLDS   0x02    2      ``T_ant`` in word 0 [10:0], ``T_ref`` in word 1 [12:0]      128, 256  at ``c``
+GAINS        0x03    2      word 0 ``{beta_d, alpha_d}``, word 1 ``{beta_p, alpha_p}``  0         next start
+TRACKER      0x04    3      word 0 [4:0] ``SHIFT``, ``PEAK_MIN`` in words 1 and 2       0, 1      next start
+DELAY_A      0x10+A  4      delay (unsigned, 2^-16 sample) in words 0-1, rate in 2-3    0         at ``c``
+PHASE_A      0x20+A  4      phase (2^-32 turn) in words 0-1, rate in 2-3                0         at ``c``
+===========  ======  =====  ==========================================================  ========  ==========
 
 Multi-word fields are little-endian: word 0 holds bits [15:0]. A delay above 500 samples, with or without the tracker's correction, is clamped to 500. The integration length counts every position, frozen or not. A commit and a tracker result for one antenna at one position: the commit wins and the result is discarded.
 

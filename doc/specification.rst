@@ -96,12 +96,12 @@ Status packets take blanked output slots only, with ``out_tuser`` bit 1 set. The
 Memories
 --------
 
-=============================================  ===================  ===========  ===========================
-Instance                                       Macro                Size (um)    Use
-=============================================  ===================  ===========  ===========================
-``g_lane[0..3].u_delay_buffer.u_sram.u_macro`` ``fakeram7_256x32``  8.36 x 42    512 samples, two per word
-``u_lag_accumulator.u_sram.u_macro``           ``fakeram_256x64``   16.72 x 42   two banks of 4 x ``LAGS`` sums
-=============================================  ===================  ===========  ===========================
+==============================================  ===================  ==========  ==============================
+Instance                                        Macro                Size (um)   Use
+==============================================  ===================  ==========  ==============================
+``g_lane[0..3].u_delay_buffer.u_sram.u_macro``  ``fakeram7_256x32``  8.36 x 42   512 samples, two per word
+``u_lag_accumulator.u_sram.u_macro``            ``fakeram_256x64``   16.72 x 42  two banks of 4 x ``LAGS`` sums
+==============================================  ===================  ==========  ==============================
 
 The SRAMs have only a typical Liberty view, so sign-off derates them by 10%, and every SRAM timing or power figure is an estimate. A disabled read leaves the read data unknown, so read data is used only in the cycle after an enabled read. The kit's behavioural models OR each write into the old word and start unknown, so the project keeps its own models of both macros (plain overwrite, unknown data after a disabled read) for RTL and netlist simulation. For the power-grid analysis each SRAM is taken at 1.5 mW.
 
@@ -128,16 +128,16 @@ Port budgets count from the mean clock arrival at the registers. The antenna inp
 Size and outline
 ----------------
 
-==========================================================  =======
-Part (``LAGS`` = 16, planned)                                Cells
-==========================================================  =======
+============================================================  ======
+Part (``LAGS`` = 16, planned)                                 Cells
+============================================================  ======
 four lanes (input, delay buffer, generator, Farrow, rotator)  26,000
-correlator                                                   12,000
+correlator                                                    12,000
 lag accumulator                                               1,500
 tracker                                                       6,000
 combiner, requantizer, configuration, status, output, reset   4,500
-total                                                        50,000
-==========================================================  =======
+total                                                         50,000
+============================================================  ======
 
 The outline is a 1.6 : 1 rectangle of width ``W`` and height ``H`` with its northeast quarter removed for the chip's timing and time-tag block. The core is therefore ``0.75 W H``. The starting utilization of 53% counts the synthesized standard cells and the 2,107 um2 of SRAM over the L-shaped core:
 
@@ -153,15 +153,15 @@ Floorplan
 
 Data flows west to east along the south strip below the notch, and the correlator fills the west arm above it. The placer knows regions only as fences, which the tree and repair buffers cannot join, so the flow places freely and uses the regions to measure density. A start seeded from the regions put every unit where the table has it, but with 27% more wire and a peak routing demand near capacity (runs/placement_first.rst, runs/placement_regions.rst).
 
-==================  ==================  ===================  ==========================================================
-Region              x                   y                    Contents
-==================  ==================  ===================  ==========================================================
-delay-buffer row    0 to 0.29 W         0 to H/2             four delay SRAMs in a row, flipped so their pins face east
-lanes               0.29 W to 0.77 W    0 to H/2             four Farrow and rotator lanes by antenna, ``ant0`` north
-output end          0.77 W to W         0 to H/2             combiner, requantizer, status, output stage, tracker
-correlator arm      0 to W/2            H/2 to H             lag cells in four rows, lag accumulator, configuration
-lag-sum SRAM        W/2 - 19 to W/2 - 2 H/2 + 2 to H/2 + 44  at the inside corner, pins facing west
-==================  ==================  ===================  ==========================================================
+================  ===================  ===================  ==========================================================
+Region            x                    y                    Contents
+================  ===================  ===================  ==========================================================
+delay-buffer row  0 to 0.29 W          0 to H/2             four delay SRAMs in a row, flipped so their pins face east
+lanes             0.29 W to 0.77 W     0 to H/2             four Farrow and rotator lanes by antenna, ``ant0`` north
+output end        0.77 W to W          0 to H/2             combiner, requantizer, status, output stage, tracker
+correlator arm    0 to W/2             H/2 to H             lag cells in four rows, lag accumulator, configuration
+lag-sum SRAM      W/2 - 19 to W/2 - 2  H/2 + 2 to H/2 + 44  at the inside corner, pins facing west
+================  ===================  ===================  ==========================================================
 
 The antenna ports lie on the west edge of the south strip in antenna order. The output ports lie on the east edge below the notch. ``clk``, ``rst_n`` and the scan ports lie on the south edge, with ``clk`` at 0.42 W below the centroid of the L. Nothing faces the notch.
 

@@ -10,24 +10,24 @@ Results
 
 The clock tree stage's figures are its own estimate, before and after its repairs. Sign-off's come from ``--only slack,clocks`` on each routed layout.
 
-==============================================  ===================  ===================  ===================
-Figure                                          one size (BUFx12)    four sizes           four sizes, 40 a leaf
-==============================================  ===================  ===================  ===================
-clock buffers                                   469                  433                  324
-tree levels                                     6                    6                    6
-root                                            BUFx12 at 86.4, 20.8 BUFx24 at 86.5, 35.9 BUFx24 at 86.8, 50.8
-tree latency at the stage, SS (ps)              222.5 to 240.5       203.8 to 219.4       208.0 to 226.6
-register spread by the timer, OCV (ps)          54.0                 49.3                 53.8
-setup after the stage's repair (ps)             +23.3                +22.1                +20.6
-FF hold after the stage's repair (ps)           +9.5                 +8.8                 +7.5
-global route setup / FF hold (ps)               +22.4 / +10.0        +22.4 / +10.0        not run
-routed, extracted, setup / FF hold (ps)         +25.7 / +8.1         +27.3 / +7.8         not run
-sign-off setup, func, SS (ps)                   +29.8                +29.8                not run
-sign-off hold, func, FF (ps)                    +4.8                 +7.3                 not run
-sign-off mean register arrival, SS (ps)         209.4                190.8                not run
-sign-off port register skew, SS (ps)            11.4                 20.9                 not run
-sign-off clock pin slew, TT (ps)                43.3                 53.3                 not run
-==============================================  ===================  ===================  ===================
+==============================================  ======================  ======================  ======================
+Figure                                          one size (BUFx12)       four sizes              four sizes, 40 a leaf
+==============================================  ======================  ======================  ======================
+clock buffers                                   469                     433                     324
+tree levels                                     6                       6                       6
+root                                            BUFx12 at 86.4, 20.8    BUFx24 at 86.5, 35.9    BUFx24 at 86.8, 50.8
+tree latency at the stage, SS (ps)              222.5 to 240.5          203.8 to 219.4          208.0 to 226.6
+register spread by the timer, OCV (ps)          54.0                    49.3                    53.8
+setup after the stage's repair (ps)             +23.3                   +22.1                   +20.6
+FF hold after the stage's repair (ps)           +9.5                    +8.8                    +7.5
+global route setup / FF hold (ps)               +22.4 / +10.0           +22.4 / +10.0           not run
+routed, extracted, setup / FF hold (ps)         +25.7 / +8.1            +27.3 / +7.8            not run
+sign-off setup, func, SS (ps)                   +29.8                   +29.8                   not run
+sign-off hold, func, FF (ps)                    +4.8                    +7.3                    not run
+sign-off mean register arrival, SS (ps)         209.4                   190.8                   not run
+sign-off port register skew, SS (ps)            11.4                    20.9                    not run
+sign-off clock pin slew, TT (ps)                43.3                    53.3                    not run
+==============================================  ======================  ======================  ======================
 
 The four sizes took 18.6 ps off the mean arrival at the registers. Setup at SS is unchanged to the tenth of a picosecond, since the worst path lies inside one Farrow filter, where both trees share most of their branches. Hold at FF improved by 2.5 ps. The leaves now drive more pins each, so the clock pin slew rose to 53.3 ps against sign-off's limit of 60 ps, and the port registers spread over 20.9 ps against 44.5 ps allowed. The variant with leaf clusters of 40 cut 109 more buffers but made the tree slower again, and it left less setup and hold after the stage's repair, so it was not routed.
 

@@ -12,21 +12,21 @@ Every check that judges the design passed. The verdict was SIGNOFF FAIL on one i
     PASS  mutants      2 of 2 items passed, 2698 s
     SIGNOFF FAIL gonzales_fsc (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-==========================================  ==============
-Figure                                      Value
-==========================================  ==============
-setup slack, func, SS                       +30.9 ps
-hold slack, func, FF                        +8.7 ps
-setup slack, shift, SS                      +5.693 ns
-clock skew / latency / slew                 31.7 ps / 206 ps / 43 ps
-port skew                                   9.1 ps
-synthesized / placed cells                  56,181 / 61,861
-cell area, utilization with macros and taps 9,662 um2, 45.7%
-router violations, DRC markers              0, 0 (25,252 in rules that stock blocks break)
-IR drop                                     0.61%
-power at TT (SRAMs)                         57.0 mW (23.5 mW)
-coverage, lines / branches                  99.3% / 98.6%
-mutants, all / control                      100% / 85%
-==========================================  ==============
+===========================================  ==============================================
+Figure                                       Value
+===========================================  ==============================================
+setup slack, func, SS                        +30.9 ps
+hold slack, func, FF                         +8.7 ps
+setup slack, shift, SS                       +5.693 ns
+clock skew / latency / slew                  31.7 ps / 206 ps / 43 ps
+port skew                                    9.1 ps
+synthesized / placed cells                   56,181 / 61,861
+cell area, utilization with macros and taps  9,662 um2, 45.7%
+router violations, DRC markers               0, 0 (25,252 in rules that stock blocks break)
+IR drop                                      0.61%
+power at TT (SRAMs)                          57.0 mW (23.5 mW)
+coverage, lines / branches                   99.3% / 98.6%
+mutants, all / control                       100% / 85%
+===========================================  ==============================================
 
 The notes that the run printed, which say what it left out: the SRAMs are black boxes in DRC and LVS, since the kit has no layout for them; ASAP7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted; DRC ran on 55 of the die's 273 windows; 1,025 of 34,672 compare points of the RTL check rest on 20,000 random cycles rather than a proof; one set of RC rules serves both corners; power leaves out glitches, and the SRAM power is the Liberty figure plus the specification's 1.5 mW each.
