@@ -66,6 +66,11 @@ Sustained run
 
 The sustained run passed on the RTL and on the routed netlist, as its run record (Sustained run) gives in full. It covers 193,531 cycles and 24 integrations on drifting delays, with 10% blanking in bursts of 1 to 628 slots. It compared 1,152 lag sums and 167,569 output samples with no mismatch, in 8 s of simulation on the RTL and 24 s on the netlist.
 
+The release build
+-----------------
+
+``make signoff`` of commit cd533c3 ran ``make latency``, ``make freeze_check`` and ``make sustained`` on its own build. The latencies were again 20, 21, 37 and 520 cycles on the RTL and on the routed netlist, every scenario passed with 0 freeze errors, and the broadcast report of that layout gives +584.8 ps for the freeze to the gates and +63.4 ps for the freeze to the products at SS, with +63.0 ps and +44.1 ps of hold at FF (runs/signoff_release.rst).
+
 What was not checked
 --------------------
 

@@ -20,3 +20,4 @@ scan_enable_free,synthesis at 12 lags (56186 cells),11_views (scan_en port buffe
 scan_enable_seeded,synthesis at 12 lags (56186 cells),11_views (seeded start with the scan_en port buffer),16.6,0.0,8.8,24 tracks (global route),0,11957,not counted,scan_enable.rst
 clock_tree_four_sizes,synthesis at 12 lags (56186 cells),10_finish (four buffer sizes and a BUFx24 root),27.3,0.0,7.8,5 tracks (global route),0,11846,not counted,clock_tree_trial.rst
 clock_tree_leaf40,synthesis at 12 lags (56186 cells),6_cts (four sizes with leaf clusters of 40; dropped),20.6,0.0,7.5,not routed,not routed,,not counted,clock_tree_trial.rst
+signoff_release,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release.rst

@@ -58,6 +58,11 @@ The target fails on a bad input. We changed one bit of one expected lag sum word
     MISMATCH cycle 87779 status word 1658 expected 00007407 actual 00007406
     BENCH FAIL: 1 mismatches in sustained
 
+The release build
+-----------------
+
+``make signoff`` runs ``make sustained`` after the sign-off command. On the routed netlist of commit cd533c3 (scan enable port buffer, four-size clock tree and ECO stage) it printed the same lines as above, with 0 mismatches on the RTL and on the netlist (runs/signoff_release.rst).
+
 What this run does not cover
 ----------------------------
 
