@@ -98,3 +98,63 @@ Second review
      - medium
      - A request from the drain request to the swap is held and starts on the newly finished bank.
      - ``readout``: a request during the drain.
+
+Closure and hand-off review
+---------------------------
+
+A reading of the first sign-off pass (commit d934e9a) found the cases below in the constraints, the flow and the views. Each was fixed or tried, and each row names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline was not among the limits, so a layout on a larger die would pass.
+     - medium
+     - The specification's outline is a goal of the limits: a die area of at most 26,710 um2, the 206.064 x 129.6 um box of 53% starting utilization on the frozen netlist.
+     - sign-off ``goals`` in the whole run of the final commit (runs/signoff_release.rst).
+   * - C2
+     - The scan enable is held by case analysis in both modes, so its tree to the SE pins is never timed. A tree whose slowest branch needs 7 ns passes.
+     - high
+     - The shift constraints time ``scan_en`` as data with the 4 ns budget, and only the functional constraints hold it at 0.
+     - sign-off ``slack`` in the shift mode, and the scan enable row of the broadcast report (runs/scan_enable.rst, doc/integration.rst).
+   * - C3
+     - The scan enable has no port buffer, and a scan flop placed next to its pin stops the finish stage.
+     - medium
+     - The clock tree stage inserts a buffer at the ``scan_en`` pin after the port buffering, whatever the placement.
+     - the seeded placement finished with the committed flow, and the free one kept its slack within noise (runs/scan_enable.rst).
+   * - C4
+     - The flow has no ECO stage, so a routed layout that misses by a few ps, or breaks a slew or capacitance limit, can only be routed again from global route.
+     - medium
+     - A scripted ECO stage after detailed routing times both modes at SS and FF on extracted wires, sizes before buffering, reroutes only the touched nets and stops on any router violation or leftover miss. With nothing to repair it writes the database unchanged.
+     - runs/eco_first.rst: FF hold of -1.75 ps at 17 endpoints cleared to +1.05 ps with 57 buffers and one resize, and "nothing to repair" on the signed-off layout.
+   * - C5
+     - Mutants 96 (``swap_next`` inverted as the load condition of ``length_used``) and 102 (``settings_load`` stuck at 1) survive the sign-off's mutant check, and only a reading of the RTL says they change no output. The 32-bit lag-sum saturation was never simulated, since it needs over 10^8 samples at the top.
+     - medium
+     - No RTL change. Each mutant is patched into a copy of the RTL, and the units it touches are proved equal to the unchanged ones from reset with their other inputs free. A unit bench of the lag accumulator preloads its memory near both limits and checks every stored sum.
+     - ``make mutants``: six proofs, all equivalent (runs/mutants.rst). ``make unit``: 6,360 sums checked, 1,160 clamped high and 1,255 low (runs/saturation.rst).
+   * - C6
+     - The clock tree of one buffer type from a root beside the pin has 207 ps of insertion at SS, and 5% OCV on its unshared part costs margin.
+     - low
+     - Four buffer sizes with a ``BUFx24`` root and a spaced root net, kept because sign-off hold at FF improved by 2.5 ps with setup unchanged. A hand-placed trunk was not tried.
+     - runs/clock_tree_trial.rst: mean register arrival 209.4 to 190.8 ps at sign-off.
+   * - C7
+     - The design is signed off only if the whole sign-off of the final commit passes with the outline goal.
+     - high
+     - ``make signoff`` from a clean checkout, recorded with ``--record``.
+     - runs/signoff_release.rst.
+   * - H4
+     - The abstract obstructs the whole bounding box, so the chip can neither place its timing block in the notch nor route through it below M8.
+     - high
+     - The views stage clips the obstructions to the DEF outline and leaves M8 and M9 free. SIZE stays the bounding box, since the kit has no overlap layer.
+     - ``make check_abstract``: no obstruction or pin in the notch, every layout shape blocked on its layer. It fails on the old abstract and with one obstruction removed (runs/views.rst).
+   * - H5
+     - The timing views carry no OCV in their clock-to-output arcs, 18 ps late and 16 ps early off flat timing at SS, so the top reads optimistic setup and hold at the block's outputs.
+     - high
+     - The views stage scales the clock-to-output and clock tree arcs by the constraints' derates, and the top times the block's instance without a derate of its own.
+     - ``make check_views``: every port figure at SS and FF within 2 ps of flat timing. It fails on the old views (runs/views.rst).

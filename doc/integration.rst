@@ -8,38 +8,38 @@ Views
 
 ``make handoff`` rebuilds the layout from the sources and gathers the views in ``build/gonzales_fsc/handoff/``:
 
-==========================  ===========================================================
-File                        Content
-==========================  ===========================================================
-``gonzales_fsc.gds``        layout, kit cells as instances, SRAMs as empty cells
-``gonzales_fsc.lef``        abstract (pins on M4, M5 and M7, obstructions over the L)
-``gonzales_fsc_ss.lib``     timing view at SS, 0.63 V, 100 C
-``gonzales_fsc_ff.lib``     timing view at FF
-``gonzales_fsc.v``          routed netlist (without fill cells)
-``gonzales_fsc.spef``       parasitics of the routed layout
-``gonzales_fsc.def``        routed layout
-``gonzales_fsc_func.sdc``   functional constraints, 889 ps
-``gonzales_fsc_shift.sdc``  scan shift constraints, 10 ns
-``gonzales_fsc_pins.csv``   pin order: edge, index along the edge, layer, position
-==========================  ===========================================================
+==========================  =============================================  ==============================================================
+File                        Content                                        Built from
+==========================  =============================================  ==============================================================
+``gonzales_fsc.gds``        layout, SRAMs as empty cells                   the routed DEF with the kit's cell GDS (``scripts/merge_gds.py``)
+``gonzales_fsc.lef``        abstract: pins, obstructions over the L        the routed database, clipped to the DEF outline (views stage)
+``gonzales_fsc_ss.lib``     timing view at SS, 0.63 V, 100 C               the routed database, extracted parasitics, functional constraints
+``gonzales_fsc_ff.lib``     timing view at FF                              as the SS view, in a session with only FF loaded
+``gonzales_fsc.v``          routed netlist without fill cells              the finish stage
+``gonzales_fsc.spef``       parasitics of the routed layout                extraction with the kit's rules in the views stage
+``gonzales_fsc.def``        routed layout with fill                        the finish stage
+``gonzales_fsc_func.sdc``   functional constraints, 889 ps                 ``constraints/gonzales_fsc_func.sdc`` as committed
+``gonzales_fsc_shift.sdc``  scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
+``gonzales_fsc_pins.csv``   pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
+==========================  =============================================  ==============================================================
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
-The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares its port figures with flat timing of the routed layout. With the views written again from the layout of the sign-off pass of commit d934e9a, every figure agreed within 0.65 ps (runs/views.rst):
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares its port figures with flat timing of the routed layout. On the layout of commit cd533c3, every figure agreed within 1.2 ps at SS and 0.9 ps at FF (method and earlier results in runs/views.rst). The view's figures are:
 
 ================  ====================================  ===========  ===========
 Ports             Figure                                SS (ps)      FF (ps)
 ================  ====================================  ===========  ===========
-antenna inputs    latest input, before the edge         85.7         48.0
-antenna inputs    earliest input, after the edge        151.2        100.6
-``rst_n``         latest input, before the edge         -42.3        -20.2
-``rst_n``         earliest input, after the edge        144.3        95.8
-``scan_in``       latest input, before the edge         -31.5        -17.4
-``scan_in``       earliest input, after the edge        148.6        97.6
-stream outputs    clock to output, late                 390.5        217.9
-stream outputs    clock to output, early                307.7        176.1
-``scan_out``      clock to output, late                 350.2        198.4
-``scan_out``      clock to output, early                270.6        157.9
+antenna inputs    latest input, before the edge         112.3        60.7
+antenna inputs    earliest input, after the edge        142.9        97.1
+``rst_n``         latest input, before the edge         -26.6        -14.7
+``rst_n``         earliest input, after the edge        125.1        90.8
+``scan_in``       latest input, before the edge         -21.8        -15.2
+``scan_in``       earliest input, after the edge        143.7        96.6
+stream outputs    clock to output, late                 378.3        214.2
+stream outputs    clock to output, early                291.1        168.9
+``scan_out``      clock to output, late                 346.5        200.2
+``scan_out``      clock to output, early                259.4        154.6
 ================  ====================================  ===========  ===========
 
 Times count from the clock edge at the clock port, with the constraints' port driver (BUFx4) on every input and 4 fF on every output, and include the 27 ps setup and 8 ps hold uncertainties. A negative latest input may arrive that long after the edge. Three antenna inputs (``tuser[1]`` of ``ant1`` to ``ant3``, which the block ignores) have no path and are left out.
@@ -49,9 +49,9 @@ Outline and pins
 
 The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself.
 
-LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. On the layout of the sign-off pass it found no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
+LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. On the layout of commit cd533c3 it found no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
-The pin order file is written from the routed DEF by ``scripts/pin_order.py``. In the sign-off run of commit d934e9a it gave:
+The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage, and for commit cd533c3 the file gives:
 
 - 76 pins on the west edge, y from 45 to 63 um: the four antenna streams, ``ant3`` southmost and ``ant0`` northmost,
 - 27 pins on the east edge below the notch, y up to 53 um: ``out_tvalid``, ``out_tdata``, ``out_tuser``,
@@ -61,12 +61,12 @@ The pin order file is written from the routed DEF by ``scripts/pin_order.py``. I
 Supplies
 --------
 
-VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop was 0.61% (4.3 mV) with the supply fed at every M7 pin shape, in the sign-off run of the first route (runs/route_first.rst). The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
+VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop was 0.54% on VDD and 0.67% (4.7 mV) on VSS with the supply fed at every M7 pin shape, in the sign-off run of commit cd533c3. The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
 
 Power
 -----
 
-Sign-off measured 57.0 mW at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking). Of that, 23.5 mW is in the five SRAMs. Each SRAM is counted as its Liberty power (3.19 mW to 3.22 mW) plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis.
+Sign-off of commit cd533c3 measured 56.8 mW at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking). Of that, 23.5 mW is in the five SRAMs. Each SRAM is counted as its Liberty power (3.19 mW to 3.22 mW) plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis.
 
 =============================================  ====================  ================
 SRAM                                           Liberty power (mW)    Analysis (mW)
@@ -83,7 +83,7 @@ The SRAM figures rest on the kit's typical-only SRAM model and are estimates.
 Clock, reset and test
 ---------------------
 
-``clk`` enters on the south edge. The tree's insertion delay to the registers is 206 ps at SS and 123 ps at FF, with a skew of 32 ps at sign-off. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification.
+``clk`` enters on the south edge. The tree's insertion delay, the mean clock arrival at the registers, is 184.3 ps at SS and 116.4 ps at FF (views clock report of commit cd533c3), and the registers' arrivals spread over 61.2 ps at SS with OCV. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification. The timing views hold this delay in their arcs.
 
 ``rst_n`` is synchronous and registered at the port, so it needs no synchronizer at the top, only the 490 ps input budget. The block is in reset from the third edge after ``rst_n`` falls until the third edge after it rises.
 
@@ -92,22 +92,22 @@ Scan is full scan on eight chains of about 1,433 flops each, ``scan_in[i]`` to `
 Broadcast and enable trees
 --------------------------
 
-``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the layout of the sign-off pass of commit d934e9a with its extracted parasitics, timed with the shift constraints of commit 16c41d8, which treat ``scan_en`` as data with a 4 ns budget:
+``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the layout of commit cd533c3 with its extracted parasitics. The shift constraints time ``scan_en`` as data with a 4 ns budget:
 
 ============================================  ==========  =======  ======  ======  ======  ========  =======
 Tree                                          Mode        Sources  Sinks   Levels  Fanout  Setup SS  Hold FF
 ============================================  ==========  =======  ======  ======  ======  ========  =======
-freeze to the lag cells' clock gates          functional  8        48      0       7       596.7     65.8
-freeze to the products                        functional  8        693     2       59      56.1      46.2
-antenna samples                               functional  32       778     2       23      35.1      45.1
-reference stages                              functional  192      1,135   3       6       30.7      13.9
-reset stages (``pin_reset``, ``tree_reset``)  functional  2        14      3       10      576.2     18.0
-reset copies (``rst[0]`` to ``rst[12]``)      functional  13       1,295   6       63      238.8     21.7
-clock gate enables                            functional  57       57      1       2       218.8     65.8
-scan enable                                   shift       1 port   11,523  14      67      5,082.5   5.0
+freeze to the lag cells' clock gates          functional  8        48      0       7       584.8     63.0
+freeze to the products                        functional  8        693     2       59      63.4      44.1
+antenna samples                               functional  32       778     2       23      32.8      51.0
+reference stages                              functional  192      1,136   3       6       32.3      16.5
+reset stages (``pin_reset``, ``tree_reset``)  functional  2        14      3       10      581.2     25.8
+reset copies (``rst[0]`` to ``rst[12]``)      functional  13       1,295   6       63      232.3     18.9
+clock gate enables                            functional  57       57      1       2       211.0     63.0
+scan enable                                   shift       1 port   11,523  15      67      5,060.6   8.8
 ============================================  ==========  =======  ======  ======  ======  ========  =======
 
-Slacks are in ps. Levels are the buffers and inverters between the source and the farthest sink, and the fanout is the largest number of loads on one net of the tree. The scan enable reaches every SE pin, those of the 11,466 scan flops and of the 57 clock gates. Its hold slack of 5.0 ps at FF is the smallest in the table. That layout predates the port buffer of ``scan_en`` (commit 99dda2d), so the tree of a new build will differ.
+Slacks are in ps. Levels are the buffers and inverters between the source and the farthest sink, and the fanout is the largest number of loads on one net of the tree. The scan enable reaches every SE pin, those of the 11,466 scan flops and of the 57 clock gates, through its port buffer and a tree that repair built for slew and load. Its depth of 15 levels costs nothing at the 10 ns shift period.
 
 Latency
 -------
