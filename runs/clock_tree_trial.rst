@@ -1,7 +1,7 @@
 Clock tree trial
 ================
 
-The tree of the sign-off pass of commit d934e9a was built from one buffer type (``BUFx12``) with a ``BUFx12`` root beside the clock pin. Its insertion delay was 206.9 ps at SS and its register skew with OCV 62.6 ps (views clock report). With 5% OCV on the part of the tree that two registers do not share, a long tree costs setup and hold margin. We made one attempt to shorten it: a ``BUFx24`` root, four buffer sizes (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``) so that large cells drive the long upper branches and small ones the leaves, and the tree's non-default rule (double spacing) on the root net. A second variant, the same with leaf clusters of 40 sinks, was judged at the clock tree stage and dropped.
+The tree of the sign-off pass of commit d934e9a was built from one buffer type (``BUFx12``) with a ``BUFx12`` root beside the clock pin. Its insertion delay was 206.9 ps at SS and its register skew with OCV 62.6 ps (views clock report). With 5% OCV on the part of the tree that two registers do not share, a long tree costs setup and hold margin. One attempt was made to shorten it: a ``BUFx24`` root, four buffer sizes (``BUFx8``, ``BUFx12``, ``BUFx16f`` and ``BUFx24``) so that large cells drive the long upper branches and small ones the leaves, and the tree's non-default rule (double spacing) on the root net. A second variant, the same with leaf clusters of 40 sinks, was judged at the clock tree stage and dropped.
 
 All three trees were built on the placement of the run record Scan enable timed and buffered (``BUILD_DIR=build/scanen``, port buffer included), from copies of the clock tree stage kept outside the repository, and the kept variant was then routed with the committed stages. The flow keeps the multi-size tree (commit dc06dd4).
 

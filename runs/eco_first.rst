@@ -1,14 +1,14 @@
 First ECO after detailed routing
 ================================
 
-The ECO stage takes the routed layout, times it on extracted wires in the functional and shift modes at SS and FF, and repairs what fails with as few cell changes as it can. Only the nets that the repair touched are routed again. We ran it on two routed layouts of the 12-lag netlist: one routed with lowered repair margins, where hold fails at FF, and the layout of the sign-off build, which passes. Both runs read the constraints of commit 48d8d23, whose shift mode times the scan enable as data, and used four threads.
+The ECO stage takes the routed layout, times it on extracted wires in the functional and shift modes at SS and FF, and repairs what fails with as few cell changes as it can. Only the nets that the repair touched are routed again. It was run on two routed layouts of the 12-lag netlist: one routed with lowered repair margins, where hold fails at FF, and the layout of the sign-off build, which passes. Both runs read the constraints of commit 48d8d23, whose shift mode times the scan enable as data, and used four threads.
 
 In each mode the stage repairs limits first, then setup by sizing and threshold swaps, then setup with buffers where sizing fell short, and last hold at the endpoints under a 1 ps margin. It runs func, shift and func again. Every cell that keeps its master is locked while the new and resized cells are legalized, and a net is routed again when its pins changed or one of its cells was added, resized or moved. Each mode has constraints of its own, read after the parasitics. Read over the functional constraints, the shift mode would keep the case analysis on ``scan_en``.
 
 A layout that misses hold
 -------------------------
 
-We rebuilt the clock tree and global route from the placed database of the sign-off build, with temporary copies of the two stage scripts outside the repository, and routed the result with the detailed-route stage as committed. Only the repair margins were changed:
+The clock tree and global route were rebuilt from the placed database of the sign-off build, with temporary copies of the two stage scripts outside the repository, and the result was routed with the detailed-route stage as committed. Only the repair margins were changed:
 
 =================  =====================  =====================
 Stage              Committed (ps)         This layout (ps)
@@ -49,7 +49,7 @@ What the ECO changed
 
 The functional pass found nothing for limits or setup. Hold repair took 56 endpoints under the 1 ps margin and cleared them with 57 buffers (``BUFx2_ASAP7_75t_L``) and one resize, the port buffer ``input2343`` from ``BUFx3_ASAP7_75t_SL`` to ``BUFx4_ASAP7_75t_L``. The shift pass and the second functional pass changed nothing. No cell was removed, and no locked cell moved. The placer found every new buffer already on a legal site.
 
-The stage routed 116 nets again, the 57 new ones and 59 whose pins changed. The router started from 3 violations and ended with none. We compared the DEF of the layout before and after the ECO net by net, and no net outside those 116 changed its wiring. Cell area went from 11,669 to 11,673 um2.
+The stage routed 116 nets again, the 57 new ones and 59 whose pins changed. The router started from 3 violations and ended with none. A net-by-net comparison of the layout's DEF before and after the ECO showed that no net outside those 116 changed its wiring. Cell area went from 11,669 to 11,673 um2.
 
 ==============  ============  =============  ===========  ============
 Mode, corner    Setup before  Setup after    Hold before  Hold after
@@ -80,7 +80,7 @@ The database it writes is identical, byte for byte, to the one it read. The shif
 Sizing before buffering
 -----------------------
 
-Neither layout fails setup, so we also ran the stage on the sign-off layout with a copy of the functional constraints whose setup uncertainty is 60 ps instead of 27. That is a test of the stage and not a layout result. SS setup was -6.21 ps at 23 endpoints. The sizing pass closed it alone with 21 threshold swaps from LVT to SLVT and two larger cells, and no buffer was added. The stage routed 102 nets again with no violation left, and SS setup came out at +0.09 ps.
+Neither layout fails setup, so the stage was also run on the sign-off layout with a copy of the functional constraints whose setup uncertainty is 60 ps instead of 27. That is a test of the stage and not a layout result. SS setup was -6.21 ps at 23 endpoints. The sizing pass closed it alone with 21 threshold swaps from LVT to SLVT and two larger cells, and no buffer was added. The stage routed 102 nets again with no violation left, and SS setup came out at +0.09 ps.
 
 Checks of the stage
 -------------------
@@ -114,6 +114,6 @@ Not checked
 
 - Sign-off was not run on the repaired layout, so its slack, DRC and LVS after the ECO are unknown. The gap between the stage's reading and the detailed-route stage's (-1.75 against -3.32 ps at FF) was not compared with sign-off's.
 - Neither the limit repair nor setup buffering has met a real violation. Every run had no slew, capacitance or fanout violator, and sizing alone closed the setup test.
-- We did not establish whether a repair under one mode also weighs the other mode's scenes. In this run the failing endpoints were the same in both modes.
+- Whether a repair under one mode also weighs the other mode's scenes was not established. In this run the failing endpoints were the same in both modes.
 - The repaired netlist was not checked for equivalence. The ECO adds buffers and resizes cells only.
 - Both layouts predate the port buffer that the clock-tree stage now gives the scan enable.

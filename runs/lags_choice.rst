@@ -1,7 +1,7 @@
 Lag count from the first synthesis
 ==================================
 
-The specification plans 16 lags per antenna and accepts 12 to 24 after the first synthesis, taking the value whose placed cell count comes nearest the planned 50,000 cells. We synthesized the full RTL at SS (``make synth LAGS=N``, netlist of commit dd2c685) at four lag counts.
+The specification plans 16 lags per antenna and accepts 12 to 24 after the first synthesis, taking the value whose placed cell count comes nearest the planned 50,000 cells. The full RTL was synthesized at SS (``make synth LAGS=N``, netlist of commit dd2c685) at four lag counts.
 
 ====  =================  =========  ==========  ======================================
 LAGS  Synthesized cells  Registers  Area (um2)  Placed cells

@@ -1,7 +1,7 @@
 Latency and blanking
 ====================
 
-We measured the latency from the antenna ports to the combined output at four programmed delays, and checked that blanked samples stay out of the lag sums and that the freeze reaches every pre-accumulator with the sample it marks. Each figure below names the run that gave it. The netlist runs use a copy of ``final.v`` from the sign-off build of commit d934e9a, with the kit's cell models and the project's SRAM models, without timing. Every simulation ran on three threads with seed 1.
+The latency from the antenna ports to the combined output was measured at four programmed delays, and the runs checked that blanked samples stay out of the lag sums and that the freeze reaches every pre-accumulator with the sample it marks. Each figure below names the run that gave it. The netlist runs use a copy of ``final.v`` from the sign-off build of commit d934e9a, with the kit's cell models and the project's SRAM models, without timing. Every simulation ran on three threads with seed 1.
 
 Latency
 -------
@@ -22,7 +22,7 @@ The latency at zero delay is 20 cycles on both, against the specification's fixe
 Blanked samples and the lag sums
 --------------------------------
 
-The reference model freezes the correlator at every position whose lag window holds a blanked combined sample, so a blanked sample adds nothing to any lag sum. The bench compares every lag sum of every readout bit for bit with the model. To see that this comparison would catch a correlator that counts blanked samples, we ran the ``workload`` scenario once through a variant of the model whose freeze ignores blanking. All 48 lag sums of its readout then differ from the committed expected ones.
+The reference model freezes the correlator at every position whose lag window holds a blanked combined sample, so a blanked sample adds nothing to any lag sum. The bench compares every lag sum of every readout bit for bit with the model. To see that this comparison would catch a correlator that counts blanked samples, the ``workload`` scenario was run once through a variant of the model whose freeze ignores blanking. All 48 lag sums of its readout then differ from the committed expected ones.
 
 ``make freeze_check`` ran the ten scenarios of the bench on the RTL, and ``make sustained`` ran the sustained case on the RTL and the routed netlist. Every run passed with no mismatch:
 
@@ -42,16 +42,16 @@ numbering      11,110          48                 40,527             0
 sustained      25,931          1,152              32,432             0
 =============  ==============  =================  =================  ===============
 
-Every scenario blanks, and all but ``commit_race`` compare lag sums after blanking. The ``readout`` count holds one sum of an aborted readout. The figures are the same for ``sustained`` on the routed netlist, except that the netlist has no freeze check (see below). The sign-off also runs the ten scenarios on the synthesized and routed netlists. We did not repeat that here.
+Every scenario blanks, and all but ``commit_race`` compare lag sums after blanking. The ``readout`` count holds one sum of an aborted readout. The figures are the same for ``sustained`` on the routed netlist, except that the netlist has no freeze check (see below). The sign-off also runs the ten scenarios on the synthesized and routed netlists. That was not repeated here.
 
 Freeze timing
 -------------
 
 The RTL keeps the freeze in two registers per half row of lag cells, eight of each. Both are loaded at stage 18. One drives the clock gates of the half row's six cells and the other zeroes their products, and the cells take the product at stage 19.
 
-The bench had no check of this, so we added one (``tb/freeze_check.sv``), bound into the lag correlator in the RTL runs of ``make sustained``, ``make latency`` and ``make freeze_check``. The sign-off's bench may not look inside the design, so the check is not part of it. At every position after the reset has left the pipeline, it works out the freeze from the blank flags of the last 12 positions and the drain, and the correlator's freeze must equal it. Two edges later, when the cells take that position's product, each of the 48 cells must keep both sums if the position is frozen, or clear them if the cell is dumped at that edge. Over the sustained run it judged 193,484 positions, 32,432 of them frozen, and found 1,548,630 held and 8,106 cleared cell sums correct.
+The bench had no check of this, so one was added (``tb/freeze_check.sv``), bound into the lag correlator in the RTL runs of ``make sustained``, ``make latency`` and ``make freeze_check``. The sign-off's bench may not look inside the design, so the check is not part of it. At every position after the reset has left the pipeline, it works out the freeze from the blank flags of the last 12 positions and the drain, and the correlator's freeze must equal it. Two edges later, when the cells take that position's product, each of the 48 cells must keep both sums if the position is frozen, or clear them if the cell is dumped at that edge. Over the sustained run it judged 193,484 positions, 32,432 of them frozen, and found 1,548,630 held and 8,106 cleared cell sums correct.
 
-We made the freeze copies of the last half row one cycle late in a copy of the correlator. In the ``workload`` scenario the check then reported 240 errors, the first eight of them in cells 42 to 47 (the six cells of that half row), and the bench's lag sums mismatched as well.
+In a copy of the correlator, the freeze copies of the last half row were made one cycle late. In the ``workload`` scenario the check then reported 240 errors, the first eight of them in cells 42 to 47 (the six cells of that half row), and the bench's lag sums mismatched as well.
 
 On the layout, the broadcast report of the sign-off build of commit d934e9a gives the worst setup slack at a sink of each freeze tree, with extracted parasitics::
 

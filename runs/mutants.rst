@@ -14,7 +14,7 @@ Mutant 96 reloads ``length_used`` from ``drained_length`` in every cycle except 
 
 Mutant 102 makes the lag accumulator copy the parser's settings registers in every cycle. The registers change only on a write, and every write raises ``settings_load`` in the next cycle, which is when the unchanged design copies them. The copies agree in every cycle, and ``settings_load`` has no other reader.
 
-No bench can catch either mutant, so we proved both equal to the RTL instead of adding a scenario.
+No bench can catch either mutant, so both were proved equal to the RTL in place of a new scenario.
 
 The check
 ---------
@@ -26,7 +26,7 @@ The two mutants need different units:
 - For mutant 102 the unit is the parser and the lag accumulator together (tests/mutants/parser_accumulator.v). Every output of both is compared, and only the settings pulse between them is internal. It reaches nothing else in the top.
 - For mutant 96 the proof is split in two. The lag accumulator is proved with its ``length_used`` output shown only while ``swap`` is high (tests/mutants/accumulator_masked.v). The tracker is proved equal to a tracker that is given ``length_used`` only while ``swap`` is high (tests/mutants/tracker_masked.v), so it never reads the length at any other time. The tracker's divider, CORDIC and multiplier are black boxes in that proof, compared at their pins, to keep their arithmetic out of it. They are the same modules in both designs.
 
-We first tried mutant 96 in one piece, on the whole top and then on the accumulator and tracker together. Seven such runs ended without an answer when their budgets of 15 to 25 minutes ran out. One more found a difference at a black box's input in the first cycle after reset. It did not recur once synthesis kept every register, so we take it to come from unreset registers that synthesis had merged, and the netlists of the proofs are now synthesized with every register kept.
+Mutant 96 was first tried in one piece, on the whole top and then on the accumulator and tracker together. Seven such runs ended without an answer when their budgets of 15 to 25 minutes ran out. One more found a difference at a black box's input in the first cycle after reset. It did not recur once synthesis kept every register, so it is taken to come from unreset registers that synthesis had merged, and the netlists of the proofs are now synthesized with every register kept.
 
 Result
 ------
@@ -51,12 +51,12 @@ The recipe ends with::
 
 Mutants 96 and 102 therefore change no output of the block after a reset of two cycles or more.
 
-The check fails on a bad input. We gave it two patches that do change behaviour: ``length_used`` loaded from ``counted`` at the swap, and ``settings_load`` stuck at 0. Both proofs against the unchanged RTL ended as not equivalent (exit 1), the recipe stopped, and the checker named the ``length_used`` registers and ``measured_peak_min`` as the points that differ. A missing patch also stops the recipe.
+The check fails on a bad input. It was given two patches that do change behaviour: ``length_used`` loaded from ``counted`` at the swap, and ``settings_load`` stuck at 0. Both proofs against the unchanged RTL ended as not equivalent (exit 1), the recipe stopped, and the checker named the ``length_used`` registers and ``measured_peak_min`` as the points that differ. A missing patch also stops the recipe.
 
 What this does not cover
 ------------------------
 
 - The sign-off's own mutant check is unchanged and still lists both mutants as survivors, since its proof does not finish. Its figures stay at 100% and 90% caught.
-- The split into units rests on how the top connects them: ``settings_load`` goes only to the lag accumulator, and ``length_used`` only to the tracker. We read this from rtl/gonzales_fsc.v and did not prove it.
+- The split into units rests on how the top connects them: ``settings_load`` goes only to the lag accumulator, and ``length_used`` only to the tracker. This was read from rtl/gonzales_fsc.v and not proved.
 - The tracker's divider, CORDIC and multiplier are taken to give equal outputs for equal inputs, as the same modules do in both designs.
 - The proofs are at ``LAGS`` = 12.

@@ -1,7 +1,7 @@
 First placement of the full netlist
 ===================================
 
-We ran the five layout stages by hand on the netlist of the first synthesis of the full RTL (59,616 cells, 11,842 registers, 8,592 um2 of cells). The whole flow took 51 s on four threads. The synthesized area is 19% above the 7,250 um2 of the plan, so the outline grew with it. The core box is 207.36 x 129.60 um (plan 194 x 121) and the L covers 20,155 um2, which puts the synthesized cells and the 2,107 um2 of SRAM at 53.08%.
+The five layout stages were run by hand on the netlist of the first synthesis of the full RTL (59,616 cells, 11,842 registers, 8,592 um2 of cells). The whole flow took 51 s on four threads. The synthesized area is 19% above the 7,250 um2 of the plan, so the outline grew with it. The core box is 207.36 x 129.60 um (plan 194 x 121) and the L covers 20,155 um2, which puts the synthesized cells and the 2,107 um2 of SRAM at 53.08%.
 
 .. image:: placement_first.png
 
@@ -49,7 +49,7 @@ The delay row is above the plan's 48% to 58% because 36% of it is SRAM. The othe
 
 The units did not go where the plan puts them. Their registers keep their hierarchical names, and their centres show that the placer put the four correlator rows in the output end (0.78 W to 0.93 W, south strip), the tracker in the correlator arm (0.28 W, 0.73 H), and the Farrow filter and rotator of lane 0 in the arm as well (0.04 W to 0.14 W, 0.8 H). Lanes 1 to 3 stay in the lanes region, though not in antenna order.
 
-To see what following the plan costs, we ran global placement once from a seeded start. Each register of a unit was put at a random place in its planned region (lanes in antenna bands, ant0 northmost, correlator rows stacked in the arm, tracker with the output end), every other cell at the mean of its placed neighbours, and global placement then started from these places. The units then sat where the plan has them, with more wire and more congestion. We also ran the fixed density of 0.65 that the flow had used before.
+To see what following the plan costs, global placement was run once from a seeded start. Each register of a unit was put at a random place in its planned region (lanes in antenna bands, ant0 northmost, correlator rows stacked in the arm, tracker with the output end), every other cell at the mean of its placed neighbours, and global placement then started from these places. The units then sat where the plan has them, with more wire and more congestion. Global placement was also run with the fixed density of 0.65 that the flow had used before.
 
 =======================================  ==========  =======================  ===================
 Figure                                   Free start  Seeded start (plan)      Free, density 0.65
@@ -62,7 +62,7 @@ SLVT share of cells                      10.5%       14.9%                    11
 cells after repair                       60,879      61,584                   60,913
 =======================================  ==========  =======================  ===================
 
-The seeded start meets timing too, but its 27% more wire and its peak routing demand near the capacity of the die are a poor trade for a layout that meets timing without it. We keep the free start, and the uniform density, which gives the lowest peak demand. The seeded start is not part of the flow.
+The seeded start meets timing too, but its 27% more wire and its peak routing demand near the capacity of the die are a poor trade for a layout that meets timing without it. The flow keeps the free start, and the uniform density, which gives the lowest peak demand. The seeded start is not part of the flow.
 
 Floorplan check
 ---------------

@@ -1,7 +1,7 @@
 Placement seeded from the floorplan regions
 ===========================================
 
-We placed the 12-lag netlist (56,186 cells, 11,466 registers) from a start seeded by the floorplan regions and routed it, beside a free start of the same netlist. Both layouts route with no violation and pass the slack, clocks, electrical, routing and placement checks of sign-off. The seeded start puts the units where the plan has them, but it costs 28% more routed wire, 6.7 ps of setup slack at sign-off and a global route overflow at the inside corner of the notch. It also needed a buffer on the scan enable that the flow does not insert. The flow keeps the free start, and the seeded start stays in ``flow/3_global_place.tcl`` behind ``PLACE_FROM_REGIONS=1``, off by default.
+The 12-lag netlist (56,186 cells, 11,466 registers) was placed from a start seeded by the floorplan regions and routed, beside a free start of the same netlist. Both layouts route with no violation and pass the slack, clocks, electrical, routing and placement checks of sign-off. The seeded start puts the units where the plan has them, but it costs 28% more routed wire, 6.7 ps of setup slack at sign-off and a global route overflow at the inside corner of the notch. It also needed a buffer on the scan enable that the flow does not insert. The flow keeps the free start, and the seeded start stays in ``flow/3_global_place.tcl`` behind ``PLACE_FROM_REGIONS=1``, off by default.
 
 .. image:: placement_regions.png
 
@@ -35,7 +35,7 @@ The seeded flow first stopped at the finish stage::
 
     Error: 9_finish.tcl, 65 1 ports meet logic with no buffer between, such as scan_en
 
-The seeded start puts lane 3's phase rotator next to the ``scan_en`` pin. The scan enable tree built at detailed placement then left one scan enable pin (``g_lane[3].u_phase_rotator.q_cosine[7]``) on the port net beside the first tree buffer. The clock tree stage buffers every port but ``scan_en``, which the constraints hold constant. For this comparison we inserted one ``BUFx4f`` after the port, in a copy of the clock tree stage kept outside the repository, and ran the rest of the flow from there. The routed figures below are from that run. The first attempt, without the buffer, had routed at +22.7 ps setup and +7.6 ps hold, so a single buffer moves the routed slack by about 5 ps.
+The seeded start puts lane 3's phase rotator next to the ``scan_en`` pin. The scan enable tree built at detailed placement then left one scan enable pin (``g_lane[3].u_phase_rotator.q_cosine[7]``) on the port net beside the first tree buffer. The clock tree stage buffers every port but ``scan_en``, which the constraints hold constant. For this comparison one ``BUFx4f`` was inserted after the port, in a copy of the clock tree stage kept outside the repository, and the rest of the flow was run from there. The routed figures below are from that run. The first attempt, without the buffer, had routed at +22.7 ps setup and +7.6 ps hold, so a single buffer moves the routed slack by about 5 ps.
 
 Results
 -------
@@ -120,7 +120,7 @@ correlator    6,496      58.7%       59.0%
 Decision
 --------
 
-The seeded start closes, but with less margin everywhere than the free start: 6.7 ps less setup slack at sign-off (9.1 ps less on the extracted route), 0.4 ps less hold, an overflow at global route where the free start has none, and 28% more wire, which costs power that was not measured. Its better slack after global placement is gone once repair has run. It would also need the scan enable buffered at its port before it can be the default. What it buys is the picture of the plan, and no check reads that, because the regions are guides and the densities come out the same. We keep the free start.
+The seeded start closes, but with less margin everywhere than the free start: 6.7 ps less setup slack at sign-off (9.1 ps less on the extracted route), 0.4 ps less hold, an overflow at global route where the free start has none, and 28% more wire, which costs power that was not measured. Its better slack after global placement is gone once repair has run. It would also need the scan enable buffered at its port before it can be the default. What it buys is the picture of the plan, and no check reads that, because the regions are guides and the densities come out the same. The flow keeps the free start.
 
 Not checked
 -----------

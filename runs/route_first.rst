@@ -1,7 +1,7 @@
 First route to GDS
 ==================
 
-We took the 12-lag netlist (56,186 cells, 11,466 registers) through the new back-end stages with ``make route``: clock tree, global route, detailed route, fill, the GDS and the timing views at SS and FF. The whole flow from synthesis to the views took about five minutes on four threads, and two runs from the same netlist gave the same figures. The layout routes with no violation and meets setup and hold at both corners.
+The 12-lag netlist (56,186 cells, 11,466 registers) went through the new back-end stages with ``make route``: clock tree, global route, detailed route, fill, the GDS and the timing views at SS and FF. The whole flow from synthesis to the views took about five minutes on four threads, and two runs from the same netlist gave the same figures. The layout routes with no violation and meets setup and hold at both corners.
 
 .. image:: route_first.png
 
@@ -39,14 +39,14 @@ register skew, early to late with OCV   62.6            37.5
 SRAM pins against the register mean     +10.7 to +21.3  +4.4 to +13.2
 ======================================  ==============  ==============
 
-Sign-off reads a clock skew of 31.7 ps, a latency of 206 ps and a clock slew of 43 ps, and passes its clock checks. The first tree buffer stands at (86.4, 20.8) um, straight north of the clock pin, and not at the centroid of the L at (86.0, 54.2) um. We tried a buffer placed at the centroid ahead of the tree, but the tree builder replaced it and started again from the pin, with 20 ps more latency and no better slack, so the flow keeps the builder's own root.
+Sign-off reads a clock skew of 31.7 ps, a latency of 206 ps and a clock slew of 43 ps, and passes its clock checks. The first tree buffer stands at (86.4, 20.8) um, straight north of the clock pin, and not at the centroid of the L at (86.0, 54.2) um. A buffer placed at the centroid ahead of the tree was tried, but the tree builder replaced it and started again from the pin, with 20 ps more latency and no better slack, so the flow keeps the builder's own root.
 
 Hold
 ----
 
 Hold is repaired with a 10 ps margin at both corners, once after the tree and once after global route. The scan enable is under case analysis in the functional constraints, which hides most shift paths, so it is freed during hold repair. After the tree that mends 1,986 endpoints, mostly QN to SI links of the chains, with 2,897 buffers. The inputs of the delay SRAMs need 50 ps of hold, which takes three or four buffers on each address and data bit.
 
-We tried a 20 ps margin at global route on the 16-lag netlist. Repair then took on 10,039 endpoints and stopped at its buffer limit after 6,730 buffers::
+A 20 ps margin at global route was tried on the 16-lag netlist. Repair then took on 10,039 endpoints and stopped at its buffer limit after 6,730 buffers::
 
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [ERROR RSZ-0060] Max buffer count reached.

@@ -1,7 +1,7 @@
 Lag-sum saturation
 ==================
 
-A lag sum reaches its 32-bit limit only after more than 10^8 samples of one integration, which no top-level scenario can afford. We therefore run the lag accumulator alone (``make unit``, testbench tb/lag_accumulator_tb.sv), with its SRAM model preloaded near both limits.
+A lag sum reaches its 32-bit limit only after more than 10^8 samples of one integration, which no top-level scenario can afford. The lag accumulator is therefore run alone (``make unit``, testbench tb/lag_accumulator_tb.sv), with its SRAM model preloaded near both limits.
 
 The bench
 ---------

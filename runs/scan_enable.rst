@@ -1,7 +1,7 @@
 Scan enable timed and buffered
 ==============================
 
-The scan enable was held by case analysis in both modes, at 0 in the functional one and at 1 in the shift one. Its path from the port through the buffer tree to the 11,466 SE pins of the scan flops and the SE pins of the clock gates was therefore never timed. A tree whose slowest branch needed 7 ns would have passed. We now leave ``scan_en`` free in the shift constraints, where it takes the 4 ns input budget of every shift port, so that every SE pin is checked for setup at SS and for hold at FF against the 10 ns shift clock. The functional constraints keep it at 0.
+The scan enable was held by case analysis in both modes, at 0 in the functional one and at 1 in the shift one. Its path from the port through the buffer tree to the 11,466 SE pins of the scan flops and the SE pins of the clock gates was therefore never timed. A tree whose slowest branch needed 7 ns would have passed. ``scan_en`` is now left free in the shift constraints, where it takes the 4 ns input budget of every shift port, so that every SE pin is checked for setup at SS and for hold at FF against the 10 ns shift clock. The functional constraints keep it at 0.
 
 The port also lacked a buffer of its own. The clock tree stage buffers the ports, but the buffering leaves out an input under case analysis, and the scan enable tree is built at detailed placement from the port net itself. In the seeded placement of the run record Placement seeded from the floorplan regions, one SE pin stayed on the port net, and the finish stage stopped. The clock tree stage now inserts a ``BUFx12f`` at the ``scan_en`` pin after the port buffering, ahead of the tree, whatever the placement.
 
@@ -18,7 +18,7 @@ The worst hold path left the port and reached 57 SE pins through a single ``BUFx
 The port buffer
 ---------------
 
-We built both placements with the committed flow, in folders of their own (``BUILD_DIR=build/scanen``, and ``BUILD_DIR=build/seeded2`` with ``PLACE_FROM_REGIONS=1``). The seeded start now passes the finish stage's port check and goes on to the GDS and the views. The free start places exactly as before, so only the tree, the repairs and the routes differ.
+Both placements were built with the committed flow, in folders of their own (``BUILD_DIR=build/scanen``, and ``BUILD_DIR=build/seeded2`` with ``PLACE_FROM_REGIONS=1``). The seeded start now passes the finish stage's port check and goes on to the GDS and the views. The free start places exactly as before, so only the tree, the repairs and the routes differ.
 
 ==========================================  ==================  ==================  ==================
 Figure                                      free, d934e9a       free, port buffer   seeded, port buffer

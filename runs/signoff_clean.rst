@@ -1,7 +1,7 @@
 Whole sign-off from a clean checkout
 ====================================
 
-We cloned commit 4d7d7f0 into an empty folder with an empty build folder and ran ``make signoff``, which rebuilt the netlist, the layout, the GDS and the views and then ran the whole sign-off. The run took 45 minutes, with other runs sharing the machine. The layout came out identical to the first route (runs/route_first.rst): the same cell count, wire length and slacks.
+Commit 4d7d7f0 was cloned into an empty folder with an empty build folder, and ``make signoff`` rebuilt the netlist, the layout, the GDS and the views and then ran the whole sign-off. The run took 45 minutes, with other runs sharing the machine. The layout came out identical to the first route (runs/route_first.rst): the same cell count, wire length and slacks.
 
 Every check that judges the design passed. The verdict was SIGNOFF FAIL on one item, ``record``, because no whole run had been recorded in runs/signoff.csv yet. ``lock`` was N/A, since a clone outside the project's folder has no locked files beside it. ``make signoff`` stops at the failing verdict, so the project's own checks did not run after it in this run::
 

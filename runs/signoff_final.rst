@@ -1,7 +1,7 @@
 Sign-off pass
 =============
 
-We cloned commit d934e9a beside the project's locked files, with an empty build folder, and ran ``make signoff SIGNOFF_OPTIONS=--record``. It rebuilt the netlist, the layout, the GDS and the views, ran the whole sign-off and wrote runs/signoff.csv. The run took 50 minutes with other runs sharing the machine. The layout is the one of the earlier clean run (runs/signoff_clean.rst), and the verdict is a pass::
+Commit d934e9a was cloned beside the project's locked files, with an empty build folder, and ``make signoff SIGNOFF_OPTIONS=--record`` was run. It rebuilt the netlist, the layout, the GDS and the views, ran the whole sign-off and wrote runs/signoff.csv. The run took 50 minutes with other runs sharing the machine. The layout is the one of the earlier clean run (runs/signoff_clean.rst), and the verdict is a pass::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  slack        36 of 36 items passed
@@ -17,7 +17,7 @@ The N/A checks are N/A for these reasons: nothing is frozen yet, the kit has no 
 The project's own checks
 ------------------------
 
-``make signoff`` runs the project's own checks after the sign-off command. In this run they stopped at the first, because the floorplan check was given the placed netlist, which ``make signoff`` does not write, instead of the synthesized one against which the plan states its utilization. With that fixed in the Makefile (commit 3457ba3), we ran them on the same build:
+``make signoff`` runs the project's own checks after the sign-off command. In this run they stopped at the first, because the floorplan check was given the placed netlist, which ``make signoff`` does not write, instead of the synthesized one against which the plan states its utilization. With that fixed in the Makefile (commit 3457ba3), they were run on the same build:
 
 - floorplan (``make check_floorplan``): 52.84% over the L from the synthesized cells and SRAMs, macros and pins as planned, chains of 1,433 to 1,434 flops. Pass.
 - scan shift (``make scan_sim``): the eight chains of the routed netlist, 1,498 to 1,499 bits each, none wrong or unknown. Pass.

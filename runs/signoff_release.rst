@@ -1,7 +1,7 @@
 Sign-off and release of commit cd533c3
 ======================================
 
-We cloned commit cd533c3 beside the project's locked files, with an empty build folder, and ran ``make signoff SIGNOFF_OPTIONS=--record``. It rebuilt the netlist, the layout, the GDS and the views, ran the whole sign-off, wrote runs/signoff.csv and then ran the project's own checks. It took 67 minutes on four threads, with CI and a proof run sharing the machine. We then ran ``signoff run signoff/gonzales_fsc.toml -j 4 --release`` on the same build and checkout. This layout has the scan enable's port buffer, the four-size clock tree and the ECO stage, which found nothing to repair. The outline goal of the specification's limits is met. Its placement and routed DEF are bit for bit those of the trial build of commit dc06dd4.
+Commit cd533c3 was cloned beside the project's locked files, with an empty build folder, and ``make signoff SIGNOFF_OPTIONS=--record`` was run. It rebuilt the netlist, the layout, the GDS and the views, ran the whole sign-off, wrote runs/signoff.csv and then ran the project's own checks. It took 67 minutes on four threads, with CI and a proof run sharing the machine. ``signoff run signoff/gonzales_fsc.toml -j 4 --release`` then ran on the same build and checkout. This layout has the scan enable's port buffer, the four-size clock tree and the ECO stage, which found nothing to repair. The outline goal of the specification's limits is met. Its placement and routed DEF are bit for bit those of the trial build of commit dc06dd4.
 
 .. image:: signoff_release.png
 
@@ -84,7 +84,7 @@ Each ran from ``make signoff`` on the same build and passed:
 - freeze (``make freeze_check``): the ten scenarios on the RTL, 0 freeze errors.
 - SLVT share: 7,273 of 64,968 kit cells of the routed netlist, 11.2%.
 
-The unit bench of the lag accumulator and the mutant proofs (``make unit``, ``make mutants``) were added to ``make signoff`` after this commit. They do not depend on the layout, and we ran them on commit 33d2488 (``make unit mutants``, exit 0). The unit bench checked 6,360 sums and ended with ``LAG SUMS PASS``, and all six proofs ended ``EQUIVALENT (exit 0)``.
+The unit bench of the lag accumulator and the mutant proofs (``make unit``, ``make mutants``) were added to ``make signoff`` after this commit. They do not depend on the layout, and they were run on commit 33d2488 (``make unit mutants``, exit 0). The unit bench checked 6,360 sums and ended with ``LAG SUMS PASS``, and all six proofs ended ``EQUIVALENT (exit 0)``.
 
 What this run does not cover
 ----------------------------

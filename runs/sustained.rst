@@ -1,7 +1,7 @@
 Sustained run
 =============
 
-The bench's ``workload`` scenario covers two tracker updates and a single lag readout in 17,800 cycles, to stay within the sign-off's time budget. We added a longer run outside that budget. It runs 24 integrations on delays that drift during the run, reads out every lag sum of every integration and compares each one, and every combined output sample, bit for bit with the reference model. It ran on the RTL and on the routed netlist of the sign-off build of commit d934e9a, and both passed with no mismatch.
+The bench's ``workload`` scenario covers two tracker updates and a single lag readout in 17,800 cycles, to stay within the sign-off's time budget. A longer run was added outside that budget. It runs 24 integrations on delays that drift during the run, reads out every lag sum of every integration and compares each one, and every combined output sample, bit for bit with the reference model. It ran on the RTL and on the routed netlist of the sign-off build of commit d934e9a, and both passed with no mismatch.
 
 Stimulus
 --------
@@ -24,12 +24,12 @@ ant2     +1.52 to +13.08 samples
 ant3     -3.58 to +0.11 samples
 =======  ====================================
 
-The bench runs the case as the scenario ``sustained`` (``+test=sustained`` with ``+cases`` naming the build folder). For this we widened the bench's vector arrays to 262,144 lines and 8,192 status words. At the end the bench prints the integrations reported (estimates packets), the lag sums compared (from the readout trailers), the output samples compared and the mismatches. The ten committed scenarios are unchanged, and regenerating them gave identical files.
+The bench runs the case as the scenario ``sustained`` (``+test=sustained`` with ``+cases`` naming the build folder). For this the bench's vector arrays were widened to 262,144 lines and 8,192 status words. At the end the bench prints the integrations reported (estimates packets), the lag sums compared (from the readout trailers), the output samples compared and the mismatches. The ten committed scenarios are unchanged, and regenerating them gave identical files.
 
 Results
 -------
 
-We ran ``make sustained`` on three threads, with the netlist being a copy of ``final.v`` from the sign-off build of commit d934e9a (SHA-1 cb96a841c5f7). The RTL runs with the project's SRAM models and the clock gate's cell model. The netlist runs with the kit's cell models and the project's SRAM models, from unknown register contents, without timing::
+``make sustained`` ran on three threads, with the netlist being a copy of ``final.v`` from the sign-off build of commit d934e9a (SHA-1 cb96a841c5f7). The RTL runs with the project's SRAM models and the clock gate's cell model. The netlist runs with the kit's cell models and the project's SRAM models, from unknown register contents, without timing::
 
     test sustained: 193531 cycles, 24 integrations reported, 24 lag readouts, 1152 lag sums compared
     test sustained: 167569 output samples compared, 25931 blanked slots, 3840 status words, 0 mismatches
@@ -53,7 +53,7 @@ simulation wall time, build included    8 s          24 s
 
 Generating the vectors took about 54 s of the 86 s that ``make sustained`` took. The netlist run is far inside half an hour, so the integrations kept their full length. On the RTL the freeze check of the run record Latency and blanking was bound into the correlator as well. It judged 193,484 positions, of which 32,432 were frozen, and found no error.
 
-The target fails on a bad input. We changed one bit of one expected lag sum word (status word 1,658, which is part of the readout of integration 10) in a copy of the generated files. Both runs then stopped with exit 1::
+The target fails on a bad input. One bit of one expected lag sum word (status word 1,658, which is part of the readout of integration 10) was changed in a copy of the generated files. Both runs then stopped with exit 1::
 
     MISMATCH cycle 87779 status word 1658 expected 00007407 actual 00007406
     BENCH FAIL: 1 mismatches in sustained

@@ -1,7 +1,7 @@
 Abstract and timing views against the routed layout
 ====================================================
 
-We took the routed layout of the sign-off pass of commit d934e9a (runs/signoff_final.rst), ran the views stage on it again at SS and FF, and compared the views with the layout. Before any change, the stage gave the same abstract and Liberty files as the sign-off pass. Two faults showed: the abstract blocked the notch, and the clock-to-output arcs of both timing views were written without the OCV derates.
+The views stage was run again at SS and FF on the routed layout of the sign-off pass of commit d934e9a (runs/signoff_final.rst), and the views were compared with the layout. Before any change, the stage gave the same abstract and Liberty files as the sign-off pass. Two faults showed: the abstract blocked the notch, and the clock-to-output arcs of both timing views were written without the OCV derates.
 
 Abstract
 --------
