@@ -3,7 +3,7 @@ Gonzales-FSC specification
 
 Gonzales-FSC combines the four antennas of one sub-band of a wideband arraying ground receiver. Each antenna sample is delayed in an SRAM buffer, interpolated to a fractional delay by a cubic Farrow filter and rotated in phase, and the four aligned antennas are summed into one output stream. A lag correlator measures how well each antenna lines up with the other three, and a tracker turns that measurement into new delays and phases. The chip carries four instances, one per sub-band.
 
-The block is one flat ASAP7 partition on one clock, ``clk``, at 1.125 GHz (889 ps), signed off at SS, 0.63 V, 100 C with OCV, and at FF for hold. It holds about 50,000 standard cells and five SRAM macros inside an L-shaped outline. The exact behaviour at the ports and registers is given in the interface note (doc/interface.rst). This note gives the structure, the clocking, the budgets and the floorplan.
+The block is one flat ASAP7 partition on one clock, ``clk``, at 1.125 GHz (889 ps), signed off at SS, 0.63 V, 100 C with OCV, and at FF for hold. It holds five SRAM macros and 56,181 synthesized standard cells inside an L-shaped outline, and 61,550 cells once routed, tap cells aside (``LAGS = 12``, sign-off of release 1.0, commit cd533c3). The plan estimated about 50,000 cells at ``LAGS = 16``, but the lanes came out about 6,000 cells above it. The block is therefore built with 12 lags, the smallest accepted value and the one nearest the estimate (run record Lag count from the first synthesis, runs/lags_choice.rst). The exact behaviour at the ports and registers is given in the interface note (doc/interface.rst). This note gives the structure, the clocking, the budgets and the floorplan.
 
 Data flow
 ---------
@@ -36,7 +36,7 @@ Every arithmetic stage rounds half up and saturates. Clock gates and the two SRA
 Pipeline and latency
 --------------------
 
-The latency from an antenna port to the combined output at zero programmed delay is fixed at 20 cycles. The chip's time tags assume it, and the requirement allows up to 24. We keep the other 4 cycles for registers that closure may add. Stage ``k`` of position ``p`` is the register loaded ``k`` edges after the sample was taken at the port.
+The latency from an antenna port to the combined output at zero programmed delay is fixed at 20 cycles. The chip's time tags assume it, and the requirement allows up to 24. The other 4 cycles are kept for registers that closure may add. Stage ``k`` of position ``p`` is the register loaded ``k`` edges after the sample was taken at the port.
 
 =====  ======================================================================
 Stage  Content
@@ -63,7 +63,7 @@ The requantizer takes the aligned antennas at stage 15 and the sums at stage 16 
 Delay steps
 -----------
 
-A write takes every other cycle of a delay-buffer SRAM, so reads deliver exactly one word per two positions and can never catch up when the integer delay falls. We do not try. Each window word carries its word index as a tag, the delay and fraction travel down the lane with the position they belong to, and each pair of positions reads the word that its newest tap needs. An output whose four taps are not all in the window, or were never written since reset, or were blanked at the input, is marked blanked. A step down skips words and blanks the few outputs whose taps fell in them. A step up of one sample repeats taps that the window still holds and blanks nothing, and larger steps up blank at most a few. Steps may land in any cycle. The window has four words rather than three, because a slot index of the word's two low bits is cheaper than a modulo-3 index and the spare word shortens the gap after a step up.
+A write takes every other cycle of a delay-buffer SRAM, so reads deliver exactly one word per two positions and can never catch up when the integer delay falls. The design makes no attempt to. Each window word carries its word index as a tag, the delay and fraction travel down the lane with the position they belong to, and each pair of positions reads the word that its newest tap needs. An output whose four taps are not all in the window, or were never written since reset, or were blanked at the input, is marked blanked. A step down skips words and blanks the few outputs whose taps fell in them. A step up of one sample repeats taps that the window still holds and blanks nothing, and larger steps up blank at most a few. Steps may land in any cycle. The window has four words rather than three, because a slot index of the word's two low bits is cheaper than a modulo-3 index and the spare word shortens the gap after a step up.
 
 Correlator
 ----------
@@ -128,16 +128,18 @@ Port budgets count from the mean clock arrival at the registers. The antenna inp
 Size and outline
 ----------------
 
-============================================================  ======
-Part (``LAGS`` = 16, planned)                                 Cells
-============================================================  ======
-four lanes (input, delay buffer, generator, Farrow, rotator)  26,000
+============================================================  ===================  ==================================================
+Part                                                          Plan, ``LAGS`` = 16  Built, ``LAGS`` = 12
+============================================================  ===================  ==================================================
+four lanes (input, delay buffer, generator, Farrow, rotator)  26,000               about 32,000
 correlator                                                    12,000
 lag accumulator                                               1,500
 tracker                                                       6,000
 combiner, requantizer, configuration, status, output, reset   4,500
-total                                                         50,000
-============================================================  ======
+total                                                         50,000 (estimate)    56,181 synthesized, 61,550 routed, tap cells aside
+============================================================  ===================  ==================================================
+
+The built column gives only the counts that a run made. The lanes figure is from the first synthesis of the full RTL (commit dd2c685), and the totals are from the sign-off of release 1.0 (commit cd533c3).
 
 The outline is a 1.6 : 1 rectangle of width ``W`` and height ``H`` with its northeast quarter removed for the chip's timing and time-tag block. The core is therefore ``0.75 W H``. The starting utilization of 53% counts the synthesized standard cells and the 2,107 um2 of SRAM over the L-shaped core:
 
@@ -146,7 +148,7 @@ The outline is a 1.6 : 1 rectangle of width ``W`` and height ``H`` with its nort
 
 The clock tree, repair and hold buffers add about 15% inside that core later. At the planned 7,250 um2 of cells the core is about 17,650 um2 and the box about 194 x 121 um. The flow derives the outline from the synthesized netlist, so it follows the netlist, and the regions are shares of the box.
 
-The first synthesis of the full RTL gave 59,098 cells at 16 lags and 56,186 at 12, with the lanes about 6,000 cells above the plan. Every lag count lies above 50,000, and 12 comes nearest, so the block uses ``LAGS = 12`` (runs/lags_choice.rst). The tracker then sees delay errors from -6 to +5 samples. The outline derived from it is a box of 206.1 x 129.6 um.
+The first synthesis of the full RTL gave 59,098 cells at 16 lags and 56,186 at 12, with the lanes about 6,000 cells above the plan. Every lag count lies above 50,000, and 12 comes nearest, so the block uses ``LAGS = 12`` (run record Lag count from the first synthesis, runs/lags_choice.rst). The tracker then sees delay errors from -6 to +5 samples. The outline derived from it is a box of 206.1 x 129.6 um.
 
 Floorplan
 ---------
