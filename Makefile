@@ -116,7 +116,7 @@ handoff: route
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).def
-	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_FILES) $(SHIFT_VIEW_FILES) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
 	ls $(HANDOFF_DIR)

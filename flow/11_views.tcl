@@ -6,8 +6,19 @@ if {[lsearch -exact $corners $corner] < 0} {
   error "unknown corner $corner, expected one of $corners"
 }
 
+# MODE
+# The functional views come first, since their slow session extracts the parasitics
+# and writes the abstract. The shift views take the shift constraints alone.
+env_default VIEW_MODE func
+set mode $::env(VIEW_MODE)
+switch $mode {
+  func { set mode_sdc $::env(SDC_FUNC); set view_name ${design}_$corner }
+  shift { set mode_sdc $::env(SDC_SHIFT); set view_name ${design}_shift_$corner }
+  default { error "unknown VIEW_MODE $mode, expected func or shift" }
+}
+
 # The Liberty view of this corner is OUT_DB, and the other views go beside it.
-env_default OUT_DB $::env(BUILD_DIR)/views/${design}_$corner.lib
+env_default OUT_DB $::env(BUILD_DIR)/views/$view_name.lib
 set view_dir [file dirname $::env(OUT_DB)]
 file mkdir $view_dir
 set report_dir $::env(BUILD_DIR)/reports
@@ -28,12 +39,12 @@ foreach lef $cell_lefs {
 read_db $::env(IN_DB)
 
 # CONSTRAINTS
-# The views take the functional constraints less set_driving_cell, since the
+# The views take the mode's constraints less set_driving_cell, since the
 # timing model would add the port driver to every arc and the top brings its own.
-set source [open $::env(SDC_FUNC)]
+set source [open $mode_sdc]
 set lines [split [read $source] \n]
 close $source
-set view_sdc $view_dir/${design}_views_$corner.sdc
+set view_sdc $view_dir/${view_name}_views.sdc
 set target [open $view_sdc w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -48,17 +59,17 @@ read_sdc $view_sdc
 # The kit has one set of extraction rules, so both corners read the parasitics
 # that the slow session extracts.
 set spef $::env(BUILD_DIR)/final.spef
-if {$corner eq "ss"} {
+if {$mode eq "func" && $corner eq "ss"} {
   source $platform/setRC.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 } elseif {![file exists $spef]} {
-  error "$spef is missing, the slow corner writes it"
+  error "$spef is missing, the functional slow corner writes it"
 }
 read_spef $spef
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUT_DB)
+write_timing_model -library_name $view_name -cell_name $design $::env(OUT_DB)
 
 # OCV IN THE DELAY ARCS
 # The timing model holds the derates in its setup and hold arcs but writes its
@@ -72,7 +83,7 @@ foreach line $lines {
 }
 foreach side {early late} {
   if {![info exists derate($side,cell)] || ![info exists derate($side,net)] || $derate($side,cell) != $derate($side,net)} {
-    error "the views need one $side derate for cells and nets alike in $::env(SDC_FUNC)"
+    error "the views need one $side derate for cells and nets alike in $mode_sdc"
   }
   set derate($side) $derate($side,cell)
 }
@@ -120,19 +131,22 @@ close $handle
 puts "derated $table_count delay tables by $derate(early) and $derate(late)"
 
 # CLOCK REPORT
-set clock_report_file $report_dir/10_clock_$corner.rpt
-source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+# The tree is the same in both modes, so the functional sessions report it.
+if {$mode eq "func"} {
+  set clock_report_file $report_dir/10_clock_$corner.rpt
+  source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+}
 
 # SUMMARY
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/10_limits_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/10_limits_$view_name.rpt
 
 # LAYOUT VIEW AND CONSTRAINTS
-# The abstract and the constraints are the same at every corner, so the slow
-# session writes them.
-if {$corner eq "ss"} {
+# The abstract and the constraints are the same at every corner and mode, so the
+# functional slow session writes them.
+if {$mode eq "func" && $corner eq "ss"} {
   # The abstract writer blocks the whole bounding box, notch included. Its obstructions
   # are clipped to the die outline of the DEF beside the database, and M8 and M9 are
   # left free over the whole block for the chip's grid.

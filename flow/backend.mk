@@ -8,6 +8,7 @@ BACKEND_INPUTS := $(call stamp,$(filter-out $(BACKEND_SCRIPTS),$(FLOW_SHARED)) $
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+SHIFT_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 cts: $(BUILD_DIR)/6_cts.odb
@@ -16,7 +17,7 @@ detail_route: $(BUILD_DIR)/8_detail_route.odb
 eco: $(BUILD_DIR)/9_eco.odb
 finish: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
 gds: $(BUILD_DIR)/final.gds
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(SHIFT_VIEW_FILES)
 spef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 route: finish gds views
 
@@ -51,15 +52,26 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py
 	grep "^merge_gds:" $(BUILD_DIR)/logs/merge_gds.log
 
 # VIEWS
-# Each corner is written in a session of its own, with its clock report. The
-# slow one also extracts the parasitics and writes the abstract and the constraints.
+# Each corner and mode is written in a session of its own. The functional slow
+# session also extracts the parasitics and writes the abstract and the constraints.
 # The abstract is clipped to the die outline of final.def.
+$(VIEW_FILES): export VIEW_MODE := func
 $(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
+$(VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
 	$(call run_stage,11_views,$<,$@)
 	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$*.log
+
+# The shift views read the parasitics that the functional slow session writes.
+$(SHIFT_VIEW_FILES): export VIEW_MODE := shift
+$(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: export CORNER := ss
+$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: export CORNER := ff
+$(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib
+
+$(SHIFT_VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/final.odb $(call stamp,flow/11_views.tcl) $(BACKEND_INPUTS)
+	$(call run_stage,11_views,$(BUILD_DIR)/final.odb,$@)
+	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_shift_$*.log
 
 include flow/views.mk

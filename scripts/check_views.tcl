@@ -1,14 +1,20 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-foreach name {SIDE CORNER FIGURES} {
+foreach name {SIDE MODE CORNER FIGURES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
 }
 set side $::env(SIDE)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 if {$side ni {flat view}} {
   error "SIDE is $side, expected flat or view"
+}
+switch $mode {
+  func { set mode_sdc $::env(SDC_FUNC) }
+  shift { set mode_sdc $::env(SDC_SHIFT) }
+  default { error "MODE is $mode, expected func or shift" }
 }
 if {[lsearch -exact $corners $corner] < 0} {
   error "unknown corner $corner, expected one of $corners"
@@ -25,6 +31,11 @@ set port_groups {
   {scan inputs}    input  {scan_in[*]}
   {stream outputs} output {out_tvalid out_tdata[*] out_tuser[*]}
   {scan outputs}   output {scan_out[*]}
+}
+
+# The scan enable is held at 0 in the functional mode and is data in the shift mode.
+if {$mode eq "shift"} {
+  lappend port_groups {scan enable} input {scan_en}
 }
 set figures(input) {setup hold}
 set figures(output) {late early}
@@ -58,7 +69,7 @@ if {$side eq "flat"} {
   read_db $::env(IN_DB)
   read_spef $::env(SPEF)
   set source_name [file tail $::env(IN_DB)]
-  set sdc $::env(SDC_FUNC)
+  set sdc $mode_sdc
 } else {
   foreach name {VIEW NETLIST} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -99,8 +110,8 @@ if {$side eq "flat"} {
   link_design ${design}_wrapper
 
   # The view carries the block's derates in every arc, so the wrapper takes the
-  # functional constraints without them.
-  set handle [open $::env(SDC_FUNC)]
+  # mode's constraints without them.
+  set handle [open $mode_sdc]
   set sdc_lines [split [read $handle] \n]
   close $handle
   set sdc [file rootname $::env(FIGURES)]_wrapper.sdc
@@ -145,6 +156,7 @@ proc port_figure {port figure} {
   }
 }
 
+# Every port with a path gives one figure, and a group with none is an error.
 set results {}
 foreach {group direction patterns} $port_groups {
   set ports [get_ports $patterns]
@@ -152,72 +164,105 @@ foreach {group direction patterns} $port_groups {
     error "no port matches $patterns"
   }
   foreach key $figures($direction) {
-    set values {}
+    set count 0
     foreach port $ports {
-      lappend values {*}[port_figure $port $key]
+      foreach value [port_figure $port $key] {
+        lappend results [list $group $key [get_full_name $port] $value]
+        incr count
+      }
     }
-    if {[llength $values] == 0} {
+    if {$count == 0} {
       error "no port of $group has a $key path"
     }
-    set worst [expr {$key eq "early" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
-    lappend results [list $group $key $worst [llength $values]]
   }
 }
 
 # FLAT SIDE
 if {$side eq "flat"} {
   set handle [open $::env(FIGURES) w]
-  puts $handle [list $source_name $corner]
+  puts $handle [list $source_name $mode $corner]
   foreach result $results {
     puts $handle $result
   }
   close $handle
-  puts "flat figures of $source_name at $corner written to $::env(FIGURES)"
+  puts "flat $mode figures of $source_name at $corner written to $::env(FIGURES)"
   exit
 }
 
 # COMPARISON
+# Port by port. The table gives each group's worst figure on both sides and the
+# largest difference of any one port.
 if {![file exists $::env(FIGURES)]} {
   error "$::env(FIGURES) is missing, the flat side writes it"
 }
 set handle [open $::env(FIGURES)]
 set flat_lines [split [string trim [read $handle]] \n]
 close $handle
-lassign [lindex $flat_lines 0] flat_name flat_corner
-if {$flat_corner ne $corner} {
-  error "$::env(FIGURES) holds $flat_corner figures, not $corner"
+lassign [lindex $flat_lines 0] flat_name flat_mode flat_corner
+if {$flat_mode ne $mode || $flat_corner ne $corner} {
+  error "$::env(FIGURES) holds $flat_mode figures at $flat_corner, not $mode at $corner"
 }
 foreach line [lrange $flat_lines 1 end] {
-  lassign $line group key value count
-  set flat($group,$key) $value
-  set flat_count($group,$key) $count
+  if {[llength $line] != 4} {
+    error "unreadable line in $::env(FIGURES): $line"
+  }
+  lassign $line group key port value
+  set flat($group,$key,$port) $value
+  lappend flat_ports($group,$key) $port
 }
 
 set lines {}
-lappend lines "Timing view $source_name against flat timing of $flat_name at $corner, in ps"
+lappend lines "Timing view $source_name against flat timing of $flat_name in $mode at $corner, in ps"
 lappend lines ""
 lappend lines [format "%-16s %-36s %6s %9s %9s %11s" group figure ports view flat difference]
 set failures {}
-foreach result $results {
-  lassign $result group key value count
-  if {![info exists flat($group,$key)]} {
-    error "$::env(FIGURES) has no $key figure for $group"
-  }
-  set difference [expr {$value - $flat($group,$key)}]
-  lappend lines [format "%-16s %-36s %6d %9.2f %9.2f %+11.2f" $group [dict get $labels $key] $count \
-    $value $flat($group,$key) $difference]
-  if {abs($difference) > $tolerance} {
-    lappend failures "$group $key"
-  }
-  if {$count != $flat_count($group,$key)} {
-    lappend failures "$group $key on $count ports, flat on $flat_count($group,$key)"
+foreach {group direction patterns} $port_groups {
+  foreach key $figures($direction) {
+    set view_values {}
+    set flat_values {}
+    set view_ports {}
+    set largest 0.0
+    foreach result $results {
+      lassign $result result_group result_key port value
+      if {$result_group ne $group || $result_key ne $key} {
+        continue
+      }
+      lappend view_ports $port
+      lappend view_values $value
+      if {![info exists flat($group,$key,$port)]} {
+        lappend failures "$group $key has no flat path at $port"
+        continue
+      }
+      lappend flat_values $flat($group,$key,$port)
+      set difference [expr {$value - $flat($group,$key,$port)}]
+      if {abs($difference) > abs($largest)} {
+        set largest $difference
+      }
+      if {abs($difference) > $tolerance} {
+        lappend failures "$group $key at $port ([format %+.2f $difference])"
+      }
+    }
+    if {![info exists flat_ports($group,$key)]} {
+      error "$::env(FIGURES) has no $key figure for $group"
+    }
+    foreach port $flat_ports($group,$key) {
+      if {$port ni $view_ports} {
+        lappend failures "$group $key has no view path at $port"
+      }
+    }
+    set pick [expr {$key eq "early" ? "min" : "max"}]
+    lappend lines [format "%-16s %-36s %6d %9.2f %9.2f %+11.2f" $group [dict get $labels $key] \
+      [llength $view_ports] [tcl::mathfunc::$pick {*}$view_values] [tcl::mathfunc::$pick {*}$flat_values] $largest]
   }
 }
 lappend lines ""
 if {[llength $failures] > 0} {
-  lappend lines "[llength $failures] figures disagree by more than $tolerance ps or in their ports: [join $failures {, }]"
+  lappend lines "[llength $failures] port figures disagree by more than $tolerance ps or have no path on one side:"
+  foreach failure $failures {
+    lappend lines "  $failure"
+  }
 } else {
-  lappend lines "every figure within $tolerance ps"
+  lappend lines "every port figure within $tolerance ps"
 }
 
 if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
@@ -227,5 +272,5 @@ if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
 }
 puts [join $lines \n]
 if {[llength $failures] > 0} {
-  error "the $corner view differs from flat timing by more than $tolerance ps"
+  error "the $mode view at $corner differs from flat timing by more than $tolerance ps"
 }
