@@ -69,21 +69,25 @@ broadcast_report:
 	cat $(BROADCAST_REPORT)
 
 # TIMING VIEWS AGAINST FLAT TIMING
-# Per corner, one session reads the routed layout and writes its port figures, and a
-# second times the view in a wrapper and compares. The views and the flat side must
-# agree within the script's tolerance.
+# Per mode and corner, one session reads the routed layout and writes its port figures,
+# and a second times the view in a wrapper and compares. The views and the flat side
+# must agree within the script's tolerance. CHECK_VIEW_DIR can point at other views.
+CHECK_VIEW_DIR ?= $(VIEWS_DIR)
 check_views:
 	mkdir -p $(CHECK_DIR)
 	test -s $(BUILD_DIR)/final.odb
 	test -s $(BUILD_DIR)/final.spef
-	for corner in $(VIEW_CORNERS); do \
-	  rm -f $(CHECK_DIR)/views_$$corner.txt $(BUILD_DIR)/reports/views_$$corner.txt; \
-	  for side in flat view; do \
-	    SIDE=$$side CORNER=$$corner IN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef \
-	      VIEW=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib NETLIST=$(BUILD_DIR)/final.v \
-	      FIGURES=$(CHECK_DIR)/views_$$corner.txt REPORT=$(BUILD_DIR)/reports/views_$$corner.txt \
-	      $(PNR) -log $(CHECK_DIR)/check_views_$${side}_$$corner.log scripts/check_views.tcl > /dev/null 2>&1 \
-	      || { tail -20 $(CHECK_DIR)/check_views_$${side}_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    if [ $$mode = func ]; then name=$$corner; else name=shift_$$corner; fi; \
+	    rm -f $(CHECK_DIR)/views_$$name.txt $(BUILD_DIR)/reports/views_$$name.txt; \
+	    for side in flat view; do \
+	      SIDE=$$side MODE=$$mode CORNER=$$corner IN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef \
+	        VIEW=$(CHECK_VIEW_DIR)/$(DESIGN)_$$name.lib NETLIST=$(BUILD_DIR)/final.v \
+	        FIGURES=$(CHECK_DIR)/views_$$name.txt REPORT=$(BUILD_DIR)/reports/views_$$name.txt \
+	        $(PNR) -log $(CHECK_DIR)/check_views_$${side}_$$name.log scripts/check_views.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(CHECK_DIR)/check_views_$${side}_$$name.log; exit 1; }; \
+	    done; \
+	    cat $(BUILD_DIR)/reports/views_$$name.txt; \
 	  done; \
-	  cat $(BUILD_DIR)/reports/views_$$corner.txt; \
 	done
