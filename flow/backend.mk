@@ -51,6 +51,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py
 	  || { tail -20 $(BUILD_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
 	grep "^merge_gds:" $(BUILD_DIR)/logs/merge_gds.log
 
+# PICTURE
+# The README's picture, drawn from the routed DEF with the macros and pin edges over
+# dimmed routing.
+.PHONY: picture
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD_DIR)/final.def $(call stamp,scripts/layout_picture.py)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $< --out $@ --width 1000
+
 # VIEWS
 # Each corner and mode is written in a session of its own. The functional slow
 # session also extracts the parasitics and writes the abstract and the constraints.
