@@ -158,3 +158,28 @@ A reading of the first sign-off pass (commit d934e9a) found the cases below in t
      - high
      - The views stage scales the clock-to-output and clock tree arcs by the constraints' derates, and the top times the block's instance without a derate of its own.
      - ``make check_views``: every port figure at SS and FF within 2 ps of flat timing. It fails on the old views (runs/views.rst).
+
+Release review of 1.0
+---------------------
+
+Release 1.0 was read as chip integration would take it over. The cases below are the hand-off gaps that the reading found, with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The Liberty views hold the functional mode only, so the chip cannot time its scan shift through the block: ``scan_in`` to the first flop of each chain, the last flop to ``scan_out``, and ``scan_en`` to every scan enable pin.
+     - high
+     - The views stage also writes shift views at SS and FF from the shift constraints, each corner in a session of its own and with the same derated delay arcs. ``make handoff`` gathers them, and the integration notes say which view the top reads in which mode.
+     - ``make check_views``: every port figure of both modes at SS and FF within 2.0 ps of flat timing in the same mode. It fails on a shift view written from the functional constraints (runs/views_shift.rst).
+   * - R2
+     - The layout picture does not show the floorplan: the five SRAMs cannot be told from the routing, only one is labelled, and the pin edges do not show.
+     - low
+     - The picture is drawn from the routed DEF with the routing dimmed and the L outline, the five macros (named by role) and the pin edges drawn over it.
+     - ``make picture`` on the release build, committed as doc/layout.png and beside the release run record (runs/signoff_release_1_0_1.rst).

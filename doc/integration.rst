@@ -8,24 +8,26 @@ Views
 
 ``make handoff`` rebuilds the layout from the sources and gathers the views in ``build/gonzales_fsc/handoff/``:
 
-==========================  =============================================  ==============================================================
-File                        Content                                        Built from
-==========================  =============================================  ==============================================================
-``gonzales_fsc.gds``        layout, SRAMs as empty cells                   the routed DEF with the kit's cell GDS (``scripts/merge_gds.py``)
-``gonzales_fsc.lef``        abstract: pins, obstructions over the L        the routed database, clipped to the DEF outline (views stage)
-``gonzales_fsc_ss.lib``     timing view at SS, 0.63 V, 100 C               the routed database, extracted parasitics, functional constraints
-``gonzales_fsc_ff.lib``     timing view at FF                              as the SS view, in a session with only FF loaded
-``gonzales_fsc.v``          routed netlist without fill cells              the finish stage
-``gonzales_fsc.spef``       parasitics of the routed layout                extraction with the kit's rules in the views stage
-``gonzales_fsc.def``        routed layout with fill                        the finish stage
-``gonzales_fsc_func.sdc``   functional constraints, 889 ps                 ``constraints/gonzales_fsc_func.sdc`` as committed
-``gonzales_fsc_shift.sdc``  scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
-``gonzales_fsc_pins.csv``   pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
-==========================  =============================================  ==============================================================
+===============================  =============================================  ==============================================================
+File                             Content                                        Built from
+===============================  =============================================  ==============================================================
+``gonzales_fsc.gds``             layout, SRAMs as empty cells                   the routed DEF with the kit's cell GDS (``scripts/merge_gds.py``)
+``gonzales_fsc.lef``             abstract: pins, obstructions over the L        the routed database, clipped to the DEF outline (views stage)
+``gonzales_fsc_ss.lib``          timing view at SS, 0.63 V, 100 C               the routed database, extracted parasitics, functional constraints
+``gonzales_fsc_ff.lib``          timing view at FF                              as the SS view, in a session with only FF loaded
+``gonzales_fsc_shift_ss.lib``    shift timing view at SS                        the routed database, extracted parasitics, shift constraints
+``gonzales_fsc_shift_ff.lib``    shift timing view at FF                        as the shift SS view, in a session with only FF loaded
+``gonzales_fsc.v``               routed netlist without fill cells              the finish stage
+``gonzales_fsc.spef``            parasitics of the routed layout                extraction with the kit's rules in the views stage
+``gonzales_fsc.def``             routed layout with fill                        the finish stage
+``gonzales_fsc_func.sdc``        functional constraints, 889 ps                 ``constraints/gonzales_fsc_func.sdc`` as committed
+``gonzales_fsc_shift.sdc``       scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
+``gonzales_fsc_pins.csv``        pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
+===============================  =============================================  ==============================================================
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
-The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares its port figures with flat timing of the routed layout. On the layout of commit cd533c3, every figure agreed within 1.2 ps at SS and 0.9 ps at FF (method and earlier results in runs/views.rst). The view's figures are:
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layout of release 1.0.1 (commit @RELEASE@), every port figure agreed within 1.2 ps at SS and 0.9 ps at FF in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional view's figures are:
 
 ================  ====================================  ===========  ===========
 Ports             Figure                                SS (ps)      FF (ps)
@@ -43,6 +45,33 @@ stream outputs    clock to output, early                291.1        168.9
 ================  ====================================  ===========  ===========
 
 Times count from the clock edge at the clock port, with the constraints' port driver (BUFx4) on every input and 4 fF on every output, and include the 27 ps setup and 8 ps hold uncertainties. A negative latest input may arrive that long after the edge. Three antenna inputs (``tuser[1]`` of ``ant1`` to ``ant3``, which the block ignores) have no path and are left out.
+
+Views by mode
+-------------
+
+The top reads the functional views in its functional mode and the shift views in its scan shift mode. Neither holds a path inside the block, since those are closed at the block's sign-off, and neither holds power or noise data.
+
+=====================================  ==========================================  ===================================================================
+Mode at the top                        Views                                       Left out
+=====================================  ==========================================  ===================================================================
+functional, ``scan_en`` held at 0      ``gonzales_fsc_ss.lib``, ``_ff.lib``        ``scan_en``, which has no arc because the constraints hold it at 0
+scan shift and capture at 100 MHz      ``gonzales_fsc_shift_ss.lib``, ``_ff.lib``  no port, but capture is timed at the 10 ns shift clock, not at speed
+=====================================  ==========================================  ===================================================================
+
+The shift views time ``scan_en`` as data to all 11,523 scan enable pins, and the shift constraints give every port 4 ns of the 10 ns period. In this layout the figures of the other ports are the same in both modes within 0.01 ps, since the clock tree and the derates are the same. The scan ports and the scan enable read as follows in the shift views (release 1.0.1 build):
+
+================  ====================================  ===========  ===========
+Ports             Figure                                SS (ps)      FF (ps)
+================  ====================================  ===========  ===========
+``scan_in``       latest input, before the edge         -21.8        -15.2
+``scan_in``       earliest input, after the edge        143.7        96.6
+``scan_out``      clock to output, late                 346.5        200.2
+``scan_out``      clock to output, early                259.4        154.6
+``scan_en``       latest input, before the edge         728.5        460.9
+``scan_en``       earliest input, after the edge        158.9        100.3
+================  ====================================  ===========  ===========
+
+A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip must still meet the scan enable's earliest input of 158.9 ps after the edge at SS, which is a hold figure like any other.
 
 Outline and pins
 ----------------
