@@ -27,7 +27,7 @@ File                             Content                                        
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
-The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layout of release 1.0.1 (commit @RELEASE@), every port figure agreed within 1.2 ps at SS and 0.9 ps at FF in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional view's figures are:
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layout of release 1.0.1 (commit 0902673), every port figure agreed within 1.2 ps at SS and 0.9 ps at FF in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional view's figures are:
 
 ================  ====================================  ===========  ===========
 Ports             Figure                                SS (ps)      FF (ps)

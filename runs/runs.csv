@@ -1,23 +1,24 @@
-run,netlist,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
-placement_first,first full synthesis (59616 cells),5_detail_place,11.3,0.0,-14.7,0.0995 (placement),not routed,11845,60879,placement_first.rst
-placement_first_seeded,first full synthesis (59616 cells),5_detail_place,8.7,0.0,-14.2,0.0999 (placement),not routed,11928,61584,placement_first.rst
-placement_first_density65,first full synthesis (59616 cells),5_detail_place,9.3,0.0,-15.0,0.0985 (placement),not routed,11873,60913,placement_first.rst
-placement_make,synthesis after the tracker change (59098 cells),5_detail_place,11.6,0.0,-15.1,0.0990 (placement),not routed,11901,60451,placement_first.rst
-route_lags16,synthesis after the tracker change (59098 cells),10_views,24.5,0.0,8.5,0 (global route),0,12362,not counted,route_first.rst
-route_lags16_hold20,synthesis after the tracker change (59098 cells),7_global_route (stopped at the hold buffer limit),,,,,,,,route_first.rst
-route_first_unbuffered,synthesis at 12 lags (56186 cells),10_views,28.7,0.0,7.8,0 (global route),0,11842,not counted,route_first.rst
-route_first,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61866,route_first.rst
-signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_clean.rst
-placement_regions_free,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61861,placement_regions.rst
-placement_regions_seeded_unbuffered,synthesis at 12 lags (56186 cells),9_finish (stopped: scan_en meets a scan flop),22.7,0.0,7.6,19 tracks (global route),0,,not counted,placement_regions.rst
-placement_regions_seeded,synthesis at 12 lags (56186 cells),10_views,17.7,0.0,8.9,15 tracks (global route),0,11933,62629,placement_regions.rst
-signoff_final,synthesis at 12 lags (56186 cells),sign-off (PASS),30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_final.rst
-eco_first_global_route_margin,synthesis at 12 lags (56186 cells),8_detail_route (hold margin -5 ps at global route only),26.9,0.0,3.0,1 track (global route),0,11788,not counted,eco_first.rst
-eco_first_route,synthesis at 12 lags (56186 cells),8_detail_route (setup -20 and hold -5 ps margins at clock tree and global route),22.2,0.0,-3.3,2 tracks (global route),0,11669,59208,eco_first.rst
-eco_first,synthesis at 12 lags (56186 cells),11_views (ECO with 57 hold buffers and 1 resize),22.2,0.0,1.0,2 tracks (global route before the ECO),0,11673,59265,eco_first.rst
-eco_signoff_layout,synthesis at 12 lags (56186 cells),9_eco (nothing to repair),26.8,0.0,9.1,1 track (global route),0,11869,61861,eco_first.rst
-scan_enable_free,synthesis at 12 lags (56186 cells),11_views (scan_en port buffer),25.7,0.0,8.1,4 tracks (global route),0,11884,not counted,scan_enable.rst
-scan_enable_seeded,synthesis at 12 lags (56186 cells),11_views (seeded start with the scan_en port buffer),16.6,0.0,8.8,24 tracks (global route),0,11957,not counted,scan_enable.rst
-clock_tree_four_sizes,synthesis at 12 lags (56186 cells),10_finish (four buffer sizes and a BUFx24 root),27.3,0.0,7.8,5 tracks (global route),0,11846,not counted,clock_tree_trial.rst
-clock_tree_leaf40,synthesis at 12 lags (56186 cells),6_cts (four sizes with leaf clusters of 40; dropped),20.6,0.0,7.5,not routed,not routed,,not counted,clock_tree_trial.rst
-signoff_release,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release.rst
+run,netlist,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record,power_mw
+placement_first,first full synthesis (59616 cells),5_detail_place,11.3,0.0,-14.7,0.0995 (placement),not routed,11845,60879,placement_first.rst,not measured
+placement_first_seeded,first full synthesis (59616 cells),5_detail_place,8.7,0.0,-14.2,0.0999 (placement),not routed,11928,61584,placement_first.rst,not measured
+placement_first_density65,first full synthesis (59616 cells),5_detail_place,9.3,0.0,-15.0,0.0985 (placement),not routed,11873,60913,placement_first.rst,not measured
+placement_make,synthesis after the tracker change (59098 cells),5_detail_place,11.6,0.0,-15.1,0.0990 (placement),not routed,11901,60451,placement_first.rst,not measured
+route_lags16,synthesis after the tracker change (59098 cells),10_views,24.5,0.0,8.5,0 (global route),0,12362,not counted,route_first.rst,not measured
+route_lags16_hold20,synthesis after the tracker change (59098 cells),7_global_route (stopped at the hold buffer limit),,,,,,,,route_first.rst,not measured
+route_first_unbuffered,synthesis at 12 lags (56186 cells),10_views,28.7,0.0,7.8,0 (global route),0,11842,not counted,route_first.rst,not measured
+route_first,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61866,route_first.rst,not measured
+signoff_clean,synthesis at 12 lags (56186 cells),sign-off,30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_clean.rst,not measured
+placement_regions_free,synthesis at 12 lags (56186 cells),10_views,26.8,0.0,9.1,0 (global route),0,11869,61861,placement_regions.rst,not measured
+placement_regions_seeded_unbuffered,synthesis at 12 lags (56186 cells),9_finish (stopped: scan_en meets a scan flop),22.7,0.0,7.6,19 tracks (global route),0,,not counted,placement_regions.rst,not measured
+placement_regions_seeded,synthesis at 12 lags (56186 cells),10_views,17.7,0.0,8.9,15 tracks (global route),0,11933,62629,placement_regions.rst,not measured
+signoff_final,synthesis at 12 lags (56186 cells),sign-off (PASS),30.9,0.0,8.7,0 (global route),0,11869,61861,signoff_final.rst,not measured
+eco_first_global_route_margin,synthesis at 12 lags (56186 cells),8_detail_route (hold margin -5 ps at global route only),26.9,0.0,3.0,1 track (global route),0,11788,not counted,eco_first.rst,not measured
+eco_first_route,synthesis at 12 lags (56186 cells),8_detail_route (setup -20 and hold -5 ps margins at clock tree and global route),22.2,0.0,-3.3,2 tracks (global route),0,11669,59208,eco_first.rst,not measured
+eco_first,synthesis at 12 lags (56186 cells),11_views (ECO with 57 hold buffers and 1 resize),22.2,0.0,1.0,2 tracks (global route before the ECO),0,11673,59265,eco_first.rst,not measured
+eco_signoff_layout,synthesis at 12 lags (56186 cells),9_eco (nothing to repair),26.8,0.0,9.1,1 track (global route),0,11869,61861,eco_first.rst,not measured
+scan_enable_free,synthesis at 12 lags (56186 cells),11_views (scan_en port buffer),25.7,0.0,8.1,4 tracks (global route),0,11884,not counted,scan_enable.rst,not measured
+scan_enable_seeded,synthesis at 12 lags (56186 cells),11_views (seeded start with the scan_en port buffer),16.6,0.0,8.8,24 tracks (global route),0,11957,not counted,scan_enable.rst,not measured
+clock_tree_four_sizes,synthesis at 12 lags (56186 cells),10_finish (four buffer sizes and a BUFx24 root),27.3,0.0,7.8,5 tracks (global route),0,11846,not counted,clock_tree_trial.rst,not measured
+clock_tree_leaf40,synthesis at 12 lags (56186 cells),6_cts (four sizes with leaf clusters of 40; dropped),20.6,0.0,7.5,not routed,not routed,,not counted,clock_tree_trial.rst,not measured
+signoff_release,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release.rst,56.8
+signoff_release_1_0_1,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release_1_0_1.rst,56.8
