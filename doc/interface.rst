@@ -31,7 +31,8 @@ Reset
 
 - antenna samples and configuration words are dropped,
 - ``out_tvalid`` and ``out_tuser`` are low and ``out_tdata`` is zero,
-- every clock gate is open, so gated registers are cleared too.
+- every clock gate in front of registers is open, so gated registers are cleared too (the lag cells' gates from the second reset cycle on, because their enable is registered from the reset),
+- the lag-sum SRAM's clock follows its enable, which reset clears.
 
 Edge ``E0 = h+3`` is the first edge at which a sample is taken from the antenna ports. It is position 0. The sample taken at edge ``E0+p`` is position ``p`` of each antenna, and position ``p`` of the combined stream leaves the block as described under Latency. A configuration word on ``ant0`` at edge ``E0`` is accepted like any later one. There is only one clock domain, so there is no partial reset. The block must be reset after power-up before ``E0``.
 

@@ -108,9 +108,190 @@ The SRAMs have only a typical Liberty view, so sign-off derates them by 10%, and
 Reset, clock and scan
 ---------------------
 
-``rst_n`` is registered at the port and spread through two register levels, so the whole block is in reset from the third cycle after ``rst_n`` falls until the third after it rises. While in reset the block drops antenna samples and configuration words and holds ``out_tvalid`` low. There is one clock domain and so no crossing. Every functional clock gate is open during reset.
+``rst_n`` is registered at the port and spread through two register levels, so the whole block is in reset from the third cycle after ``rst_n`` falls until the third after it rises. While in reset the block drops antenna samples and configuration words and holds ``out_tvalid`` low. There is one clock domain and so no crossing. Every clock gate in front of registers is open during reset. The lag cells' gates open one cycle later than the others, because their enable is registered from ``rst``. The lag-sum SRAM's gate follows ``memory_enable``, which reset clears.
 
-Clock gates with the test enable tied to ``scan_en`` serve the lag cells, the tracker, the configuration registers and the status generator. The scan flops are ``SDFH`` cells, whose QN output inverts each chain. Eight chains are stitched by location after global placement, about 1,300 flops each, and a short simulation shifts through every chain in the ``shift`` mode (scan shift at 100 MHz). The scan ports are declared in the RTL, so the pin plan and the constraints see them from the first synthesis.
+Clock gates with the test enable tied to ``scan_en`` serve the lag cells, the tracker, the status generator, the configuration parser with its framers and word line, the delay buffers, the delay generators, the lag accumulator and the lag-sum SRAM. The scan flops are ``SDFH`` cells, whose QN output inverts each chain. Eight chains are stitched by location after global placement, about 1,300 flops each, and a short simulation shifts through every chain in the ``shift`` mode (scan shift at 100 MHz). The scan ports are declared in the RTL, so the pin plan and the constraints see them from the first synthesis.
+
+Clock gating for power
+----------------------
+
+Release 1.1 must bring the sign-off's ``power_mw`` at TT on the workload run to at most 51.0 mW, 5.8 mW below the 56.8 mW of release 1.0, with the same function, frequency, latency and outline. Most of the power that can be given back is clock power. Of the 11,466 scan flops, 10,448 are ``SDFHx1`` at LVT, and one that is clocked in every cycle and holds its value draws 1.38 uW, nearly all of it on its clock pin. The lag-sum SRAM draws 3.05 mW on its clock pin whether or not ``ce_in`` is set, although it is enabled in only about half of its cycles. Every power figure in this section is per-instance power at TT from the power check of release 1.0 on the workload run unless it says otherwise, and every saving is an estimate.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Each new gate is a ``clock_gate`` whose ``test_enable`` is ``scan_en``, as for the existing gates. Its enable is ``rst`` ORed with the load conditions of the registers it clocks. The code of those registers keeps its reset branch and its load condition, and only the clock of the ``always`` block changes. A block that also holds ungated registers is split in two with its conditions copied. A gated register therefore loads at the same edges and with the same data as in release 1.0, and at every other edge the closed gate holds it, as its hold mux did before. A register whose load condition is narrower than its gate's enable keeps its hold mux.
+
+The delay-buffer slots are the one exception to keeping the code. They were written through the index ``fetch_tag[1:0]``, so each slot ``s`` now has blocks of its own under ``fetch && fetch_tag[1:0] == s``. ``slot_data`` and ``slot_tag`` become vectors with one field per slot, because an array written under four gated clocks stays a memory in the sign-off's mutant check, which then cannot try its survivors for equivalence.
+
+A group gets a gate when it has at least 16 flops and its enable is set in under half of the cycles. A closed gate draws about 1.3 uW (the status generator's gates), and its clock pin loads the tree like four or five flop clock pins (2.27 fF for ``ICGx1`` against 0.49 fF for ``SDFHx1`` in the TT Liberty). One gate thus costs about as much as two or three flops that are clocked in every cycle, and sixteen flops at 50% give back about 11 uW, some four times that cost.
+
+=========================  ============================  =========  ==========  =================================================================================
+Gate                       Unit, copies                  Bits       Power (uW)  Registers
+=========================  ============================  =========  ==========  =================================================================================
+``g_slot[s].u_slot_gate``  ``delay_buffer``, 4 per lane  43         977         slot ``s`` of ``slot_data``, ``slot_tag`` and ``slot_valid``
+``u_delay_gate``           ``delay_generator``, 4        58         325         ``rate``, ``xd``
+``u_phase_gate``           ``delay_generator``, 4        48         269         ``phase_step``, ``xp``
+``u_settings_gate``        ``lag_accumulator``           101        143         ``pending_length``, ``pending_gains``, ``pending_shift``, ``pending_peak_min``
+``u_start_gate``           ``lag_accumulator``           69         97          ``active_gains``, ``active_shift``, ``active_peak_min``
+``u_drain_gate``           ``lag_accumulator``           24         34          ``drained_length``
+``u_swap_gate``            ``lag_accumulator``           103        144         ``finished_bank_ready``, ``finished_bank``, ``finished_number``, ``length_used``,
+                                                                                ``measured_gains``, ``measured_shift``, ``measured_peak_min``
+``u_hold_gate``            ``lag_accumulator``           37         59          ``hold_re``, ``hold_im``, ``hold_first``, ``hold_address``
+``u_write_gate``           ``lag_accumulator``           72         109         ``memory_write_data``, ``write_address``
+``u_shadow_gate``          ``config_framer``, 2          64 and 48  153         ``shadow``
+=========================  ============================  =========  ==========  =================================================================================
+
+Bits are per gate and power is for all copies, 2,310 uW in all. The enables are existing RTL signals:
+
+===================  ======  =========================================  ==============================================================================
+Gate                 Duty    Enable                                     Opens
+===================  ======  =========================================  ==============================================================================
+``u_slot_gate``      12.5%   ``rst | (fetch & (fetch_tag[1:0] == s))``  at the read that fills slot ``s``, every fourth read, so once per eight cycles
+``u_delay_gate``     < 0.1%  ``rst | delay_load | take_delay``          at a delay commit (stage 3 of its effective position) and at an apply pulse
+                                                                        whose delay is taken, once per integration
+``u_phase_gate``     < 0.1%  ``rst | phase_load | take_phase``          as ``u_delay_gate``, for the phase
+``u_settings_gate``  < 0.1%  ``rst | settings_load``                    only on a packet commit for register 01, 03 or 04, at its stage-18 pulse
+``u_start_gate``     < 0.1%  ``rst | start_now``                        at an integration start, the first live position and every swap position
+``u_drain_gate``     < 0.1%  ``rst | (live & drain_start)``             at the sweep boundary where a drain starts, once per integration
+``u_swap_gate``      < 0.1%  ``rst | swap_next``                        in the cycle before the swap pulse, once per integration
+``u_hold_gate``      25%     ``rst | take_accumulate``                  once per four-cycle round, when a dump is taken
+``u_write_gate``     25%     ``rst | accumulate_stage[2]``              once per round, in the cycle after the dump's read data is registered
+``u_shadow_gate``    0.3%    ``rst | data_word``                        only at the data words of a packet, at the framer's tap
+===================  ======  =========================================  ==============================================================================
+
+The duties are estimates from the schedule for the workload, which has 17,800 cycles with 3 integrations, one lag readout and 12 configuration packets of about four words. Three kinds of gate mix load conditions:
+
+- ``xd`` loads on ``delay_load`` or ``take_delay`` and ``rate`` on ``delay_load`` alone, so ``rate`` keeps its mux under the OR. Both events are rare, and the OR costs nothing. ``xp`` and ``phase_step`` are alike.
+- ``slot_valid`` has a reset, and ``slot_data`` and ``slot_tag`` have none. These keep their ``fetch`` condition and load in reset only where they did before.
+- Each shadow word loads on ``data_word`` with its own ``index``, and the gate takes the OR, which is ``data_word``. The framer's own gate keeps ``state`` and the registers that share its block (``index``, ``size``, ``register_number``).
+
+``swap_next`` is the deepest of the new enables, through the length compare and the abort count. Its check is the setup at the ENA pin of ``u_swap_gate``, whose clock the tree builder makes early. On the release 1.0 layout at SS the D pins of ``finished_number``, which ``swap_next`` selects, had 255 ps of slack at a required time of 1,039.73 ps, while the ENA of an existing gate (``u_data_gate``) had a required time of 944.37 ps. About 160 ps would therefore be left at the new ENA, and its slack must be read after placement. If it fails, ``aligned_next`` can take the place of ``swap_next`` in the enable, since ``swap_next`` implies it. The group keeps ``swap_next`` as its load condition, and the gate then opens once per sweep (192 cycles).
+
+Registers left ungated:
+
+- Registers that load in nearly every cycle (``remaining``, ``counted``, ``elapsed`` and the other registers under ``live``, the pipelines, ``predicted`` and ``predicted_phase``).
+- Groups under 16 flops: ``age`` (10 per lane), ``busy`` (10), ``integrating_bank`` with ``integration_number`` (9), the commit and discard flags of each generator (6) and the framers' ``state``, ``index``, ``size`` and ``register_number`` (13 each).
+- Registers without a load enable, such as ``read_register`` and the delay buffers' ``sram_write_data`` and ``pair`` (see Estimated savings).
+- The four delay-buffer SRAMs. A write and a read alternate, so they are enabled in every cycle once running and a gate would never close.
+
+Configuration word line
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The word line of ``config_parser`` has a gate (``u_line_gate``, enable ``rst | line_busy``) that was meant to stop it while it is empty, but that gate is open in 99.7% of the workload's cycles. ``config_separator`` is set in every valid slot of ``ant0`` that is not a configuration word, which keeps ``line_busy`` set in nearly every cycle, and ``line_data`` (352 flops) shifts the antenna samples through at 825 uW. The framers' gates (``rst | word_valid | separator``) are open for the same reason, which is why ``u_shadow_gate`` takes ``data_word`` instead.
+
+``line_data`` therefore gets a gate of its own, ``u_word_gate`` with enable ``rst | config_valid | (|line_valid)``, which clocks it only while a configuration word enters or is in the line. A word enters together with its valid bit, and the gate stays open while any valid bit is set, so every position whose valid bit is set holds the same word as in release 1.0. The framers read ``word`` only while ``word_valid`` is set (the header decode, ``register_number`` and ``shadow``). Positions without a valid bit hold no defined word. ``line_data`` has no reset, so after power-up it is unknown until the first configuration word has passed through the line, and later such positions hold old words instead of samples. The four-state reset check must therefore pass on the netlist as well as on the RTL. The change keeps every output of ``config_parser`` but not every register, so its comparison with release 1.0 must be a proof of the unit's outputs from reset rather than register by register. The gate is open in about 1% of the workload's cycles, since a burst of packets keeps it open for its own length plus 22 cycles, and it gives back about 0.9 mW, its share of the clock tree included.
+
+Lag-sum SRAM clock
+~~~~~~~~~~~~~~~~~~
+
+``sram_256x64`` gains a ``test_enable`` input and gates the macro's clock with a ``clock_gate`` (``u_gate``) whose enable is the wrapper's ``enable`` (``memory_enable``). The macro still gets ``ce_in`` and keeps the instance name ``u_macro``, which the lag accumulator's unit bench reads.
+
+``memory_enable`` is a register, so it is stable through the whole cycle before the edge at which the macro samples it as ``ce_in``. The gate's latch is transparent while ``clk`` is low and passes that value to the next rising edge. It is closed while ``clk`` is high, and a change of ``memory_enable`` just after an edge can neither shorten nor split that edge's pulse. The macro therefore sees an edge exactly when it samples ``ce_in`` set. It is taken to keep no state between edges besides its array and ``rd_out``, as the project's model does.
+
+The gate adds its own delay to the macro's clock. The read path into ``read_register`` had 556 ps of setup slack at SS on the release 1.0 layout, but the macro's inputs had only 15.1 ps of hold at FF (``wd_in[50]``), so the hold repair must take up the gate's delay. The clock tree stage takes the delay-buffer SRAMs' clock pins off before it builds the tree and hangs each on a register leaf afterwards. For this macro the gate's clock pin takes that place, and the macro stays on the gate's output, driven by the ``ICGx1`` alone. After the tree is built, the macro's clock arrival against the mean register arrival, the FF hold at every ``u_macro`` input and the slew at ``u_macro/clk`` must be read, and the gate cell must be upsized if that slew is above the tree's target.
+
+Without an edge the macro holds ``rd_out``. In release 1.0 an edge with ``ce_in`` low made the project's model drive unknown read data, and the gate only replaces that unknown value by the last word read. After a write the model still drives unknown data, as before. The read data is used only in the cycle that carries a read:
+
+====================  =========================================================  =========================================================================
+Unit                  Use of ``read_register``                                   Only when
+====================  =========================================================  =========================================================================
+``lag_accumulator``   ``sum_re`` and ``sum_im`` into ``memory_write_data``       ``accumulate_stage[2]`` is set, and not at all when ``hold_first`` is set
+``tracker``           ``tracker_data`` into ``sum_re`` and ``sum_im``,           ``tracker_data_valid`` is set
+                      and ``loaded``
+``status_generator``  ``tracker_data`` or ``readout_data`` as ``arriving_data``  ``push`` or ``fill_holding``, which need ``tracker_data_valid`` with
+                      into ``queue_data`` and ``holding_data``                   ``snoop_armed``, or ``readout_data_valid``
+====================  =========================================================  =========================================================================
+
+A ``pop`` also copies ``arriving_data`` into a queue word, but ``queue_valid`` marks that word empty unless ``push`` is set in the same cycle, and only a valid word reaches ``holding_data`` and the status words. Each of these flags is set exactly in the cycle after the edge that registers the read, when ``read_register`` holds the word with or without the gate. Holding instead of unknown data therefore changes no output.
+
+Once dumps run, the accumulate read and the write are made in every four-cycle round, so the macro is enabled in at least half of its cycles. The tracker adds 4 x ``LAGS`` reads per integration, and a readout adds 4 x ``LAGS`` reads and the prefetch. ``memory_enable`` was set in 51.0% of the workload's cycles, and the gate gives back 3.05 mW x 49%, about 1.49 mW. This figure rests on the abstract SRAM model. Its Liberty charges the clock pin's internal power on every edge, rising and falling, with no condition on ``ce_in``, and what a compiled macro draws on a disabled edge is not known. The saving counts toward the target only with that caveat.
+
+The SRAM's gate is the one functional gate without ``rst`` in its enable. The macro has nothing to reset and ``memory_enable`` is cleared by reset, so an edge in reset would only be a disabled cycle.
+
+Reset, freeze and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rst`` is set every new register gate is open, and reset values load at the same edges as before. Registers without a reset branch (``slot_data``, ``slot_tag``, the ``hold_re`` group, ``memory_write_data``, ``write_address``) keep their load conditions and load in reset only where they did before. In the first cycle after ``rst`` falls, each enable is its load condition alone, and every one of them is clear. ``fetch``, ``delay_load``, ``phase_load``, ``apply``, ``settings_load``, ``dump_valid`` and ``accumulate_stage`` come out of reset clear, ``start_now``, ``drain_start`` and ``swap_next`` wait for ``live`` 18 positions later, and ``data_word`` needs a valid word at the tap.
+
+The freeze and the lag cells' gates are unchanged, and no new enable depends on the freeze. Dumps are taken in every round, frozen or not, and ``u_hold_gate``, ``u_write_gate`` and the SRAM follow the dump schedule alone. In the delay buffer a blanked sample is stored as the marker. ``sram_address`` and ``sram_write_data`` (ungated) load and the SRAM writes as before, and the reads, and with them the slot gates, follow ``count`` alone.
+
+In scan shift ``scan_en`` is set and every new gate passes every edge. The sign-off's comparison of the netlist with the RTL holds ``scan_en`` at 0, as for the scan cells, and the new test enables are tied off there like those of the 57 existing gates. The scan enable tree gains 34 SE pins.
+
+``delay_buffer``, ``delay_generator`` and ``lag_accumulator`` take ``scan_en``, ``sram_256x64`` takes ``test_enable``, and the top wires ``scan_en`` to them. The lag accumulator's unit bench leaves ``scan_en`` open. An open test enable lets a gate pass an unknown edge wherever its enable is clear, and since every register keeps its load condition, that bench would pass with a wrong enable. The unit run therefore binds a pull-down to the accumulator's ``scan_en``, and its file list holds the clock gate wrapper and the gate cell's model.
+
+Estimated savings
+~~~~~~~~~~~~~~~~~
+
+Each figure is the group's power times the share of cycles with its gate closed, less 1.3 uW per gate. The tree draws 5.4 mW for about 11,500 sinks, or 0.47 uW per sink, and half of that is counted for each flop while its gate is closed (about 1,500 flops on average).
+
+==========================================  =====  =============
+Item                                        Gates  Estimate (mW)
+==========================================  =====  =============
+delay-buffer windows                        16     0.83
+delay generators                            8      0.58
+lag accumulator registers                   6      0.53
+framer shadow words                         2      0.15
+lag-sum SRAM clock (abstract SRAM model)    1      1.49
+clock tree behind the new gates                    0.35
+configuration word line, with its tree      1      0.9
+total of the gates                          34     4.8
+flops from LVT to RVT at the ECO stage             1 to 1.5
+total                                              5.8 to 6.3
+needed (56.8 mW to 51.0 mW)                        5.8
+==========================================  =====  =============
+
+The gates give 4.8 mW, 1.0 mW short of the 5.8 mW needed. A third measure is therefore planned in the layout flow. At the ECO stage, flops whose pins keep ample setup and hold slack after routing move from LVT to RVT, whose clock pin draws less. The cells have the same footprint and pins, so nothing is rerouted. It is estimated at 1 to 1.5 mW. The three measures then add up to 5.8 to 6.3 mW, which meets the target with no margin at the low end, and only with the SRAM figure above. The 5 x 1.5 mW that the specification adds for the SRAMs is part of the 56.8 mW and no change of the design moves it, so the rest must come from the other 49.3 mW. Other sources:
+
+========================================================  =============  ===================================================================
+Source                                                    Estimate (mW)  Basis
+========================================================  =============  ===================================================================
+flops with ample slack from LVT to RVT at the ECO stage   1 to 1.5       planned, RVT clock pin draws less, same footprint, no rerouting
+``read_register`` loaded only after a read                0.15           not tried, new enable ``accumulate_stage[1] | tracker_stage |
+                                                                         readout_stage``, 202 uW at a duty of 26%
+``sram_write_data`` and ``pair`` loaded only for a write  0.2            not tried, new enables from ``count[0]``, 440 uW in the four lanes,
+                                                                         half of their loads unused
+``SDFHx2`` (443) and ``SDFHx4`` (157) back to ``SDFHx1``  up to 1.0      not tried, 2.8 and 3.6 uW each against 1.38 uW, limited by setup
+                                                                         slack
+SLVT cells to LVT                                         up to 0.5      not tried, SLVT cells draw 4.6 mW, and an idle ``SDFHx1`` draws
+                                                                         1.57 uW at SLVT against 1.38 uW at LVT
+clock tree (433 buffers, 5.4 mW)                          0.5 per 10%    not tried, smaller leaf buffers or fewer levels
+========================================================  =============  ===================================================================
+
+The RVT swap, the downsizing and the SLVT swap all spend setup slack, which the new enable paths also need.
+
+Review cases
+~~~~~~~~~~~~
+
+A read in the cycle after a gated idle period, for example the first tracker read after the macro has stopped, with ``E0`` the edge that ends the cycle in which the read is taken:
+
+- Before ``E0`` ``take_tracker`` is set. At ``E0`` ``memory_enable``, ``memory_address`` and ``tracker_taken`` load, and the macro gets no edge, since ``memory_enable`` was clear.
+- Before ``E1`` the latch takes ``memory_enable`` in the low phase. At ``E1`` the macro reads, and ``tracker_stage`` sets.
+- At ``E2`` ``read_register`` takes the word and ``tracker_data_valid`` sets, and the tracker loads ``sum_re`` and ``sum_im`` at ``E3``, as in release 1.0. The edges that the gate removed were disabled edges. The register gates behave in the same way and open for exactly the edge at which their registers load, a slot gate for example at the edge after its ``fetch``.
+
+A dump arriving while the memory's gate is closing, after a write with no readout read behind it:
+
+- In the cycle with ``sweep[1:0]`` = 2 the macro writes at the edge, and ``memory_enable`` clears because no readout read is taken.
+- In the cycle with ``sweep[1:0]`` = 3 the latch takes the clear ``memory_enable``, and the gate is closed at ``E0``. The dump is taken in this same cycle, and at ``E0`` ``memory_enable``, ``memory_address``, ``accumulate_stage[0]`` and, through ``u_hold_gate``, the ``hold_re`` group load.
+- In the cycle with ``sweep[1:0]`` = 0 the latch takes the set ``memory_enable``, and the macro reads the dumped cell at ``E1``, the same edge as in release 1.0. The gate's state at an edge is set by ``memory_enable`` in the cycle before it, which is the ``ce_in`` that the macro samples, so no dump can be lost.
+
+A packet for register 03 committing during a freeze:
+
+- The last data word is at the late tap in the cycle before ``E0``. ``u_shadow_gate`` is open, and the last shadow word and ``late_commit`` load at ``E0``. The shadow words then hold, because the framer's next word can only be a separator or a header.
+- ``settings_commit`` loads at ``E1``. At ``E2`` ``gains`` loads through ``u_file_gate`` and ``settings_load`` sets.
+- At ``E3`` ``pending_gains`` loads through ``u_settings_gate``, and if the position is a start, ``active_gains`` takes the new value through ``u_start_gate`` and its ``settings_load`` select. The freeze holds only the lag cells' gates in these cycles and enters none of these enables, and the commit lands as in release 1.0. A delay or phase commit goes the same way, with ``delay_load`` or ``phase_load`` at stage 3 opening ``u_delay_gate`` or ``u_phase_gate`` while ``predicted`` stays ungated.
+
+Reset in mid-traffic:
+
+- In the first cycle with ``rst`` set every register gate is open, and ``memory_enable`` may still be set for an access taken in the cycle before. At its edge the reset values load, that access reaches the macro as in release 1.0, and ``memory_enable`` clears.
+- While ``rst`` stays set the register gates stay open and the macro gets no edge. ``read_register`` holds its word where release 1.0 had unknown data, and no valid flag and no ``accumulate_stage`` bit is set.
+- In the cycle after ``rst`` falls every new gate is closed, as given above. The slot gates open a few cycles later with the first ``fetch``, ``u_start_gate`` at the first live position, and the hold, write and SRAM gates with the first dump after the correlator's warm-up.
+
+Scan shift and capture:
+
+- Through shift ``scan_en`` is set, every gate passes every edge, the chains shift one bit per edge and the lag-sum macro is clocked with ``ce_in`` and ``we_in`` from the chain, as in release 1.0.
+- For the capture edge ``scan_en`` is clear. Each latch takes its functional enable in the low phase before that edge, and a gated register captures exactly when its load condition is set, which is also when it changed in release 1.0.
+- ``scan_en`` is set again before the first unload edge, and the latch passes it in the low phase, so the unload starts with every flop clocked.
 
 Timing budget
 -------------
@@ -167,7 +348,7 @@ lag-sum SRAM      W/2 - 19 to W/2 - 2  H/2 + 2 to H/2 + 44  at the inside corner
 
 The antenna ports lie on the west edge of the south strip in antenna order. The output ports lie on the east edge below the notch. ``clk``, ``rst_n`` and the scan ports lie on the south edge, with ``clk`` at 0.42 W below the centroid of the L. Nothing faces the notch.
 
-The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder roots the tree just north of the pin, because a root buffer placed at the centroid was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). The SRAM clock pins are hung on the register tree after it is built.
+The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder roots the tree just north of the pin, because a root buffer placed at the centroid was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). The delay-buffer SRAMs' clock pins are hung on the register tree after it is built, and the lag-sum SRAM stays behind its clock gate, whose clock pin joins that tree.
 
 Vt and layers
 -------------
@@ -177,4 +358,24 @@ LVT cells are used without restriction and SLVT cells for at most 25% of the cel
 RTL freeze
 ----------
 
-The RTL is frozen at commit ff0c8bd, the last change to rtl/, which set ``LAGS`` to 12. The first whole sign-off runs on the routed layout called for no change to the RTL, and the bench covered 99.3% of its lines and 98.6% of its branches at that point. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
+The RTL of release 1.0 was frozen at commit ff0c8bd, the last change to rtl/ in that release, which set ``LAGS`` to 12. The first whole sign-off runs on the routed layout called for no change to the RTL, and the bench covered 99.3% of its lines and 98.6% of its branches at that point. A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it.
+
+Release 1.1 changes the RTL to bring the power down, as planned under Clock gating for power. The reasons are in the per-instance power of the release 1.0 sign-off at TT on the workload run:
+
+- Flops that load under an enable on a free-running clock drew 2.6 mW in 1,822 flops, as counted by the power breakdown script.
+- The lag-sum SRAM drew 3.05 mW on its clock pin whether or not ``ce_in`` was set.
+- The configuration word line (``line_data``) drew 825 uW, because its gate was open in 99.7% of the workload's cycles.
+
+=======================  ===============================================================================
+File                     Change in release 1.1
+=======================  ===============================================================================
+``delay_buffer.v``       one gate per window slot, the slots in blocks of their own, ``scan_en`` port
+``delay_generator.v``    gates for the delay and phase rates and corrections, ``scan_en`` port
+``lag_accumulator.v``    gates for the settings, start, drain, swap, hold and write groups, ``scan_en`` port
+``sram_256x64.v``        macro clock gated by ``enable``, ``test_enable`` port
+``config_framer.v``      gate for the shadow words
+``config_parser.v``      gate for the word line's data
+``gonzales_fsc.v``       ``scan_en`` to the delay buffers, delay generators and lag accumulator
+=======================  ===============================================================================
+
+Each gated register keeps its load condition, so its hold branch is reached only while its gate passes an edge with the condition clear, which no cycle with ``scan_en`` clear does. The sign-off's coverage check of the release 1.1 RTL gave 99.3% of lines (1,427 of 1,437) and 97.6% of branches (784 of 803), and eight of the branches missed are such hold branches.

@@ -93,10 +93,21 @@ module config_framer #(
   end
 
   // SHADOW WORDS
+  // The framing gate opens at every word and separator on the line, so the shadow words
+  // take a gate of their own that opens at data words only.
+  wire shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (rst | data_word),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
   genvar i;
   generate
     for (i = 0; i < WORDS; i = i + 1) begin : g_word
-      always @(posedge gated_clk) begin
+      always @(posedge shadow_clk) begin
         if (rst) begin
           shadow[16*i +: 16] <= 16'd0;
         end else if (data_word && index == i) begin

@@ -55,7 +55,18 @@ module config_parser (
     end
   end
 
-  always @(posedge line_clk) begin
+  // The words shift only while a configuration word enters or is on the line. Positions
+  // without a valid bit then hold stale words, unknown after power-up, which no framer reads.
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (rst | config_valid | (|line_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
     line_data <= {line_data[16*(LATE_TAP-1)-1:0], config_data};
   end
 

@@ -2,6 +2,7 @@
 module delay_buffer (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire [7:0]  sample_i,              // stage 0
   input  wire [7:0]  sample_q,
   input  wire [8:0]  delay,                 // stage 3
@@ -83,12 +84,12 @@ module delay_buffer (
 
   // READ WINDOW
   // The read data goes straight into its slot, so the slots are the read register.
-  reg        fetch;
-  reg [9:0]  fetch_tag;
-  reg        fetch_written;
-  reg [31:0] slot_data [0:3];
-  reg [9:0]  slot_tag [0:3];
-  reg [3:0]  slot_valid;
+  reg         fetch;
+  reg [9:0]   fetch_tag;
+  reg         fetch_written;
+  reg [127:0] slot_data;                    // slot s in [32s+31:32s]
+  reg [39:0]  slot_tag;                     // slot s in [10s+9:10s]
+  reg [3:0]   slot_valid;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -100,20 +101,37 @@ module delay_buffer (
     fetch_written <= read_written;
   end
 
-  always @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= 4'd0;
-    end else if (fetch) begin
-      slot_valid[fetch_tag[1:0]] <= fetch_written;
-    end
-  end
+  // SLOTS
+  // Each slot has a gate of its own, open only at the read that fills it.
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      wire fill = fetch && (fetch_tag[1:0] == s);
+      wire slot_clk;
 
-  always @(posedge clk) begin
-    if (fetch) begin
-      slot_data[fetch_tag[1:0]] <= sram_read_data;
-      slot_tag[fetch_tag[1:0]] <= fetch_tag;
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (rst | fill),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        if (rst) begin
+          slot_valid[s] <= 1'b0;
+        end else if (fill) begin
+          slot_valid[s] <= fetch_written;
+        end
+      end
+
+      always @(posedge slot_clk) begin
+        if (fill) begin
+          slot_data[32*s +: 32] <= sram_read_data;
+          slot_tag[10*s +: 10] <= fetch_tag;
+        end
+      end
     end
-  end
+  endgenerate
 
   // TAP ADDRESSES
   // first is m - 1 = p - D[p] - 1, and the oldest tap was taken since reset if it is not negative.
@@ -148,12 +166,12 @@ module delay_buffer (
   end
 
   // TAP SELECTION AND CHECK, stage 8
-  wire [31:0] data_0 = slot_data[word_0[1:0]];
-  wire [31:0] data_1 = slot_data[word_1[1:0]];
-  wire [31:0] data_2 = slot_data[word_2[1:0]];
-  wire hit_0 = slot_valid[word_0[1:0]] && (slot_tag[word_0[1:0]] == word_0);
-  wire hit_1 = slot_valid[word_1[1:0]] && (slot_tag[word_1[1:0]] == word_1);
-  wire hit_2 = slot_valid[word_2[1:0]] && (slot_tag[word_2[1:0]] == word_2);
+  wire [31:0] data_0 = slot_data[32*word_0[1:0] +: 32];
+  wire [31:0] data_1 = slot_data[32*word_1[1:0] +: 32];
+  wire [31:0] data_2 = slot_data[32*word_2[1:0] +: 32];
+  wire hit_0 = slot_valid[word_0[1:0]] && (slot_tag[10*word_0[1:0] +: 10] == word_0);
+  wire hit_1 = slot_valid[word_1[1:0]] && (slot_tag[10*word_1[1:0] +: 10] == word_1);
+  wire hit_2 = slot_valid[word_2[1:0]] && (slot_tag[10*word_2[1:0] +: 10] == word_2);
 
   wire [63:0] selected = odd ? {data_2[15:0], data_1, data_0[31:16]} : {data_1, data_0};
   wire hits = hit_0 && hit_1 && (hit_2 || !odd);

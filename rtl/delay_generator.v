@@ -2,6 +2,7 @@
 module delay_generator (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
   input  wire        delay_load,            // stage 3 events
   input  wire [31:0] delay_value,
   input  wire [31:0] delay_rate,
@@ -83,10 +84,42 @@ module delay_generator (
   always @(posedge clk) begin
     if (rst) begin
       predicted <= 44'd0;
+    end else begin
+      predicted <= delay_load ? load_predicted : run_predicted;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      predicted_phase <= 32'd0;
+    end else begin
+      predicted_phase <= phase_load ? phase_value + phase_rate : predicted_phase + phase_step;
+    end
+  end
+
+  // RATES AND CORRECTIONS
+  wire delay_clk;
+  wire phase_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (rst | delay_load | take_delay),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (rst | phase_load | take_phase),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always @(posedge delay_clk) begin
+    if (rst) begin
       rate <= 32'd0;
       xd <= 26'd0;
     end else begin
-      predicted <= delay_load ? load_predicted : run_predicted;
       rate <= delay_load ? delay_rate : rate;
       // The load is tested first, so a commit at the apply position wins.
       if (delay_load) begin
@@ -97,13 +130,11 @@ module delay_generator (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge phase_clk) begin
     if (rst) begin
-      predicted_phase <= 32'd0;
       phase_step <= 32'd0;
       xp <= 16'd0;
     end else begin
-      predicted_phase <= phase_load ? phase_value + phase_rate : predicted_phase + phase_step;
       phase_step <= phase_load ? phase_rate : phase_step;
       if (phase_load) begin
         xp <= 16'd0;

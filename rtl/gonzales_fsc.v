@@ -146,6 +146,7 @@ module gonzales_fsc #(
       delay_generator u_delay_generator (
         .clk             (clk),
         .rst             (rst[a]),
+        .scan_en         (scan_en),
         .delay_load      (delay_load[a]),
         .delay_value     (delay_value),
         .delay_rate      (delay_rate),
@@ -167,6 +168,7 @@ module gonzales_fsc #(
       delay_buffer u_delay_buffer (
         .clk           (clk),
         .rst           (rst[a]),
+        .scan_en       (scan_en),
         .sample_i      (sample_i),
         .sample_q      (sample_q),
         .delay         (delay),
@@ -304,6 +306,7 @@ module gonzales_fsc #(
   ) u_lag_accumulator (
     .clk                 (clk),
     .rst                 (rst[RESET_ACCUMULATOR]),
+    .scan_en             (scan_en),
     .settings_load       (settings_load),
     .integration_length  (integration_length),
     .gains               (gains),

@@ -4,6 +4,7 @@ module lag_accumulator #(
 ) (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
 
   input  wire        settings_load,       // config_parser, stage 18 event, carries all four settings
   input  wire [31:0] integration_length,
@@ -134,7 +135,6 @@ module lag_accumulator #(
       busy <= 10'd0;
       remaining <= 32'd0;
       counted <= 24'd0;
-      drained_length <= 24'd0;
       integrating_bank <= 1'b0;
       first_sweep <= 1'b1;
       integration_number <= 8'd0;
@@ -159,9 +159,6 @@ module lag_accumulator #(
       else if (counted != LENGTH_LIMIT)
         counted <= counted + 24'd1;
 
-      if (drain_start)
-        drained_length <= counted;
-
       if (swap_now) begin
         integrating_bank <= ~integrating_bank;
         integration_number <= integration_number + 8'd1;
@@ -171,15 +168,48 @@ module lag_accumulator #(
     end
   end
 
-  always @(posedge clk) begin
+  wire drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (rst | (live & drain_start)),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always @(posedge drain_clk) begin
+    if (rst) begin
+      drained_length <= 24'd0;
+    end else if (live) begin
+      if (drain_start)
+        drained_length <= counted;
+    end
+  end
+
+  // PENDING AND ACTIVE SETTINGS
+  wire settings_clk;
+  wire start_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (rst | settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (rst | start_now),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always @(posedge settings_clk) begin
     if (rst) begin
       pending_length <= LENGTH_RESET;
       pending_gains <= 32'd0;
       pending_shift <= 5'd0;
       pending_peak_min <= PEAK_MIN_RESET;
-      active_gains <= 32'd0;
-      active_shift <= 5'd0;
-      active_peak_min <= PEAK_MIN_RESET;
     end else begin
       if (settings_load) begin
         pending_length <= integration_length;
@@ -187,6 +217,15 @@ module lag_accumulator #(
         pending_shift <= tracker_shift;
         pending_peak_min <= peak_min;
       end
+    end
+  end
+
+  always @(posedge start_clk) begin
+    if (rst) begin
+      active_gains <= 32'd0;
+      active_shift <= 5'd0;
+      active_peak_min <= PEAK_MIN_RESET;
+    end else begin
       if (start_now) begin
         active_gains <= settings_load ? gains : pending_gains;
         active_shift <= settings_load ? tracker_shift : pending_shift;
@@ -202,6 +241,25 @@ module lag_accumulator #(
     if (rst) begin
       swap <= 1'b0;
       generator_swap <= 1'b0;
+    end else begin
+      swap <= swap_next;
+      generator_swap <= live & draining_now & (sweep == SWAP_LEAD);
+    end
+  end
+
+  // swap_next is the deepest gate enable of the block. Should its setup at the gate fail,
+  // aligned_next can take its place, because the load keeps its own condition.
+  wire swap_clk;
+
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (rst | swap_next),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
+  );
+
+  always @(posedge swap_clk) begin
+    if (rst) begin
       finished_bank_ready <= 1'b0;
       finished_bank <= 1'b1;
       finished_number <= 8'd0;
@@ -210,8 +268,6 @@ module lag_accumulator #(
       measured_shift <= 5'd0;
       measured_peak_min <= PEAK_MIN_RESET;
     end else begin
-      swap <= swap_next;
-      generator_swap <= live & draining_now & (sweep == SWAP_LEAD);
       if (swap_next) begin
         finished_bank_ready <= 1'b1;
         finished_bank <= integrating_bank;
@@ -295,12 +351,13 @@ module lag_accumulator #(
   end
 
   sram_256x64 u_sram (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (memory_write_data),
-    .read_data  (memory_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (memory_write_data),
+    .read_data   (memory_read_data)
   );
 
   reg [63:0] read_register;
@@ -337,7 +394,16 @@ module lag_accumulator #(
   wire [31:0] sum_re = saturating_add(read_register[63:32], hold_re);
   wire [31:0] sum_im = saturating_add(read_register[31:0], hold_im);
 
-  always @(posedge clk) begin
+  wire hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (rst | take_accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
     if (take_accumulate) begin
       hold_re <= dump_re;
       hold_im <= dump_im;
@@ -359,8 +425,17 @@ module lag_accumulator #(
     end
   end
 
+  wire write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (rst | accumulate_stage[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // The first dump into a bank since it started integrating replaces the old sum.
-  always @(posedge clk) begin
+  always @(posedge write_clk) begin
     if (accumulate_stage[2]) begin
       memory_write_data <= hold_first ? {dump_re_wide, dump_im_wide} : {sum_re, sum_im};
       write_address <= hold_address;
