@@ -103,7 +103,7 @@ ci:
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained latency freeze_check unit mutants
+	$(MAKE) sustained latency freeze_check unit mutants gating_check
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # HAND-OFF
@@ -126,6 +126,7 @@ clean:
 
 include tools/checks.mk
 include tools/sustained.mk
+include tools/gating.mk
 include tools/units.mk
 include tools/mutants.mk
 

@@ -58,7 +58,9 @@
       "+test=unwritten",
       "+test=commit_race",
       "+test=sweeps",
-      "+test=numbering"
+      "+test=numbering",
+      "+test=commit_freeze",
+      "+test=reset_gating"
     ]
   },
   "spec": "doc/specification.rst",

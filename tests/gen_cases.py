@@ -952,6 +952,131 @@ def numbering():
     return case
 
 
+def commit_on(case, position, register, words):
+    """Send a packet whose effective position is `position`; return the edge of its last word."""
+    return case.packet(case.at(position - COMMIT_OFFSET - len(words)), register, words)
+
+
+def watch_freeze(case):
+    """Record every frozen position of the model's correlator into the returned set."""
+    positions = set()
+    correlator = case.model.correlator
+    frozen = correlator.frozen
+
+    def frozen_watch(n, blanked, draining):
+        value = frozen(n, blanked, draining)
+        if value:
+            positions.add(n)
+        return value
+
+    correlator.frozen = frozen_watch
+    return positions
+
+
+def commit_freeze():
+    case = Case("commit_freeze", 14200, 21, "GAINS, DELAY_0 and PHASE_0 commits inside blanked runs, in drains and on swap "
+                "positions")
+    start(case)
+    frozen = watch_freeze(case)
+    edge = case.send(case.at(20), integration(1100), tracker(2, 1000))
+    case.program(edge, [(2.0, 0.0, 0.4), (5.5, 0.0, -0.5), (9.25, 0.0, 0.3), (1.0, 0.0, 0.0)],
+                 [(0.0, 0.0, 0.0), (0.2, 0.0, 0.02), (0.45, 0.0, -0.02), (0.7, 0.0, 0.0)])
+
+    # Commits in the middle of runs blanked on every antenna, so the whole pipeline of
+    # each commit passes while the correlator is frozen
+    inside = [2000, 3000, 4000]
+    commit_on(case, 2000, *gains(96, 8, 96, 8))
+    case.program_delay(case.at(3000 - COMMIT_OFFSET - 4), 0, 4.75, 0.0, 0.4)
+    case.program_phase(case.at(4000 - COMMIT_OFFSET - 4), 0, 0.15, 0.0, 0.0)
+    for position in inside:
+        case.blank(case.at(position - 40), 45)
+
+    # PHASE_0 in the drain of integration 0 and DELAY_0 on its swap position
+    drain = FIRST_LENGTH + 64
+    case.program_phase(case.at(drain - COMMIT_OFFSET - 4), 0, 0.35, 0.0, 0.0)
+    case.program_delay(case.at(FIRST_SWAP - COMMIT_OFFSET - 4), 0, 3.5, 0.0, 0.4)
+    case.bursts(case.at(150), case.at(FIRST_LENGTH - 20), 0.10, short=(2, 40))
+    case.bursts(case.at(FIRST_SWAP + 20), case.at(FIRST_SWAP + 1090), 0.10, short=(2, 40))
+
+    # GAINS and DELAY_0 in the drain of integration 1, and PHASE_0 on the swap that ends it
+    after_swap(case, 1, case.at(FIRST_SWAP + 10))
+    drain_requested(case, case.at(FIRST_SWAP + 1200))
+    second_drain = case.model.drain_start
+    second = case.model.swap
+    commit_on(case, second_drain + 60, *gains(200, 30, 40, 2))
+    case.program_delay(case.at(second_drain + 130 - COMMIT_OFFSET - 4), 0, 6.25, 0.0, 0.4)
+    case.program_phase(case.at(second - COMMIT_OFFSET - 4), 0, 0.6, 0.0, 0.0)
+    case.bursts(case.done + 10, case.at(second + 1090), 0.20, short=(2, 30))
+
+    # GAINS on the swap that ends integration 2. Its value differs from the one pending, so
+    # the start must take the commit's own value.
+    after_swap(case, 2, case.at(second + 10))
+    drain_requested(case, case.at(second + 1200))
+    third = case.model.swap
+    commit_on(case, third, *gains(160, 24, 160, 24))
+    case.bursts(case.done + 10, case.cycles - 60, 0.30, short=(2, 24))
+    case.advance_until(lambda m: sent(case, "estimates", 3), case.cycles - 300)
+    case.finish(case.done + 300)
+
+    records = case.model.integrations
+    require(case, [r["swap"] for r in records[:3]] == [FIRST_SWAP, second, third] and records[0]["drain"] == FIRST_LENGTH
+            and records[1]["drain"] == second_drain, "drains and swaps as planned")
+    for position in inside + [drain, second_drain + 60, second_drain + 130]:
+        require(case, all(n in frozen for n in range(position - 16, position + 2)), "commit at %d inside a freeze" % position)
+    runs = estimates(case)
+    require(case, [run["number"] for run in runs] == [0, 1, 2, 3], "estimates of integrations 0 to 3")
+    for run in runs[1:]:
+        require(case, any(a["m"] or a["theta"] for a in run["antennas"]), "gains seen in the estimates of %d" % run["number"])
+    require(case, case.model.registers.gains == (160, 24, 160, 24), "the swap's GAINS commit in force")
+    quiet_end(case)
+    return case
+
+
+def reset_gating():
+    case = Case("reset_gating", 19400, 22, "resets whose first cycle carries an accumulate read, and a lag-sum write with a "
+                "readout read pending and a packet between the parser's taps, each followed by a packet at E0")
+    start(case)
+    case.bursts(case.at(100), case.at(400), 0.10, short=(2, 40))
+
+    # The macro reads for the accumulation at the stage-18 edge of positions 0 mod 4, and
+    # that edge is the first reset edge when rst_n is sampled low 15 edges after the position.
+    accumulate = 420
+    e0 = case.reset(case.at(accumulate + 15), 2)
+    edge = case.send(e0, control())
+    case.program(edge, [(3.0, 0.0, 0.4), (7.5, 0.0, -0.5), (12.25, 0.0, 0.3), (1.5, 0.0, 0.0)])
+    case.bursts(case.at(200), case.at(FIRST_LENGTH), 0.10, short=(2, 40))
+
+    # The held readout starts at the first swap, and its first readout slot is 3 positions on.
+    # The read for that slot is taken in the cycle with sweep[1:0] = 2 before it, which also
+    # holds a write, and rst_n is sampled low so that this cycle is the first reset cycle.
+    position = FIRST_SWAP + 2
+    reset_edge = case.at(position + 15)
+
+    # The packet's words sit at line positions 17 to 19 in that cycle, between the taps at
+    # 9 and 22. Its length would shorten the next integration if it leaked past reset.
+    case.packet(reset_edge - 17, *integration(600))
+    case.advance(reset_edge)
+    require(case, case.model.status.running_readout() is not None and case.model.position >= position,
+            "readout running at the reset")
+    e0 = case.reset(reset_edge, 3)
+    edge = case.send(e0, control())
+    case.bursts(edge, case.at(FIRST_LENGTH), 0.10, short=(2, 40))
+    case.bursts(case.at(FIRST_SWAP), case.cycles - 60, 0.30, short=(2, 24))
+    case.advance_until(lambda m: any(r["epoch"] == 2 for r in m.integrations) and not m.status.readout_in_flight(),
+                       case.cycles - 300)
+    case.finish(case.done + 300)
+
+    require(case, case.model.epoch == 2, "two resets after power-up")
+    records = case.model.integrations
+    require(case, [(r["epoch"], r["length"]) for r in records] == [(1, FIRST_LENGTH), (2, FIRST_LENGTH)],
+            "one integration before and one after the last reset, both of the reset length")
+    require(case, not any(sent_at < reset_edge for sent_at in case.status_edges), "no status word before the reset")
+    lags = readouts(case)
+    require(case, len(lags) == 1 and lags[0]["number"] == 0 and len(lags[0]["sums"]) == 4 * LAGS, "full readout after the reset")
+    quiet_end(case)
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "reset": reset_case,
@@ -963,6 +1088,8 @@ SCENARIOS = {
     "commit_race": commit_race,
     "sweeps": sweeps,
     "numbering": numbering,
+    "commit_freeze": commit_freeze,
+    "reset_gating": reset_gating,
 }
 
 

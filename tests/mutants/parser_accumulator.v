@@ -83,6 +83,7 @@ module parser_accumulator #(
   ) u_lag_accumulator (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .settings_load       (settings_load),
     .integration_length  (integration_length),
     .gains               (gains),
