@@ -1,21 +1,16 @@
 # MUTANT PROOFS
-# Mutants 96 and 102 of the sign-off's draw change no output, so no bench can catch them.
-# Each is patched into a copy of the RTL, and the units it touches are proved equal to the
-# unchanged ones from reset, with their other inputs free.
-.PHONY: mutants mutant_096 mutant_102
+# Mutant 102 of the sign-off's draw changes no output, so no bench can catch it. It is
+# patched into a copy of the RTL, and the units it touches are proved equal to the
+# unchanged ones from reset, with their other inputs free. Mutant 96, proved the same way
+# in release 1.0, is caught by the bench since the swap gate of release 1.1.
+.PHONY: mutants mutant_102
 
 MUTANT_DIR := $(BUILD_DIR)/mutants
 MUTANT_PATCHES ?= tests/mutants
 MUTANT_LAGS := $(or $(LAGS),12)
 
-ACCUMULATOR_FILES := rtl/lag_accumulator.v rtl/sram_256x64.v tests/mutants/accumulator_masked.v
 PARSER_FILES := rtl/config_parser.v rtl/config_framer.v rtl/lag_accumulator.v rtl/clock_gate.v \
                 rtl/sram_256x64.v tests/mutants/parser_accumulator.v
-TRACKER_FILES := rtl/tracker.v rtl/tracker_cordic.v rtl/tracker_divider.v rtl/tracker_multiplier.v rtl/clock_gate.v
-
-# The tracker's divider, CORDIC and multiplier are black boxes, compared at their pins, to
-# keep their arithmetic out of the proof. They are the same modules in both designs.
-TRACKER_BOXES := tracker_multiplier tracker_divider tracker_cordic
 
 # $(1) mutant number
 define mutant_copy
@@ -51,20 +46,7 @@ define mutant_proof
 	  if [ $$status -ne 0 ]; then tail -8 $(2).run.log; echo "$(1): not proved against $(2), exit $$status"; exit 1; fi
 endef
 
-mutants: mutant_096 mutant_102
-
-# The mutant loads the accumulator's length in every cycle but the one before the swap pulse,
-# and the tracker reads it only with that pulse. The accumulator is proved with its length
-# output masked by the pulse, and the tracker is proved to read the length only through it.
-mutant_096:
-	$(call mutant_copy,096)
-	$(call mutant_synthesis,$(MUTANT_DIR)/096/accumulator,$(MUTANT_DIR)/096,accumulator_masked,$(ACCUMULATOR_FILES),)
-	$(call mutant_proof,$(MUTANT_DIR)/096/accumulator,unchanged,$(CURDIR),accumulator_masked,$(ACCUMULATOR_FILES),,accumulator_masked)
-	$(call mutant_proof,$(MUTANT_DIR)/096/accumulator,mutated,$(MUTANT_DIR)/096,accumulator_masked,$(ACCUMULATOR_FILES),,accumulator_masked)
-	$(call mutant_synthesis,$(MUTANT_DIR)/096/tracker,$(CURDIR),tracker_masked,$(TRACKER_FILES) tests/mutants/tracker_masked.v,$(TRACKER_BOXES))
-	$(call mutant_proof,$(MUTANT_DIR)/096/tracker,unmasked,$(CURDIR),tracker,$(TRACKER_FILES),$(TRACKER_BOXES),tracker_masked)
-	$(call mutant_proof,$(MUTANT_DIR)/096/tracker,masked,$(CURDIR),tracker_masked,$(TRACKER_FILES) tests/mutants/tracker_masked.v,$(TRACKER_BOXES),tracker_masked)
-	@echo "mutant_096: the lag accumulator and tracker equal the unchanged ones from reset"
+mutants: mutant_102
 
 # The settings pulse reaches the lag accumulator alone, so the parser and accumulator are
 # proved together with the pulse inside.
