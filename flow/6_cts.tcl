@@ -23,22 +23,35 @@ detailed_placement
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them
 # well before the registers around them. Their clock pins are taken off the clock
-# before the tree is built and hung on the register tree afterwards.
+# before the tree is built and hung on the register tree afterwards. An SRAM behind
+# a clock gate stays on the gate, whose own clock pin joins the register tree.
 set sram_clock_pins {}
+set sram_count 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
+  incr sram_count
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} {
     error "[$inst getName] has no clock"
   }
+  set gate ""
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
+    }
+  }
+  if {$gate ne ""} {
+    puts "[$inst getName] clk stays behind the clock gate $gate"
+    continue
+  }
   lappend sram_clock_pins [list $pin [$net getName]]
   $pin disconnect
 }
-if {[llength $sram_clock_pins] != 5} {
-  error "expected five SRAM clock pins, found [llength $sram_clock_pins]"
+if {$sram_count != 5} {
+  error "expected five SRAMs, found $sram_count"
 }
 
 # TREE

@@ -70,6 +70,94 @@ proc violated {slacks limits} {
   return 0
 }
 
+# POWER RECOVERY
+# A flop whose every pin keeps more than the margin of setup slack moves one Vt step
+# up, from SLVT to LVT or from LVT to RVT, whose clock pin draws less. The cells of
+# one size have the same footprint and pins, so no wire changes.
+set flop_vt_margin 60
+set slower_flavour {SL L L R}
+set database [ord::get_db]
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(SDFH\w+_ASAP7_75t_)(SL|L)$} $name -> base flavour]} {
+    continue
+  }
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "" && $worst > $flop_vt_margin} {
+    lappend swapped [list $inst $name $base[dict get $slower_flavour $flavour]]
+  }
+}
+foreach entry $swapped {
+  lassign $entry inst name new_name
+  set new_master [$database findMaster $new_name]
+  if {$new_master eq "NULL"} {
+    error "no master $new_name"
+  }
+  $inst swapMaster $new_master
+}
+puts "flops moved one Vt step up: [llength $swapped]"
+
+# A slower flop needs more hold time at its inputs and adds delay to both ends of its
+# paths. The flops at both ends of a setup path and at the end of a hold path that
+# falls under the kept margins, in either mode and at either corner, go back.
+# The shift mode holds the hold paths from each QN to the next SI.
+set vt_setup_keep 20
+set vt_hold_keep 8
+set swapped_names {}
+foreach entry $swapped {
+  dict set swapped_names [get_full_name [get_cells [[lindex $entry 0] getName]]] $entry
+}
+set restore {}
+foreach mode $modes {
+  foreach corner $corners {
+    foreach {delay keep} [list max $vt_setup_keep min $vt_hold_keep] {
+      set paths [find_timing_paths -path_delay $delay -scenes $scene($mode,$corner) -slack_max $keep \
+        -group_path_count 100000 -endpoint_path_count 1]
+      foreach path $paths {
+        set points [list [get_property $path endpoint]]
+        if {$delay eq "max"} {
+          lappend points [get_property $path startpoint]
+        }
+        foreach point $points {
+          if {[get_property $point is_port]} {
+            continue
+          }
+          set inst_name [get_full_name [get_property $point instance]]
+          if {[dict exists $swapped_names $inst_name]} {
+            dict set restore $inst_name [dict get $swapped_names $inst_name]
+          }
+        }
+      }
+    }
+  }
+}
+dict for {inst_name entry} $restore {
+  lassign $entry inst name
+  $inst swapMaster [$database findMaster $name]
+}
+puts "flops moved back: [dict size $restore]"
+set swap_report [open $report_dir/9_flops_vt.rpt w]
+dict for {inst_name entry} $swapped_names {
+  if {![dict exists $restore $inst_name]} {
+    puts $swap_report "$inst_name [lindex $entry 1] -> [lindex $entry 2]"
+  }
+}
+close $swap_report
+
+# The port budgets count from the mean clock arrival at the registers, which the
+# new clock pins move, so the constraints are read again.
+foreach mode $modes {
+  read_sdc -mode $mode $mode_sdc($mode)
+}
+set_mode func
+
 # TIMING BEFORE REPAIR
 set slacks_before [worst_slacks]
 set limits_before [limit_violations]

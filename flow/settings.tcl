@@ -34,9 +34,10 @@ set design gonzales_fsc
 set thread_count 4
 
 # LIBRARIES
-# LVT is the main flavour and SLVT is allowed up to a quarter of the cells. The RVT
-# buffers are read for the port driver of the constraints only and are never used.
-set flavours {L SL}
+# LVT is the main flavour and SLVT is allowed up to a quarter of the cells. RVT is
+# barred from every repair. The ECO stage moves flops with ample slack one Vt step
+# up for power, and the RVT buffers are read for the port driver of the constraints.
+set flavours {L SL R}
 set corners {ss ff}
 set corner_tag(ss) SS
 set corner_tag(ff) FF
@@ -62,6 +63,7 @@ proc corner_libraries {corner} {
     lappend files $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
   }
   lappend files {*}[glob $::lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
+  lappend files $::lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
   foreach master $::macro_masters {
     lappend files $::lib_dir/$master.lib
   }
