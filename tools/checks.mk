@@ -15,12 +15,13 @@ XCHECK_RTL ?= $(RTL_FILES)
 
 # CELL MODELS
 # The kit models its RVT cells only. The LVT and SLVT cells have the same functions, so
-# their models are the RVT ones under the other names, written into the build folder.
+# their models are the RVT ones under the other names, written into the build folder
+# beside a copy for the RVT flops of the ECO stage.
 # The primitives in them are guarded and so defined once.
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
 SRAM_MODELS := tb/fakeram7_256x32.v tb/fakeram_256x64.v
-NETLIST_MODELS := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+NETLIST_MODELS := $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v $(CHECK_DIR)/cells_R.v
 
 $(CHECK_DIR)/cells_%.v: $(CELL_MODELS)
 	mkdir -p $(dir $@)
