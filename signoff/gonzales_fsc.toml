@@ -70,6 +70,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan cells after the floorplan and stitched after global placement"
 
+# POWER
+# Release 1.1 gives back a tenth of the 56.8 mW of release 1.0 at TT on the workload run.
+[[goal]]
+figure = "power_mw"
+max = 51.0
+
 # NETLIST STRUCTURE
 # The configuration bit of TUSER is read on ant0 only, as the interface states.
 [[allow]]
