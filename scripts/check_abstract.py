@@ -32,6 +32,7 @@ def parse_arguments():
         arguments.cell_lef = arguments.cell_lef or [
             lef_dir / "asap7sc7p5t_28_L_1x_220121a.lef",
             lef_dir / "asap7sc7p5t_28_SL_1x_220121a.lef",
+            lef_dir / "asap7sc7p5t_28_R_1x_220121a.lef",
             lef_dir / "fakeram7_256x32.lef",
             lef_dir / "fakeram_256x64.lef",
         ]

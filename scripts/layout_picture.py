@@ -81,7 +81,7 @@ def parse_arguments():
     if arguments.lef is None:
         lef_dir = platform_dir() / "lef"
         arguments.lef = [lef_dir / "asap7_tech_1x_201209.lef"]
-        arguments.lef += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL")]
+        arguments.lef += [lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
         arguments.lef += sorted(lef_dir.glob("fakeram*.lef"))
     if arguments.width < 100:
         fail(f"width {arguments.width} is too small for the labels")
