@@ -11,8 +11,17 @@ foreach flavour {LVT SLVT} {
   read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${flavour}_SS_nldm_*.lib.gz]
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+# A macro that the files give as a model is not read as a Liberty cell, and its array is
+# built from registers.
+set modelled [expr {[info exists ::env(MODELLED_MACROS)] ? $::env(MODELLED_MACROS) : {}}]
+foreach macro {fakeram7_256x32 fakeram_256x64} {
+  if {$macro ni $modelled} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+if {[llength $modelled] > 0} {
+  set_memory_limit 16384
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*}
 
 # DESIGN RULES
