@@ -103,7 +103,7 @@ ci:
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained latency freeze_check unit mutants gating_check
+	$(MAKE) sustained latency freeze_check unit mutants gating_check equiv_units
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # HAND-OFF
@@ -129,5 +129,6 @@ include tools/sustained.mk
 include tools/gating.mk
 include tools/units.mk
 include tools/mutants.mk
+include tools/equiv_units.mk
 
 include flow/backend.mk
