@@ -81,7 +81,7 @@ Second review
    * - R2
      - A synchronous reset cannot clear pre-accumulators whose clock gates are closed, so a frozen cell keeps its value through reset.
      - high
-     - Every functional clock gate is open while the reset is asserted.
+     - Every clock gate in front of registers is open while the reset is asserted (since release 1.1 the lag-sum SRAM's gate follows ``memory_enable``, which reset clears).
      - ``reset``: a reset during a freeze with non-zero pre-accumulators, first integration exact.
    * - R3
      - A tracker result can overwrite a newly configured delay.
@@ -173,13 +173,78 @@ Release 1.0 was read as chip integration would take it over. The cases below are
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - V1
      - The Liberty views hold the functional mode only, so the chip cannot time its scan shift through the block: ``scan_in`` to the first flop of each chain, the last flop to ``scan_out``, and ``scan_en`` to every scan enable pin.
      - high
      - The views stage also writes shift views at SS and FF from the shift constraints, each corner in a session of its own and with the same derated delay arcs. ``make handoff`` gathers them, and the integration notes say which view the top reads in which mode.
      - ``make check_views``: every port figure of both modes at SS and FF within 2.0 ps of flat timing in the same mode. It fails on a shift view written from the functional constraints (runs/views_shift.rst).
-   * - R2
+   * - V2
      - The layout picture does not show the floorplan: the five SRAMs cannot be told from the routing, only one is labelled, and the pin edges do not show.
      - low
      - The picture is drawn from the routed DEF with the routing dimmed and the L outline, the five macros (named by role) and the pin edges drawn over it.
      - ``make picture`` on the release build, committed as doc/layout.png and beside the release run record (runs/signoff_release_1_0_1.rst).
+
+Review of the clock gating plan
+-------------------------------
+
+The plan for release 1.1 (specification, Clock gating for power) was read against the requirements and the RTL by a reviewer outside the plan, who worked the cases below through it cycle by cycle and proved the prototype's units against release 1.0. The plan was then fixed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Case or finding
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1
+     - A read in the cycle after a gated idle period: the first tracker or readout read after the lag-sum macro's gate has been closed, and the first fetch into a delay-buffer slot after reset or blanking.
+     - high
+     - Holds. The gate's state at an edge is ``memory_enable`` of the cycle before, which is the ``ce_in`` that the macro samples, and each reader waits for a flag set one cycle after the read.
+     - the bench's ``readout``, ``workload`` and ``unwritten`` scenarios; ``make gating_check`` (the macro's edges and every used read against a free-running macro, all 12 scenarios); ``make unit``.
+   * - P2
+     - A dump arriving while the memory's gate is closing, or in the cycle of a tracker or readout read.
+     - high
+     - Holds. The four requests decode distinct ``sweep[1:0]`` slots, so they never meet, and the read of a dump lands on the scheduled edge.
+     - ``make gating_check``; the bench's ``readout`` and ``sweeps``; FF hold at the macro's pins in the sign-off's ``slack``.
+   * - P3
+     - A packet committing during a freeze, for the settings, a delay and a phase, and on a swap position.
+     - medium
+     - Holds. No new enable depends on the freeze.
+     - the new scenario ``commit_freeze`` in the bench (``tests/cases/commit_freeze.*``), with the freeze around each commit checked in the model.
+   * - P4
+     - Reset in mid-traffic: on an SRAM write, during a held readout read, with a packet between the parser's taps, and a configuration word at the first edge after reset. The lag-sum SRAM's gate has no reset term, against the sentence that every functional gate is open in reset.
+     - medium
+     - Holds in function. The reset sentence of the specification and the interface note now says that every gate in front of registers is open in reset, and that the SRAM's gate follows ``memory_enable``, which reset clears.
+     - the new scenario ``reset_gating`` in the bench; ``make xcheck`` on the RTL and the routed netlist.
+   * - P5
+     - Scan shift and capture with the new gates.
+     - medium
+     - Holds. The test enables are ``scan_en``, so every gate passes every shift edge, and capture follows the functional enables.
+     - ``make scan_sim`` on the routed netlist; sign-off ``slack`` in the shift mode; sign-off ``equiv`` with ``scan_en`` at 0.
+   * - P6
+     - The gates alone fall short of the 5.8 mW needed (4.8 mW estimated).
+     - high
+     - A third measure in the layout flow: the ECO stage moves flops with ample slack one Vt step up.
+     - sign-off ``power`` and ``goals`` of release 1.1 (runs/power_recovery.rst).
+   * - P7
+     - With its ``scan_en`` open, the locked unit bench passes a wrong gate in the lag accumulator (a write gate on the wrong stage, the SRAM gate tied off).
+     - medium
+     - The unit run binds a pull-down to the open ``scan_en`` (``tb/lag_accumulator_scan_tie.sv``). Both faults then fail, with 6,504 and 3,312 mismatches.
+     - ``make unit``.
+   * - P8
+     - The SRAM saving rests on the abstract SRAM model, whose Liberty charges the clock pin on every edge whatever ``ce_in`` is.
+     - medium
+     - Stated with the figure in the specification and the release note.
+     - not measurable here; the SRAM figures stay estimates.
+   * - P9
+     - No run proves that every gated register loads as in release 1.0.
+     - medium
+     - A proof of the RTL against release 1.0 with clock gates read as enables.
+     - ``make equiv_units``: the four changed units proved equal to those of release 1.0 from reset, eight proofs (runs/power_recovery.rst).
+   * - P10
+     - The word line's new enable keeps the outputs but not the contents of positions without a valid bit, which stay unknown after power-up until the first word.
+     - low
+     - Accepted for this release, with the four-state check run on the netlist as well.
+     - ``make xcheck`` on the RTL and the routed netlist; the bench's ``config``, ``commit_race`` and ``reset``.

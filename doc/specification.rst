@@ -225,28 +225,28 @@ Estimated savings
 
 Each figure is the group's power times the share of cycles with its gate closed, less 1.3 uW per gate. The tree draws 5.4 mW for about 11,500 sinks, or 0.47 uW per sink, and half of that is counted for each flop while its gate is closed (about 1,500 flops on average).
 
-==========================================  =====  =============
-Item                                        Gates  Estimate (mW)
-==========================================  =====  =============
+==========================================  =====  =============  ============
+Item                                        Gates  Estimate (mW)  Trial (mW)
+==========================================  =====  =============  ============
 delay-buffer windows                        16     0.83
 delay generators                            8      0.58
 lag accumulator registers                   6      0.53
 framer shadow words                         2      0.15
-lag-sum SRAM clock (abstract SRAM model)    1      1.49
-clock tree behind the new gates                    0.35
+lag-sum SRAM clock (abstract SRAM model)    1      1.49           1.46
+clock tree behind the new gates                    0.35           1.12
 configuration word line, with its tree      1      0.9
-total of the gates                          34     4.8
-flops from LVT to RVT at the ECO stage             1 to 1.5
-total                                              5.8 to 6.3
+total of the gates                          34     4.8            5.58
+flops one Vt step up at the ECO stage              1 to 1.5       0.52
+total                                              5.8 to 6.3     6.11
 needed (56.8 mW to 51.0 mW)                        5.8
-==========================================  =====  =============
+==========================================  =====  =============  ============
 
-The gates give 4.8 mW, 1.0 mW short of the 5.8 mW needed. A third measure is therefore planned in the layout flow. At the ECO stage, flops whose pins keep ample setup and hold slack after routing move from LVT to RVT, whose clock pin draws less. The cells have the same footprint and pins, so nothing is rerouted. It is estimated at 1 to 1.5 mW. The three measures then add up to 5.8 to 6.3 mW, which meets the target with no margin at the low end, and only with the SRAM figure above. The 5 x 1.5 mW that the specification adds for the SRAMs is part of the 56.8 mW and no change of the design moves it, so the rest must come from the other 49.3 mW. Other sources:
+The gates give 4.8 mW by the estimate, 1.0 mW short of the 5.8 mW needed. A third measure is therefore planned in the layout flow. At the ECO stage, flops whose pins keep ample setup and hold slack after routing move one Vt step up, from SLVT to LVT or from LVT to RVT, whose clock pin draws less. The cells have the same footprint and pins, so nothing is rerouted. It is estimated at 1 to 1.5 mW. The trial column gives what trial builds measured with the sign-off's power check (runs/power_recovery.rst): the gates gave more than estimated, mostly in the clock tree, and the Vt step far less. The three measures then add up to 5.8 to 6.3 mW, which meets the target with no margin at the low end, and only with the SRAM figure above. The 5 x 1.5 mW that the specification adds for the SRAMs is part of the 56.8 mW and no change of the design moves it, so the rest must come from the other 49.3 mW. Other sources:
 
 ========================================================  =============  ===================================================================
 Source                                                    Estimate (mW)  Basis
 ========================================================  =============  ===================================================================
-flops with ample slack from LVT to RVT at the ECO stage   1 to 1.5       planned, RVT clock pin draws less, same footprint, no rerouting
+flops with ample slack one Vt step up at the ECO stage    1 to 1.5       done, 0.52 measured, same footprint, no rerouting
 ``read_register`` loaded only after a read                0.15           not tried, new enable ``accumulate_stage[1] | tracker_stage |
                                                                          readout_stage``, 202 uW at a duty of 26%
 ``sram_write_data`` and ``pair`` loaded only for a write  0.2            not tried, new enables from ``count[0]``, 440 uW in the four lanes,
@@ -353,7 +353,7 @@ The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that ar
 Vt and layers
 -------------
 
-LVT cells are used without restriction and SLVT cells for at most 25% of the cells. Routing uses M1 to M7.
+LVT cells are used without restriction and SLVT cells for at most 25% of the cells. From release 1.1 the ECO stage also places RVT flops, where a flop keeps ample slack, for power. No repair uses RVT. Routing uses M1 to M7.
 
 RTL freeze
 ----------

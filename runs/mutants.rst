@@ -60,3 +60,8 @@ What this does not cover
 - The split into units rests on how the top connects them: ``settings_load`` goes only to the lag accumulator, and ``length_used`` only to the tracker. This was read from rtl/gonzales_fsc.v and not proved.
 - The tracker's divider, CORDIC and multiplier are taken to give equal outputs for equal inputs, as the same modules do in both designs.
 - The proofs are at ``LAGS`` = 12.
+
+Release 1.1
+-----------
+
+The gated RTL of release 1.1 changes the draw's outcome for mutant 96. ``length_used`` now sits behind ``u_swap_gate``, which opens only with ``swap_next``, so the mutant that inverts ``swap_next`` as its load condition never loads it, and the bench's ``saturation`` scenario catches it. Its proof and the wrappers it needed (``accumulator_masked.v``, ``tracker_masked.v``) were removed, and ``make mutants`` proves mutant 102 alone. On the release 1.1 RTL the proof of mutant 102 needed the accumulator's new ``scan_en`` in its wrapper, and both of its proofs ended ``EQUIVALENT (exit 0)``. The sign-off's mutant check of that RTL lists 102 as its only survivor (mutants/mutants.csv of a bench run on the working tree before the release commit).

@@ -22,3 +22,8 @@ clock_tree_four_sizes,synthesis at 12 lags (56186 cells),10_finish (four buffer 
 clock_tree_leaf40,synthesis at 12 lags (56186 cells),6_cts (four sizes with leaf clusters of 40; dropped),20.6,0.0,7.5,not routed,not routed,,not counted,clock_tree_trial.rst,not measured
 signoff_release,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release.rst,56.8
 signoff_release_1_0_1,synthesis at 12 lags (56181 cells),sign-off (PASS) and release run,29.8,0.0,7.3,5 tracks (global route),0,11846,61550,signoff_release_1_0_1.rst,56.8
+power_rvt_on_1_0,release 1.0 RTL,sign-off power and slack (flops LVT to RVT at the ECO stage; no hold margin),26.2,0.0,1.5,not read,not run,not read,not counted,power_recovery.rst,56.68
+power_gates,release 1.1 RTL,sign-off power and slack (34 clock gates),26.7,0.0,6.1,not read,not run,not read,not counted,power_recovery.rst,51.23
+power_gates_rvt,release 1.1 RTL,sign-off power and slack (34 gates; flops LVT to RVT),24.9,0.0,4.0,not read,not run,not read,not counted,power_recovery.rst,50.81
+power_gates_vt_step,release 1.1 RTL,whole sign-off (34 gates; flops one Vt step up; record not yet written),24.9,0.0,4.5,1 track (global route),0,11899,62349,power_recovery.rst,50.71
+signoff_release_1_1,synthesis at 12 lags (56213 cells),sign-off (PASS) and release run,24.9,0.0,4.5,1 track (global route),0,11899,62349,signoff_release_1_1.rst,50.71
