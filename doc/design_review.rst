@@ -1,7 +1,7 @@
 Gonzales-FSC design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a second set of cases was worked through the plan later. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before any design work, from the requirements and the plan alone, and a second set of cases was worked through the plan later. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run (``+test=NAME``) or flow run that covers it.
 
 First review
 ------------
@@ -187,7 +187,7 @@ Release 1.0 was read as chip integration would take it over. The cases below are
 Review of the clock gating plan
 -------------------------------
 
-The plan for release 1.1 (specification, Clock gating for power) was read against the requirements and the RTL by a reviewer outside the plan, who worked the cases below through it cycle by cycle and proved the prototype's units against release 1.0. The plan was then fixed as each row says.
+The plan for release 1.1 (specification, Clock gating for power) was reviewed against the requirements and the RTL before the RTL was changed. The cases below were worked through it cycle by cycle, and the units of a prototype were proved against release 1.0. The plan was then fixed as each row says.
 
 .. list-table::
    :header-rows: 1
