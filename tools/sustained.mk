@@ -1,7 +1,7 @@
 # Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, THREADS, SIM, CHECK_DIR, CHECK_SEED,
 # NETLIST_MODELS, SRAM_MODELS.
 
-.PHONY: sustained sustained_rtl sustained_netlist latency freeze_check
+.PHONY: sustained sustained_rtl sustained_netlist latency latency_rtl latency_netlist freeze_check
 
 ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
 SUSTAINED_CASES ?= $(CHECK_DIR)/sustained
@@ -49,7 +49,9 @@ sustained_netlist: $(SUSTAINED_CASES)/sustained.hdr $(NETLIST_MODELS)
 # LATENCY
 # One impulse per programmed delay, on the RTL and the netlist. Each must leave exactly
 # OUTPUT_LATENCY cycles plus its delay after it entered.
-latency: $(foreach delay,$(LATENCY_DELAYS),latency_rtl_$(delay) latency_netlist_$(delay))
+latency: latency_rtl latency_netlist
+latency_rtl: $(foreach delay,$(LATENCY_DELAYS),latency_rtl_$(delay))
+latency_netlist: $(foreach delay,$(LATENCY_DELAYS),latency_netlist_$(delay))
 
 $(LATENCY_CASES)/latency_0.hdr: tests/gen_latency.py $(MODEL_FILES)
 	python3 tests/gen_latency.py --out $(LATENCY_CASES)
