@@ -1,15 +1,28 @@
 DESIGN := gonzales_fsc
-BUILD_DIR := build/$(DESIGN)
+
+# SPEED GRADES
+# One RTL and one flow serve two speed grades of the same block. GRADE chooses one:
+# 1125 is the 1.125 GHz grade (889 ps), the block's first, and 1250 the 1.25 GHz grade
+# (800 ps). A grade has its own build folder, functional constraints and sign-off
+# configuration; the shift constraints, the outline, the pins and the latency are shared.
+# What else differs by grade stands in the GRADE section of flow/settings.tcl.
+GRADES := 1125 1250
+GRADE := 1125
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(BUILD_DIR)/synth.v
-SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_FUNC := constraints/$(DESIGN)$(GRADE_SUFFIX)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
 LAGS :=
 
 # The stage scripts find their files through NETLIST, SDC_FUNC, SDC_SHIFT and BUILD_DIR,
 # and each reads the checkpoint IN_DB and writes OUT_DB (see tools/tools.mk).
-export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR
+export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE
 
 include tools/tools.mk
 
@@ -87,29 +100,59 @@ bench:
 check_floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
 
-# CI runs the quick checks first and the layout after them.
+# SPEED GRADE CHECKS
+# The 1.25 GHz constraints are generated from the 1.125 GHz ones and must not drift.
+GRADE_SDC := constraints/$(DESIGN)_1250_func.sdc
+GRADE_PERIOD_1250 := 800
+
+.PHONY: grade_sdc check_grade_sdc check_grade_pins signoff_grade rtl_checks handoff_grade
+
+grade_sdc:
+	python3 scripts/grade_sdc.py --period $(GRADE_PERIOD_1250) --out $(GRADE_SDC)
+
+check_grade_sdc:
+	python3 scripts/grade_sdc.py --period $(GRADE_PERIOD_1250) --out $(GRADE_SDC) --check
+
+# Both grades take the same place in the chip: their abstracts' pins and the pin
+# order of their routed layouts must be identical.
+check_grade_pins:
+	python3 scripts/check_grade_pins.py $(foreach grade,$(GRADES),build/$(DESIGN)$(if $(filter 1125,$(grade)),,_$(grade)))
+
+# CI runs the quick checks first and the layout of each grade after them.
 ci:
 	$(MAKE) bench
 	$(MAKE) unit
 	$(MAKE) sustained_rtl
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) check_floorplan
-	$(MAKE) equiv
-	$(MAKE) early
+	$(MAKE) check_grade_sdc
+	for grade in $(GRADES); do \
+	  $(MAKE) GRADE=$$grade synth place check_floorplan equiv early || exit 1; \
+	done
 
-# The whole sign-off: every result rebuilt from the sources, the sign-off command, then
-# the project's own checks of what the command does not measure.
-signoff: route
+# The whole sign-off: every result of each grade rebuilt from the sources, the sign-off
+# command, then the project's own checks of what the command does not measure. The
+# checks of the RTL alone run once, since both grades share it.
+signoff:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff_grade || exit 1; done
+	$(MAKE) check_grade_sdc check_grade_pins
+	$(MAKE) rtl_checks
+
+signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained latency freeze_check unit mutants gating_check equiv_units
+	$(MAKE) sustained_netlist latency_netlist
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
+rtl_checks:
+	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units
+
 # HAND-OFF
-# The views for chip integration, gathered in one folder with the pin order.
+# The views for chip integration, gathered in one folder a grade with the pin order.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff: route
+handoff:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff_grade || exit 1; done
+	$(MAKE) check_grade_pins
+
+handoff_grade: route
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds

@@ -33,13 +33,16 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The core is the box W x H less its northeast quarter, so it covers 0.75 W H.
-# H is kept to an even number of rows and W to an even number of sites, so that
-# the notch edges fall on row and site edges.
+# W and H are fixed in settings.tcl. H is an even number of rows and W an even number
+# of sites, so that the notch edges fall on row and site edges.
 set row_height 0.270
 set site_width 0.054
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_target / ((1 - $notch_share * $notch_share) * $aspect_ratio))}] [expr {2 * $row_height}]]
-set core_width [snap [expr {$aspect_ratio * $core_height}] [expr {2 * $site_width}]]
+foreach {size step} [list $core_height [expr {2 * $row_height}] $core_width [expr {2 * $site_width}]] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core size $size is not a multiple of $step"
+  }
+}
 set notch_x [expr {$core_width * $notch_share}]
 set notch_y [expr {$core_height * $notch_share}]
 

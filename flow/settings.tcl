@@ -33,6 +33,24 @@ set lib_dir $platform/lib/NLDM
 set design gonzales_fsc
 set thread_count 4
 
+# GRADE
+# One flow serves both speed grades of the block. The period stands in each grade's
+# functional constraints (constraints/gonzales_fsc_func.sdc for 1125 and its generated
+# copy constraints/gonzales_fsc_1250_func.sdc for 1250). Everything else that differs
+# by grade is set here, with its reason; every other setting is shared.
+env_default GRADE 1125
+switch -- $::env(GRADE) {
+  1125 {
+    set grade_name "1.125 GHz"
+  }
+  1250 {
+    set grade_name "1.25 GHz"
+  }
+  default {
+    error "unknown GRADE $::env(GRADE), expected 1125 or 1250"
+  }
+}
+
 # LIBRARIES
 # LVT is the main flavour and SLVT is allowed up to a quarter of the cells. RVT is
 # barred from every repair. The ECO stage moves flops with ample slack one Vt step
@@ -110,9 +128,13 @@ proc set_wire_values {} {
 }
 
 # FLOORPLAN
+# The outline is the specification's and the same for both grades: the core box that
+# 53% utilization of release 1.0's netlist gave at an aspect ratio of 1.6, kept fixed
+# since then so that the outline does not follow the netlist. The floorplan stage
+# prints the utilization that the current netlist gives in it.
 set site asap7sc7p5t
-set utilization 0.53
-set aspect_ratio 1.6
+set core_width 203.904             ;# 1,888 sites
+set core_height 127.44             ;# 236 rows
 set notch_share 0.5                ;# the notch is the northeast W/2 x H/2
 set die_margin 1.08                ;# core to die edge, four rows
 set macro_halo 1.08                ;# rows are cut this far from each SRAM

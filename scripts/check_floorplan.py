@@ -6,12 +6,14 @@ import re
 import sys
 
 # TARGETS
-UTILIZATION = 0.53
-# Rounding H to two rows and W to two sites moves the figure by under 0.3 points
-# at the planned size, so 0.5 points is taken as the tolerance.
-UTILIZATION_TOLERANCE = 0.005
-# Scan cells, taps and repair come on top of the 53%. Past 65% the clock tree and
-# hold buffers no longer fit without legalization moving cells far.
+# The core box is fixed for both speed grades: the one that 53% utilization of
+# release 1.0's netlist gave at an aspect ratio of 1.6.
+CORE_WIDTH = 203.904
+CORE_HEIGHT = 127.44
+# The synthesized netlist may fill the L to 58%: scan cells, taps and repair come on
+# top of it, and past 65% the clock tree and hold buffers no longer fit without
+# legalization moving cells far.
+UTILIZATION_MAX = 0.58
 PLACED_UTILIZATION_MAX = 0.65
 ASPECT_RATIO = 1.6
 NOTCH_SHARE = 0.5
@@ -249,7 +251,7 @@ def outline(die, margin):
 
 # CHECKS
 def check_settings(settings):
-    expected = {"utilization": UTILIZATION, "aspect_ratio": ASPECT_RATIO, "notch_share": NOTCH_SHARE,
+    expected = {"core_width": CORE_WIDTH, "core_height": CORE_HEIGHT, "notch_share": NOTCH_SHARE,
                 "clock_pin_share": CLOCK_SHARE, "scan_chain_count": CHAIN_COUNT}
     for name, value in expected.items():
         if name not in settings:
@@ -272,6 +274,8 @@ def check_outline(shape, cell_area, macro_area, design, masters):
         return
     aspect = shape["width"] / shape["height"]
     note("core box %.3f x %.3f um, aspect %.3f" % (shape["width"], shape["height"], aspect))
+    if abs(shape["width"] - CORE_WIDTH) > 1e-3 or abs(shape["height"] - CORE_HEIGHT) > 1e-3:
+        fail("outline: core box %.3f x %.3f um, plan %.3f x %.3f" % (shape["width"], shape["height"], CORE_WIDTH, CORE_HEIGHT))
     if abs(aspect - ASPECT_RATIO) > 0.01:
         fail("outline: aspect %.3f, plan %.1f" % (aspect, ASPECT_RATIO))
     for axis, size in (("notch_x", "width"), ("notch_y", "height")):
@@ -282,9 +286,8 @@ def check_outline(shape, cell_area, macro_area, design, masters):
     utilization = (cell_area + macro_area) / l_area
     note("L core %.1f um2, synthesized cells %.1f um2, SRAMs %.1f um2, utilization %.2f%%"
          % (l_area, cell_area, macro_area, 100 * utilization))
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail("utilization %.2f%% over the L, plan %.0f%% +- %.1f"
-             % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    if utilization > UTILIZATION_MAX:
+        fail("utilization %.2f%% over the L is over %.0f%%" % (100 * utilization, 100 * UTILIZATION_MAX))
     placed = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                  for c in design["components"].values())
     note("placed utilization %.2f%% (cells, taps, scan, repair and SRAMs)" % (100 * placed / l_area))
