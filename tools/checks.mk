@@ -92,3 +92,25 @@ check_views:
 	    cat $(BUILD_DIR)/reports/views_$$name.txt; \
 	  done; \
 	done
+
+# PATH GROUPS
+# Setup at SS and hold at FF grouped by unit and by pipeline stage, in a session per
+# corner as for the broadcast trees. PATH_DB can name an earlier checkpoint, which is
+# then timed on placement estimates unless PATH_SPEF names its parasitics.
+.PHONY: path_report
+
+PATH_DB ?= $(CHECK_DB)
+PATH_SPEF ?= $(if $(filter $(CHECK_DB),$(PATH_DB)),$(CHECK_SPEF))
+PATH_REPORT := $(BUILD_DIR)/reports/path_groups.txt
+
+path_report:
+	mkdir -p $(CHECK_DIR)
+	test -s $(PATH_DB)
+	rm -f $(PATH_REPORT) $(basename $(PATH_REPORT))_setup.txt
+	for corner in ss ff; do \
+	  CORNER=$$corner IN_DB=$(PATH_DB) SPEF=$(PATH_SPEF) REPORT=$(PATH_REPORT) \
+	    $(PNR) -log $(CHECK_DIR)/path_report_$$corner.log scripts/path_groups.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/path_report_$$corner.log; exit 1; }; \
+	done
+	awk '/^SETUP AT SS BY UNIT/ { exit } { print }' $(PATH_REPORT)
+	echo "path_report: groups and paths in $(PATH_REPORT)"
