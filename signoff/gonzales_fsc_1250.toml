@@ -21,6 +21,10 @@ name = "shift"
 sdc = ["constraints/gonzales_fsc_shift.sdc"]
 
 # POWER
+# The workload run takes the grade's period; the bench defaults to 0.889 ns.
+[power]
+workload = "+test=workload +period_ns=0.8"
+
 # The 1.125 GHz grade's goal of 51.0 mW at the same energy per combined sample:
 # 51.0 x 1.25 / 1.125 = 56.7 mW.
 [[goal]]
