@@ -212,11 +212,14 @@ set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # REPAIR
 # Sizing comes first in every mode, and buffers are added only where it falls
-# short. Unchanged cells keep their place and pins. Hold is repaired to 1 ps and
-# setup to 0, because sign-off read hold 0.4 ps lower and setup 4 ps higher than
-# this extraction on the same layout.
+# short. Unchanged cells keep their place and pins. Setup is repaired to 0 and
+# functional hold to 1 ps, because sign-off read hold 0.4 ps lower and setup 4 ps
+# higher than this extraction on the same layout. Shift hold is repaired to 6 ps:
+# its worst ends are the scan enable's sinks, fed from a port with no minimum input
+# delay, and at 1 ps they came out at +2.2 ps in sign-off on the 1.25 GHz trial.
 set setup_margin 0
-set hold_margin 1
+set hold_margin(func) 1
+set hold_margin(shift) 6
 set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves}
 
 global_route -start_incremental
@@ -226,7 +229,7 @@ foreach mode {func shift func} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap} {*}$eco_limits
   repair_timing -setup -setup_margin $setup_margin -sequence {size vt_swap buffer} {*}$eco_limits
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$eco_limits
+  repair_timing -hold -hold_margin $hold_margin($mode) -hold_missed_only {*}$eco_limits
 }
 
 # LEGALIZATION
