@@ -105,7 +105,7 @@ check_floorplan: $(PLACED).def
 GRADE_SDC := constraints/$(DESIGN)_1250_func.sdc
 GRADE_PERIOD_1250 := 800
 
-.PHONY: grade_sdc check_grade_sdc check_grade_pins signoff_grade rtl_checks handoff_grade
+.PHONY: grade_sdc check_grade_sdc check_grade_pins signoff_grade rtl_checks rtl_release_check handoff_grade
 
 grade_sdc:
 	python3 scripts/grade_sdc.py --period $(GRADE_PERIOD_1250) --out $(GRADE_SDC)
@@ -142,7 +142,19 @@ signoff_grade: route
 	$(MAKE) sustained_netlist latency_netlist
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
+# Release 1.2 leaves the RTL of release 1.1 as it was. Any change to a file of the
+# design's list, or to the list, fails here until it is tied to a run and proved.
+RTL_RELEASE := ef84b12
+
+rtl_release_check:
+	git rev-parse --verify --quiet "$(RTL_RELEASE)^{commit}" > /dev/null \
+	  || { echo "rtl_release_check: commit $(RTL_RELEASE) is not in the git history"; exit 1; }
+	git diff --exit-code --stat $(RTL_RELEASE) -- design.json $(RTL_FILES) \
+	  || { echo "rtl_release_check: the RTL differs from $(RTL_RELEASE)"; exit 1; }
+	echo "rtl_release_check: the $(words $(RTL_FILES)) RTL files and design.json equal those of $(RTL_RELEASE)"
+
 rtl_checks:
+	$(MAKE) rtl_release_check
 	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units
 
 # HAND-OFF
