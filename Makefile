@@ -158,7 +158,8 @@ rtl_checks:
 	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units
 
 # HAND-OFF
-# The views for chip integration, gathered in one folder a grade with the pin order.
+# The views for chip integration, gathered in one folder a grade with the pin order and
+# the scan chains. The chains are stitched by placement, so each grade has its own.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 handoff:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff_grade || exit 1; done
@@ -174,6 +175,7 @@ handoff_grade: route
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_FILES) $(SHIFT_VIEW_FILES) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	ls $(HANDOFF_DIR)
 
 clean:

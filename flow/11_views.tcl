@@ -69,7 +69,7 @@ if {$mode eq "func" && $corner eq "ss"} {
 read_spef $spef
 
 # TIMING VIEW
-write_timing_model -library_name $view_name -cell_name $design $::env(OUT_DB)
+write_timing_model -library_name $grade_library[string range $view_name [string length $design] end] -cell_name $design $::env(OUT_DB)
 
 # OCV IN THE DELAY ARCS
 # The timing model holds the derates in its setup and hold arcs but writes its

@@ -39,12 +39,16 @@ set thread_count 4
 # copy constraints/gonzales_fsc_1250_func.sdc for 1250). Everything else that differs
 # by grade is set here, with its reason; every other setting is shared.
 env_default GRADE 1125
+# The timing views' library names carry the grade, because the cell is gonzales_fsc in
+# both and a chip must be able to tell which grade's figures it read.
 switch -- $::env(GRADE) {
   1125 {
     set grade_name "1.125 GHz"
+    set grade_library gonzales_fsc
   }
   1250 {
     set grade_name "1.25 GHz"
+    set grade_library gonzales_fsc_1250
   }
   default {
     error "unknown GRADE $::env(GRADE), expected 1125 or 1250"
