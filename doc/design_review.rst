@@ -248,3 +248,88 @@ The plan for release 1.1 (specification, Clock gating for power) was reviewed ag
      - low
      - Accepted for this release, with the four-state check run on the netlist as well.
      - ``make xcheck`` on the RTL and the routed netlist; the bench's ``config``, ``commit_race`` and ``reset``.
+
+Review of the 1.25 GHz plan
+---------------------------
+
+The plan for the 1.25 GHz grade (specification, Speed grade 1.25 GHz) and the data of its trial at 800 ps were reviewed against the requirements and the release 1.1 RTL by a reader who had no part in them, before any decision on the RTL. The cases below were worked through the plan cycle by cycle where it mattered, and the plan, the flow and the hand-off were fixed as each row says. The release record runs/signoff_release_1_2.rst gives the results of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Case or finding
+     - Severity
+     - Outcome
+     - Covered by
+   * - G1
+     - The freeze reaching a pre-accumulator in the cycle of its sample, after synthesis and repair at 800 ps.
+     - high
+     - Holds. No register moves: both grades' synthesized and routed netlists hold the same 11,466 register names, and the freeze copies load at the same edge as the sample copies. The plan now says that a copy must be loaded from the same source as the original, since a copy of a copy puts the freeze one position behind.
+     - ``make equiv`` of each grade's placed netlist (in CI), ``make sustained_netlist`` of each grade, ``make freeze_check``; the freeze rows of ``make broadcast_report``.
+   * - G2
+     - A configuration commit at its effective position.
+     - medium
+     - Holds, with the RTL unchanged. The commit add of a phase and its rate is among the tightest paths at 800 ps (+20.6 ps routed), and the plan now lists a change for it.
+     - the bench's ``config``, ``commit_race`` and ``commit_freeze`` on the RTL and, in the sign-off's ``gatesim``, on both grades' netlists.
+   * - G3
+     - A delay step landing at a Horner stage boundary.
+     - medium
+     - Holds: the fraction and the blank travel with their position through stages 9 to 13. The plan now forms a recoded multiplier's digits from ``fraction`` at stage 8, registers a carry-save step's sum and carry together, allows registers beside a lane's path but no new stage, and drops a change whose proof is undecided.
+     - the bench's ``delays``; ``make equiv_units`` for any changed unit.
+   * - G4
+     - Reset in mid-traffic.
+     - medium
+     - Holds, with the RTL unchanged. At 800 ps ``rst_n`` keeps +83.5 ps and the reset copies +125.6 ps in the routed trial.
+     - the bench's ``reset``, ``reset_gating`` and ``unwritten``; ``make xcheck`` on each grade's routed netlist.
+   * - G5
+     - Scan shift and capture, and the chains of each grade.
+     - high
+     - Fixed in the hand-off. Shift and capture behave as in release 1.1, but the chains are stitched by placement and share few flops between the grades. Each grade's hand-off folder now holds its own chain list, and the integration notes say that chains and patterns are per grade.
+     - ``make scan_sim`` on each grade's routed netlist; ``make handoff``.
+   * - G6
+     - An SRAM read path at 800 ps with the 10% derate on the typical-only SRAM timing.
+     - medium
+     - Holds as an estimate: the window read keeps +386.4 ps and the lag-sum read +462.9 ps in the routed trial. The integration notes give the slack that a compiled macro may use up in each grade.
+     - the sign-off's ``slack`` and ``sdc`` (the 10% derate); ``make path_report``.
+   * - G7
+     - The tight structures at 800 ps are not only the Farrow steps: the delay generator's accumulation, the commit adds, the lag cells, the requantizer and the division by six are as tight.
+     - medium
+     - The plan now names them, with a carry-select accumulation and commit sums registered before the load pulse as candidates that keep every position's cycle.
+     - ``make path_report`` by unit and stage.
+   * - G8
+     - The stage budget disagreed with the Timing budget section, counted 100 ps for the scan flop where the section gives 122 ps, and took no account of the RVT flops of the Vt step.
+     - medium
+     - Fixed. Both grades' budgets use 122 ps, the placement bar is given for each grade, and the plan says that the Vt step's kept 20 ps is the floor of the sign-off's setup slack rather than headroom.
+     - the sign-off's ``slack``.
+   * - G9
+     - The port budgets at 800 ps.
+     - low
+     - Hold. The hold repair's buffers take about 128 ps of the antenna inputs' 453 ps, which the plan now states.
+     - the sign-off's ``slack`` and ``clocks``; ``make check_views`` of each grade.
+   * - G10
+     - The power estimate scaled the fixed SRAM adder and the leakage with the clock.
+     - low
+     - Fixed: dynamic power alone is scaled, and the measured figure is given as an estimate resting on the SRAM models.
+     - the sign-off's ``power`` and ``goals`` of each grade.
+   * - G11
+     - The shift hold margin of 6 ps also changes the 1.125 GHz grade's layout.
+     - medium
+     - Accepted. The 1.125 GHz grade is signed off again in release 1.2, and commit ef84b12 still builds release 1.1. In the trial the margin touched only the scan enable's sinks.
+     - the sign-off's ``slack`` of both grades; the scan enable row of ``make broadcast_report``.
+   * - G12
+     - The plan claimed results of runs that had not run on the trial.
+     - medium
+     - Fixed: the plan names the runs, and the release record gives their results.
+     - ``make signoff`` of both grades.
+   * - G13
+     - Both grades' views had the same library names, and the notes covered one grade.
+     - medium
+     - Fixed. The views' library names carry the grade, each grade has its hand-off folder, and the integration notes give each grade's views, constraints, clock insertion, power and chains, and that the 20 cycles are 17.8 ns or 16.0 ns.
+     - ``make handoff``; ``make check_grade_pins`` (pins and pin order identical).
+   * - G14
+     - Cell counts compared with and without the SRAMs, and the Vt step's count before the flops moved back.
+     - low
+     - Fixed in the plan: 57,926 against 56,218 cells, SRAMs included in both, and 9,826 flops kept a step up.
+     - the synthesis logs and the ECO stage's Vt report.

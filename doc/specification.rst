@@ -296,7 +296,7 @@ Scan shift and capture:
 Timing budget
 -------------
 
-At SS the period of 889 ps loses 27 ps to uncertainty, about 35 ps to the 5% OCV derate on data and clock, and about 100 ps to the scan flop's clock-to-output and setup (SDFHx1 at SS has 94 ps from clock to QN and about 28 ps of setup). About 690 ps is left for logic and wire in every stage. The critical structures are pipelined or replicated in the RTL rather than left to the placer:
+At SS the period of 889 ps loses 27 ps to uncertainty, about 35 ps to the 5% OCV derate on data and clock, and about 120 ps to the scan flop's clock-to-output and setup (SDFHx1 at SS has 94 ps from clock to QN and about 28 ps of setup). About 705 ps is left for logic and wire in every stage. The critical structures are pipelined or replicated in the RTL rather than left to the placer:
 
 - the pre-accumulator add and hold (a 14-bit add and a two-way select, one stage),
 - the freeze and antenna broadcasts (register copies for each half row of lag cells),
@@ -304,7 +304,72 @@ At SS the period of 889 ps loses 27 ps to uncertainty, about 35 ps to the 5% OCV
 - the SRAM read into the window (registered on both sides of the macro),
 - the reset fan-out (two register levels, a copy per unit).
 
-Port budgets count from the mean clock arrival at the registers. The antenna inputs have 320 ps of input delay, because the downconverter abuts the block, so an antenna port register must sit near the west edge. ``rst_n`` has 490 ps and the outputs have 445 ps of output delay. Placed timing at SS with scan, clock gates, OCV and uncertainty must be within 5% of the period (-44 ps) before detailed routing is tried.
+Port budgets count from the mean clock arrival at the registers. The antenna inputs have 320 ps of input delay, because the downconverter abuts the block, so an antenna port register must sit near the west edge. ``rst_n`` has 490 ps and the outputs have 445 ps of output delay. Placed timing at SS with scan, clock gates, OCV and uncertainty must be within 5% of the period (-44 ps, or -40 ps in the 1.25 GHz grade) before detailed routing is tried.
+
+Speed grade 1.25 GHz
+--------------------
+
+The block comes in two speed grades, built from the same RTL by the same flow: the 1.125 GHz grade (889 ps) and the 1.25 GHz grade (800 ps), for the same position in the chip. Both have the same L outline, pins and pin order, five SRAMs, port delays, scan shift at 100 MHz and latency of 20 cycles at zero programmed delay, so either drops into the same time tags. The port delays (320 ps in, 490 ps on ``rst_n``, 445 ps out) are the neighbours' absolute delays and do not scale with the period. Only the functional clock differs. Each grade has its own functional constraints, sign-off configuration (``signoff/gonzales_fsc.toml`` and ``signoff/gonzales_fsc_1250.toml``) and build folder, and ``GRADE`` chooses the grade in make. The 1.25 GHz constraints are generated from the 1.125 GHz ones with only the period changed. Everything else that differs by grade is set in the GRADE section of ``flow/settings.tcl``. So far that is only the library name of the timing views, which carries the grade because the cell is ``gonzales_fsc`` in both.
+
+The 20 cycles take 17.8 ns at 1.125 GHz and 16.0 ns at 1.25 GHz, so the chip's time tags must count cycles, not time.
+
+Budget of a stage
+~~~~~~~~~~~~~~~~~
+
+=============================================================  ========  ========
+Item at SS (ps)                                                889 ps    800 ps
+=============================================================  ========  ========
+clock uncertainty                                              27        27
+5% OCV on data and unshared clock, about                       35        32
+LVT scan flop clock to QN and setup (94 + 28)                  122       122
+left for logic and wire in a stage, about                      705       619
+antenna input to its port register (period less 320 and 27)    542       453
+``rst_n`` to its port register (period less 490 and 27)        372       283
+output register to output port (period less 445 and 27)        417       328
+=============================================================  ========  ========
+
+An SLVT launch flop gives back about 20 ps of the flop's share (63 ps from clock to QN on the trial's worst path). The ECO stage's Vt step puts RVT flops only where every pin keeps 60 ps of setup slack, and moves back any that leave less than 20 ps. An RVT launch flop takes about 155 ps (136 ps from clock to QN and 19 ps of setup), so the last 20 ps of slack in sign-off are the Vt step's kept margin rather than headroom of the logic. On the input side, the hold repair at FF puts about 128 ps of delay buffers into the antenna paths, inside their 453 ps.
+
+The critical structures of the 1.125 GHz grade are the Farrow coefficient adds (stage 9) and the three Horner steps (stages 10 to 12). Each Horner step is an 11 x 10 multiply with an add and a rounding offset, 23 to 26 cells deep with six full adders in series, and it is bound by logic, not by wire. Next to them are the delay generator's 44-bit accumulation of ``predicted`` and ``rate`` (a one-cycle recurrence), the commit add of a new phase and its rate, the lag cells' pre-accumulator, the requantizer and the division by six of stage 13.
+
+Plan
+~~~~
+
+The grade is first placed from the release 1.1 RTL, synthesized for 800 ps. A structure changes only where that trial, or a later run, shows a path of it failing. The candidate changes are held ready in this order, cheapest in flops and power first:
+
+=====================================================  ===================================================================
+Change                                                 Where it would apply
+=====================================================  ===================================================================
+faster adders and more SLVT cells, by synthesis        every stage, within the 25% SLVT limit
+register copies, each loaded from the same source      the freeze, antenna-sample and reset broadcasts
+as the original                                        
+recoded multiplier, with the radix-4 digits of         Horner steps
+``fraction`` formed at stage 8 and carried beside
+``mu``
+a carry-save Horner step with one carry-propagate      Horner steps, with the sum and carry of the same position
+add                                                    registered together
+logic moved across a stage boundary                    the coefficient adds of stage 9 into the tap check of stage 8
+carry-select halves for the accumulation               the delay generator's ``predicted`` and phase recurrences
+commit sums registered before the load pulse           the configuration commit adds
+placement regions for the lanes                        if lane paths show wire delay above a tenth of their arrival
+clock trunk from the L's centroid                      if the tree's unshared insertion costs more than 20 ps of setup
+=====================================================  ===================================================================
+
+A change must keep the latency of 20 cycles, since the grade has no spare stage. Registers may be added beside a lane's path, as copies or as a wider register between steps, but no stage may be added, and every event timed by position (configuration effective positions, the freeze and its sample, dump, drain and swap, the status slots) must keep its cycle. A copy of a freeze or sample register must be loaded from the same source as the original, because a copy loaded from a copy moves the freeze one position behind its sample. The changed units must be proved equal to those of release 1.1 from reset, outputs compared. A change whose proof ends undecided is not taken.
+
+Trial and decision
+~~~~~~~~~~~~~~~~~~
+
+The trial (runs/speed_grade_trial.rst) placed the release 1.1 RTL at 800 ps. Synthesis for 800 ps gave 57,926 cells against 56,218 at 889 ps, the five SRAMs included in both, with the same 11,466 registers by name. It built the adders faster and took more SLVT cells (14.8% of the placed cells against 12.3%). Every stage met 800 ps at placement with scan, clock gates, OCV and uncertainty, the worst at +10.2 ps in the coefficient adds of stage 9, the Horner steps at +12.9, +14.6 and +13.1 ps, and the delay generator at +20.0 ps. The routed trial met setup by 23.7 ps at SS and hold by 2.2 ps at FF in sign-off.
+
+The first row of the table is therefore the whole change. No RTL change is tied to a failing path, so the RTL stays that of release 1.1. Synthesis keeps every register by name and the layout flow only sizes cells, swaps their Vt and adds buffers, so neither grade adds, moves or removes a register. The latency then stays 20 cycles, and every event timed by position keeps the cycle it has in release 1.1. ``make rtl_release_check`` holds the RTL to that of release 1.1, and the latency runs at delays of 0, 1, 17 and 500, the sustained run and the equivalence of each grade's placed netlist with the RTL are run on both grades (release record runs/signoff_release_1_2.rst).
+
+The one change in the flow comes from the trial's hold. At FF in the shift mode the scan enable's sinks had only 2.2 ps of hold slack, because the scan enable enters from a port with no minimum input delay and the ECO stage repaired hold only to 1 ps. The ECO stage now repairs shift hold to 6 ps in both grades, which in the trial touched only the scan enable's sinks. Functional hold stays repaired to 1 ps. The change also applies to the 1.125 GHz grade, whose layout therefore differs from that of release 1.1 and is signed off again in release 1.2. Commit ef84b12 still builds the release 1.1 layout.
+
+Power of each grade
+~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, while leakage and the fixed 1.5 mW per SRAM of the limits do not. Of the 50.7 mW of release 1.1, 42.4 mW is dynamic, so the 1.25 GHz grade was estimated at 42.4 x 1.25 / 1.125 + 0.8 + 7.5 = 55.4 mW, plus about 0.5 mW for the larger and faster netlist, against its goal of 56.7 mW. The trial measured 55.97 mW at 800 ps in sign-off. The figure is an estimate: 23.6 mW of it rests on the kit's SRAM models, and glitch power is left out. The ECO stage's Vt step keeps fewer flops a step up at 800 ps, because fewer have 60 ps of slack (9,826 against 10,575 in the trial builds, after those moved back). The 1.125 GHz grade keeps its goal of 51.0 mW.
 
 Size and outline
 ----------------
@@ -327,7 +392,7 @@ The outline is a 1.6 : 1 rectangle of width ``W`` and height ``H`` with its nort
 - ``core = (synthesized cell area + 2,107 um2) / 0.53``
 - ``H = sqrt(core / (0.75 x 1.6))`` and ``W = 1.6 H``
 
-The clock tree, repair and hold buffers add about 15% inside that core later. At the planned 7,250 um2 of cells the core is about 17,650 um2 and the box about 194 x 121 um. The flow derives the outline from the synthesized netlist, so it follows the netlist, and the regions are shares of the box.
+The clock tree, repair and hold buffers add about 15% inside that core later. At the planned 7,250 um2 of cells the core is about 17,650 um2 and the box about 194 x 121 um. The flow derived the outline from the synthesized netlist up to release 1.1. Since the 1.25 GHz grade, the core box of release 1.0 (203.904 x 127.44 um) is fixed in the settings for both grades, and the regions are shares of the box.
 
 The first synthesis of the full RTL gave 59,098 cells at 16 lags and 56,186 at 12, with the lanes about 6,000 cells above the plan. Every lag count lies above 50,000, and 12 comes nearest, so the block uses ``LAGS = 12`` (run record Lag count from the first synthesis, runs/lags_choice.rst). The tracker then sees delay errors from -6 to +5 samples. The outline derived from it is a box of 206.1 x 129.6 um.
 
