@@ -9,7 +9,7 @@ Ports
 ==================  ===  =====  ============================================================
 Port                Dir  Width  Function
 ==================  ===  =====  ============================================================
-``clk``             in   1      Clock, 1.125 GHz in functional mode, 100 MHz in scan shift
+``clk``             in   1      Clock, 1.125 or 1.25 GHz by speed grade, 100 MHz in shift
 ``rst_n``           in   1      Synchronous reset, active low
 ``antA_tvalid``     in   1      Sample valid, antenna A = 0 to 3
 ``antA_tdata``      in   16     I in [15:8], Q in [7:0], two's complement
@@ -148,7 +148,7 @@ Combined output
 Latency
 -------
 
-Position ``p`` leaves the block exactly 20 cycles after it entered: the sample taken from the antenna ports at edge ``E0+p`` is seen on ``out_*`` at edge ``E0+p+20``. ``out_tvalid`` is high from edge ``E0+20`` on and stays high, one beat per cycle, until the next reset. At zero programmed delay, zero phase and no blanking, an impulse on one antenna at edge ``e`` is seen at the output at edge ``e+20``. The latency does not depend on ``LAGS`` or on the programmed delay (a delay ``D`` shows the input ``D`` positions later, on top of the 20 cycles).
+Position ``p`` leaves the block exactly 20 cycles after it entered: the sample taken from the antenna ports at edge ``E0+p`` is seen on ``out_*`` at edge ``E0+p+20``. ``out_tvalid`` is high from edge ``E0+20`` on and stays high, one beat per cycle, until the next reset. At zero programmed delay, zero phase and no blanking, an impulse on one antenna at edge ``e`` is seen at the output at edge ``e+20``. The latency does not depend on ``LAGS`` or on the programmed delay (a delay ``D`` shows the input ``D`` positions later, on top of the 20 cycles). The latency is the same in both speed grades, 17.8 ns at 1.125 GHz and 16.0 ns at 1.25 GHz, so time tags must count cycles.
 
 Requantizer and lag correlator
 ------------------------------
