@@ -155,7 +155,7 @@ rtl_release_check:
 
 rtl_checks:
 	$(MAKE) rtl_release_check
-	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units
+	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units equiv_top
 
 # HAND-OFF
 # The views for chip integration, gathered in one folder a grade with the pin order and
@@ -187,5 +187,6 @@ include tools/gating.mk
 include tools/units.mk
 include tools/mutants.mk
 include tools/equiv_units.mk
+include tools/equiv_top.mk
 
 include flow/backend.mk
