@@ -131,10 +131,17 @@ ci:
 # The whole sign-off: every result of each grade rebuilt from the sources, the sign-off
 # command, then the project's own checks of what the command does not measure. The
 # checks of the RTL alone run once, since both grades share it.
-signoff:
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff_grade || exit 1; done
+# With make -j 2 the two grades run side by side, each at its own THREADS.
+GRADE_SIGNOFFS := $(addprefix signoff_,$(GRADES))
+
+.PHONY: $(GRADE_SIGNOFFS)
+
+signoff: $(GRADE_SIGNOFFS)
 	$(MAKE) check_grade_sdc check_grade_pins
 	$(MAKE) rtl_checks
+
+$(GRADE_SIGNOFFS): signoff_%:
+	$(MAKE) GRADE=$* signoff_grade
 
 signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
