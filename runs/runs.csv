@@ -29,3 +29,5 @@ power_gates_vt_step,release 1.1 RTL,whole sign-off (34 gates; flops one Vt step 
 signoff_release_1_1,synthesis at 12 lags (56213 cells),sign-off (PASS) and release run,24.9,0.0,4.5,1 track (global route),0,11899,62349,signoff_release_1_1.rst,50.71
 speed_grade_trial_placed,release 1.1 RTL synthesized for 800 ps (57926 cells),5_detail_place (1.25 GHz grade),10.2,0.0,-14.4 (ideal clock),not read,not routed,not read,62516,speed_grade_trial.rst,not measured
 speed_grade_trial_routed,release 1.1 RTL synthesized for 800 ps (57926 cells),sign-off power and slack (1.25 GHz grade; ECO shift hold 1 ps),23.7,0.0,2.2,9 tracks (global route),0,not read,64167,speed_grade_trial.rst,55.97
+clock_trunk_pin,800 ps trial placement,7_global_route (BUFx24 trunk from the clock pin to the builder's root; not adopted),20.85,0.0,10.01,not read,not routed,not read,not counted,clock_trunk_trial.rst,not measured
+clock_htree_four_taps,800 ps trial placement,7_global_route (hand-placed root and four region taps; not adopted),19.95,0.0,10.01,not read,not routed,not read,not counted,clock_trunk_trial.rst,not measured
