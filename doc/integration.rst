@@ -3,46 +3,67 @@ Gonzales-FSC integration notes
 
 These notes are for the chip team that places four Gonzales-FSC blocks, one per sub-band. The block's behaviour at its ports is given in the interface note (doc/interface.rst), and its structure in the specification (doc/specification.rst).
 
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL, and a chip uses one grade for all four blocks. The 1.125 GHz grade goes with a chip clock of 889 ps or slower, and the 1.25 GHz grade with a chip clock of 800 ps to 889 ps. Both grades share the outline, the pins and their order, the port budgets (320 ps in, 490 ps on ``rst_n``, 445 ps out), the latency of 20 cycles, the scan shift at 100 MHz and the per-SRAM allowance of the power analysis, so a chip can take either grade in the same place without a change to its floorplan, routing or time tags. The 20 cycles take 17.8 ns at 1.125 GHz and 16.0 ns at 1.25 GHz, so time tags must count cycles. Each grade has its own views, constraints, scan chains, clock insertion delay and power.
+
+==================================  ======================================  ======================================
+Item                                1.125 GHz grade                         1.25 GHz grade
+==================================  ======================================  ======================================
+functional period                   889 ps                                  800 ps
+hand-off folder                     ``build/gonzales_fsc/handoff/``         ``build/gonzales_fsc_1250/handoff/``
+timing view libraries               ``gonzales_fsc_ss`` and so on           ``gonzales_fsc_1250_ss`` and so on
+functional constraints              ``gonzales_fsc_func.sdc``, 889 ps       ``gonzales_fsc_func.sdc``, 800 ps
+clock insertion delay, SS and FF    196.1 ps and 124.0 ps                   187.4 ps and 119.0 ps
+register arrival spread at SS       61.0 ps                                 79.4 ps
+block power at TT, workload run     50.7 mW                                 56.0 mW
+scan chains                         ``gonzales_fsc_scan_chains.txt``        ``gonzales_fsc_scan_chains.txt``
+==================================  ======================================  ======================================
+
+The cell is ``gonzales_fsc`` in both grades, so LVS and the pins cannot tell the grades apart. The library names of the timing views and the period in the constraints can, and the chip's timing must read the views of the grade that it places. The scan chains are stitched by placement, so the two grades have different chains, and test patterns must be generated for the grade placed. ``make check_grade_pins`` compares the abstracts' pins and the pin order of the two grades' routed layouts, and found them identical in the release run of release 1.2 (commit 4017200).
+
 Views
 -----
 
-``make handoff`` rebuilds the layout from the sources and gathers the views in ``build/gonzales_fsc/handoff/``:
+``make handoff`` rebuilds the layout of both grades from the sources and gathers each grade's views in its own folder. The files have the same names in both folders:
 
-===============================  =============================================  ==============================================================
-File                             Content                                        Built from
-===============================  =============================================  ==============================================================
-``gonzales_fsc.gds``             layout, SRAMs as empty cells                   the routed DEF with the kit's cell GDS (``scripts/merge_gds.py``)
-``gonzales_fsc.lef``             abstract: pins, obstructions over the L        the routed database, clipped to the DEF outline (views stage)
-``gonzales_fsc_ss.lib``          timing view at SS, 0.63 V, 100 C               the routed database, extracted parasitics, functional constraints
-``gonzales_fsc_ff.lib``          timing view at FF                              as the SS view, in a session with only FF loaded
-``gonzales_fsc_shift_ss.lib``    shift timing view at SS                        the routed database, extracted parasitics, shift constraints
-``gonzales_fsc_shift_ff.lib``    shift timing view at FF                        as the shift SS view, in a session with only FF loaded
-``gonzales_fsc.v``               routed netlist without fill cells              the finish stage
-``gonzales_fsc.spef``            parasitics of the routed layout                extraction with the kit's rules in the views stage
-``gonzales_fsc.def``             routed layout with fill                        the finish stage
-``gonzales_fsc_func.sdc``        functional constraints, 889 ps                 ``constraints/gonzales_fsc_func.sdc`` as committed
-``gonzales_fsc_shift.sdc``       scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
-``gonzales_fsc_pins.csv``        pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
-===============================  =============================================  ==============================================================
+=================================  =============================================  ==============================================================
+File                               Content                                        Built from
+=================================  =============================================  ==============================================================
+``gonzales_fsc.gds``               layout, SRAMs as empty cells                   the routed DEF with the kit's cell GDS (``scripts/merge_gds.py``)
+``gonzales_fsc.lef``               abstract: pins, obstructions over the L        the routed database, clipped to the DEF outline (views stage)
+``gonzales_fsc_ss.lib``            timing view at SS, 0.63 V, 100 C               the routed database, extracted parasitics, functional constraints
+``gonzales_fsc_ff.lib``            timing view at FF                              as the SS view, in a session with only FF loaded
+``gonzales_fsc_shift_ss.lib``      shift timing view at SS                        the routed database, extracted parasitics, shift constraints
+``gonzales_fsc_shift_ff.lib``      shift timing view at FF                        as the shift SS view, in a session with only FF loaded
+``gonzales_fsc.v``                 routed netlist without fill cells              the finish stage
+``gonzales_fsc.spef``              parasitics of the routed layout                extraction with the kit's rules in the views stage
+``gonzales_fsc.def``               routed layout with fill                        the finish stage
+``gonzales_fsc_func.sdc``          functional constraints, 889 or 800 ps          the grade's functional constraints as committed
+``gonzales_fsc_shift.sdc``         scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
+``gonzales_fsc_pins.csv``          pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
+``gonzales_fsc_scan_chains.txt``   scan chains in shift order                     the scan stitching of the layout stage
+=================================  =============================================  ==============================================================
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
-The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layout of release 1.1 (commit ef84b12), every port figure agreed within 1.6 ps at SS and 1.2 ps at FF in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional view's figures on that layout are:
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. In the release run of release 1.2 (commit 4017200), every port figure agreed within 1.55 ps at SS and 1.11 ps at FF in the 1.125 GHz grade, and within 1.66 ps and 1.26 ps in the 1.25 GHz grade, in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional views' figures of that run are:
 
-================  ====================================  ===========  ===========
-Ports             Figure                                SS (ps)      FF (ps)
-================  ====================================  ===========  ===========
-antenna inputs    latest input, before the edge         141.3        71.8
-antenna inputs    earliest input, after the edge        161.9        107.6
-``rst_n``         latest input, before the edge         -41.8        -21.3
-``rst_n``         earliest input, after the edge        154.8        101.9
-``scan_in``       latest input, before the edge         -17.6        -13.9
-``scan_in``       earliest input, after the edge        153.7        104.3
-stream outputs    clock to output, late                 444.5        241.5
-stream outputs    clock to output, early                299.0        172.1
-``scan_out``      clock to output, late                 394.8        218.6
-``scan_out``      clock to output, early                283.5        168.8
-================  ====================================  ===========  ===========
+================  ====================================  =========  =========  =========  =========
+Ports             Figure (ps)                           1.125 SS   1.125 FF   1.25 SS    1.25 FF
+================  ====================================  =========  =========  =========  =========
+antenna inputs    latest input, before the edge         141.3      71.8       190.7      100.8
+antenna inputs    earliest input, after the edge        161.9      107.6      150.3      97.3
+``rst_n``         latest input, before the edge         -41.8      -21.3      10.0       -0.3
+``rst_n``         earliest input, after the edge        154.8      101.9      111.2      83.4
+``scan_in``       latest input, before the edge         -17.6      -13.9      -18.3      -13.2
+``scan_in``       earliest input, after the edge        153.7      104.3      141.3      98.4
+stream outputs    clock to output, late                 444.5      241.5      428.6      229.7
+stream outputs    clock to output, early                299.0      172.1      296.7      169.7
+``scan_out``      clock to output, late                 394.8      218.6      377.6      207.1
+``scan_out``      clock to output, early                283.5      168.8      281.8      163.7
+================  ====================================  =========  =========  =========  =========
 
 Times count from the clock edge at the clock port, with the constraints' port driver (BUFx4) on every input and 4 fF on every output, and include the 27 ps setup and 8 ps hold uncertainties. A negative latest input may arrive that long after the edge. Three antenna inputs (``tuser[1]`` of ``ant1`` to ``ant3``, which the block ignores) have no path and are left out.
 
@@ -58,29 +79,25 @@ functional, ``scan_en`` held at 0      ``gonzales_fsc_ss.lib``, ``_ff.lib``     
 scan shift and capture at 100 MHz      ``gonzales_fsc_shift_ss.lib``, ``_ff.lib``  no port, but capture is timed at the 10 ns shift clock, not at speed
 =====================================  ==========================================  ===================================================================
 
-The shift views time ``scan_en`` as data to all 11,557 scan enable pins, and the shift constraints give every port 4 ns of the 10 ns period. In this layout the figures of the other ports are the same in both modes within 0.01 ps, since the clock tree and the derates are the same. The scan ports and the scan enable read as follows in the shift views (release 1.1 build):
+The shift views time ``scan_en`` as data to all 11,557 scan enable pins, and the shift constraints give every port 4 ns of the 10 ns period. In this layout the figures of the other ports are the same in both modes within 0.01 ps, since the clock tree and the derates are the same. The scan ports read as in the functional views, and the scan enable as follows in the shift views of release 1.2:
 
-================  ====================================  ===========  ===========
-Ports             Figure                                SS (ps)      FF (ps)
-================  ====================================  ===========  ===========
-``scan_in``       latest input, before the edge         -17.6        -13.9
-``scan_in``       earliest input, after the edge        153.7        104.3
-``scan_out``      clock to output, late                 394.8        218.6
-``scan_out``      clock to output, early                283.5        168.8
-``scan_en``       latest input, before the edge         911.0        543.7
-``scan_en``       earliest input, after the edge        179.5        112.7
-================  ====================================  ===========  ===========
+================  ====================================  =========  =========  =========  =========
+Ports             Figure (ps)                           1.125 SS   1.125 FF   1.25 SS    1.25 FF
+================  ====================================  =========  =========  =========  =========
+``scan_en``       latest input, before the edge         935.8      557.6      1084.6     664.1
+``scan_en``       earliest input, after the edge        157.6      101.0      144.6      99.4
+================  ====================================  =========  =========  =========  =========
 
-A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip must still meet the scan enable's earliest input of 179.5 ps after the edge at SS, which is a hold figure like any other.
+A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip must still meet the scan enable's earliest input of 157.6 ps (1.125 GHz) or 144.6 ps (1.25 GHz) after the edge at SS, which is a hold figure like any other.
 
 Outline and pins
 ----------------
 
 The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself.
 
-LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. On the layout of release 1.1 (commit ef84b12) it found no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
+LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release run of release 1.2 (commit 4017200) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
-The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage, and for commit ef84b12, as for commit cd533c3, the file gives:
+The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage. For both grades of commit 4017200, as for commits ef84b12 and cd533c3, the file gives:
 
 - 76 pins on the west edge, y from 45 to 63 um: the four antenna streams, ``ant3`` southmost and ``ant0`` northmost,
 - 27 pins on the east edge below the notch, y up to 53 um: ``out_tvalid``, ``out_tdata``, ``out_tuser``,
@@ -90,53 +107,54 @@ The pin order file is written from the routed DEF by ``scripts/pin_order.py``. T
 Supplies
 --------
 
-VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop was 0.65% on VDD and 0.68% (4.75 mV) on VSS with the supply fed at every M7 pin shape, in the sign-off run of commit ef84b12. The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
+VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop, with the supply fed at every M7 pin shape, was 0.65% on VDD and 0.68% (4.75 mV) on VSS in the 1.125 GHz grade, and 1.19% (8.33 mV) on VDD and 0.99% on VSS in the 1.25 GHz grade, in the sign-off runs of commit 4017200. The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
 
 Power
 -----
 
-Sign-off of release 1.1 (commit ef84b12) measured 50.7 mW at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking), against 56.8 mW for release 1.0. Of that, 22.1 mW is in the five SRAMs. Each SRAM is counted as its Liberty power plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis. The lag-sum SRAM's clock is gated with its enable, so its Liberty power fell from 3.19 mW to 1.70 mW. The delay-buffer SRAMs are enabled in every cycle and are unchanged.
+The sign-off runs of release 1.2 (commit 4017200) measured 50.7 mW for the 1.125 GHz grade and 56.0 mW (55.97) for the 1.25 GHz grade at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking at 889 ps, and the same 17,800 cycles at 800 ps). Their goals are 51.0 mW and 56.7 mW, the same energy per combined sample. Of that, 22.1 mW and 23.6 mW are in the five SRAMs. Each SRAM is counted as its Liberty power plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis, which is the same in both grades. The Liberty power follows the clock, so the energy of an SRAM access is the same in both grades. The lag-sum SRAM's clock is gated with its enable.
 
-=============================================  ====================  ================
-SRAM                                           Liberty power (mW)    Analysis (mW)
-=============================================  ====================  ================
-``g_lane[0].u_delay_buffer.u_sram.u_macro``    3.20                  +1.5
-``g_lane[1].u_delay_buffer.u_sram.u_macro``    3.23                  +1.5
-``g_lane[2].u_delay_buffer.u_sram.u_macro``    3.20                  +1.5
-``g_lane[3].u_delay_buffer.u_sram.u_macro``    3.23                  +1.5
-``u_lag_accumulator.u_sram.u_macro``           1.70                  +1.5
-=============================================  ====================  ================
+=============================================  ===================  ===================  ================
+SRAM                                           1.125 GHz (mW)       1.25 GHz (mW)        Analysis (mW)
+=============================================  ===================  ===================  ================
+``g_lane[0].u_delay_buffer.u_sram.u_macro``    3.20                 3.57                 +1.5
+``g_lane[1].u_delay_buffer.u_sram.u_macro``    3.23                 3.53                 +1.5
+``g_lane[2].u_delay_buffer.u_sram.u_macro``    3.20                 3.54                 +1.5
+``g_lane[3].u_delay_buffer.u_sram.u_macro``    3.23                 3.56                 +1.5
+``u_lag_accumulator.u_sram.u_macro``           1.70                 1.88                 +1.5
+=============================================  ===================  ===================  ================
 
-The SRAM figures rest on the kit's typical-only SRAM model and are estimates. The lag-sum SRAM's figure also rests on its Liberty charging the clock pin on every edge whatever ``ce_in`` is, so what a compiled macro saves behind the gate is not known. runs/power_recovery.rst gives the power by class and by unit.
+The SRAM figures rest on the kit's typical-only SRAM model and are estimates. The lag-sum SRAM's figure also rests on its Liberty charging the clock pin on every edge whatever ``ce_in`` is, so what a compiled macro saves behind the gate is not known. A compiled macro must also meet the model's timing. In the 1.25 GHz grade the delay-buffer SRAM's read data keeps 386 ps of setup slack into the window and the lag-sum SRAM's 463 ps into ``read_register`` at SS with the 10% derate, so a macro up to about 350 ps slower than the model at SS still fits. runs/power_recovery.rst and doc/release_1.2.rst give the power by class.
 
 Clock, reset and test
 ---------------------
 
-``clk`` enters on the south edge. The tree's insertion delay, the mean clock arrival at the registers, is 196.1 ps at SS and 124.0 ps at FF (views clock report of commit ef84b12), and the registers' arrivals spread over 61.0 ps at SS with OCV. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification. The timing views hold this delay in their arcs.
+``clk`` enters on the south edge. The tree's insertion delay, the mean clock arrival at the registers, is 196.1 ps at SS and 124.0 ps at FF in the 1.125 GHz grade and 187.4 ps and 119.0 ps in the 1.25 GHz grade (views clock reports of commit 4017200), and the registers' arrivals spread over 61.0 ps and 79.4 ps at SS with OCV. A chip tree balanced for one grade therefore moves the other grade's port budgets by about 9 ps at SS. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification. The timing views hold this delay in their arcs.
 
 ``rst_n`` is synchronous and registered at the port, so it needs no synchronizer at the top, only the 490 ps input budget. The block is in reset from the third edge after ``rst_n`` falls until the third edge after it rises.
 
-Scan is full scan on eight chains of about 1,433 flops each, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. The scan flops have only an inverting output, so a chain inverts its data when its length of inverting links is odd. ``build/gonzales_fsc/scan_chains.txt`` lists each chain in order, and ``make scan_sim`` shifts through every chain of the routed netlist.
+Scan is full scan on eight chains of about 1,433 flops each, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. The scan flops have only an inverting output, so a chain inverts its data when its length of inverting links is odd. The chains are stitched by placement, so each grade has its own. ``gonzales_fsc_scan_chains.txt`` in each grade's hand-off folder lists each chain in order, and ``make scan_sim`` shifts through every chain of each grade's routed netlist. Test patterns must be generated for the grade placed.
 
 Broadcast and enable trees
 --------------------------
 
-``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the layout of release 1.1 (commit ef84b12) with its extracted parasitics. The shift constraints time ``scan_en`` as data with a 4 ns budget:
+``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the release run of release 1.2 (commit 4017200) with extracted parasitics, setup at SS and hold at FF in ps for each grade. The shift constraints time ``scan_en`` as data with a 4 ns budget:
 
-============================================  ==========  =======  ======  ======  ======  ========  =======
-Tree                                          Mode        Sources  Sinks   Levels  Fanout  Setup SS  Hold FF
-============================================  ==========  =======  ======  ======  ======  ========  =======
-freeze to the lag cells' clock gates          functional  8        48      0       7       561.7     73.0
-freeze to the products                        functional  8        700     2       54      39.3      36.7
-antenna samples                               functional  32       800     2       27      34.4      49.1
-reference stages                              functional  192      1,164   3       6       20.9      15.3
-reset stages (``pin_reset``, ``tree_reset``)  functional  2        14      2       12      599.6     30.5
-reset copies (``rst[0]`` to ``rst[12]``)      functional  13       1,319   7       63      191.1     27.8
-clock gate enables                            functional  91       91      4       49      137.0     73.0
-scan enable                                   shift       1 port   11,557  18      109     4,860.7   4.1
-============================================  ==========  =======  ======  ======  ======  ========  =======
+============================================  ==========  ======  ======  =========  =======  =========  =======
+Tree                                          Mode        Sinks   Levels  1.125      1.125    1.25       1.25
+                                                                          setup      hold     setup      hold
+============================================  ==========  ======  ======  =========  =======  =========  =======
+freeze to the lag cells' clock gates          functional  48      0       561.7      73.0     477.5      74.5
+freeze to the products                        functional  704     3       39.3       36.7     35.4       36.4
+antenna samples                               functional  800     2       34.4       49.1     27.5       44.3
+reference stages                              functional  1,164   3       20.9       15.3     26.1       14.6
+reset stages (``pin_reset``, ``tree_reset``)  functional  14      2       599.6      30.5     520.1      26.0
+reset copies (``rst[0]`` to ``rst[12]``)      functional  1,319   7       191.1      27.8     125.6      29.0
+clock gate enables                            functional  91      4       137.0      73.0     94.7       67.3
+scan enable                                   shift       11,557  24      4,839.5    14.6     4,698.4    12.0
+============================================  ==========  ======  ======  =========  =======  =========  =======
 
-Slacks are in ps. Levels are the buffers and inverters between the source and the farthest sink, and the fanout is the largest number of loads on one net of the tree. The scan enable reaches every SE pin, those of the 11,466 scan flops and of the 91 clock gates, through its port buffer and a tree that repair built for slew and load. Its depth of 18 levels costs nothing at the 10 ns shift period.
+Sinks and levels are the larger of the two grades, since each grade's repair built its own trees (the freeze reaches 700 product sinks in the 1.125 GHz grade and 704 in the 1.25 GHz grade, the antenna samples 800 and 779). Levels are the buffers and inverters between the source and the farthest sink. The scan enable reaches every SE pin, those of the 11,466 scan flops and of the 91 clock gates, through its port buffer and a tree that repair built for slew and load, 19 levels deep in the 1.125 GHz grade and 24 in the 1.25 GHz grade. Its depth costs nothing at the 10 ns shift period. The ECO stage repairs shift hold to 6 ps, which brought the scan enable's hold from 4.1 ps in release 1.1 to 14.6 ps.
 
 Latency
 -------

@@ -413,7 +413,7 @@ lag-sum SRAM      W/2 - 19 to W/2 - 2  H/2 + 2 to H/2 + 44  at the inside corner
 
 The antenna ports lie on the west edge of the south strip in antenna order. The output ports lie on the east edge below the notch. ``clk``, ``rst_n`` and the scan ports lie on the south edge, with ``clk`` at 0.42 W below the centroid of the L. Nothing faces the notch.
 
-The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder roots the tree just north of the pin, because a root buffer placed at the centroid was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). The delay-buffer SRAMs' clock pins are hung on the register tree after it is built, and the lag-sum SRAM stays behind its clock gate, whose clock pin joins that tree.
+The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder chooses its own root, and a root buffer placed at the centroid by hand was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). In release 1.2 the root lies 47 um north of the pin in the 1.125 GHz grade and at (86.3, 55.1) um, next to the centroid of the register load, in the 1.25 GHz grade. A trunk from the pin and a four-tap H-tree were tried at 800 ps and not adopted (runs/clock_trunk_trial.rst). The delay-buffer SRAMs' clock pins are hung on the register tree after it is built, and the lag-sum SRAM stays behind its clock gate, whose clock pin joins that tree.
 
 Vt and layers
 -------------
