@@ -31,3 +31,5 @@ speed_grade_trial_placed,release 1.1 RTL synthesized for 800 ps (57926 cells),5_
 speed_grade_trial_routed,release 1.1 RTL synthesized for 800 ps (57926 cells),sign-off power and slack (1.25 GHz grade; ECO shift hold 1 ps),23.7,0.0,2.2,9 tracks (global route),0,not read,64167,speed_grade_trial.rst,55.97
 clock_trunk_pin,800 ps trial placement,7_global_route (BUFx24 trunk from the clock pin to the builder's root; not adopted),20.85,0.0,10.01,not read,not routed,not read,not counted,clock_trunk_trial.rst,not measured
 clock_htree_four_taps,800 ps trial placement,7_global_route (hand-placed root and four region taps; not adopted),19.95,0.0,10.01,not read,not routed,not read,not counted,clock_trunk_trial.rst,not measured
+signoff_release_1_2,synthesis at 889 ps (56213 cells),sign-off (PASS) and release run (1.125 GHz grade; ECO shift hold 6 ps),24.9,0.0,8.1,not read,0,11899,62350,signoff_release_1_2.rst,50.71
+signoff_release_1_2_1250,synthesis at 800 ps (57921 cells),sign-off (PASS) and release run (1.25 GHz grade; ECO shift hold 6 ps),23.7,0.0,8.5,not read,0,not read,64168,signoff_release_1_2.rst,55.97
