@@ -3,7 +3,7 @@ Gonzales-FSC specification
 
 Gonzales-FSC combines the four antennas of one sub-band of a wideband arraying ground receiver. Each antenna sample is delayed in an SRAM buffer, interpolated to a fractional delay by a cubic Farrow filter and rotated in phase, and the four aligned antennas are summed into one output stream. A lag correlator measures how well each antenna lines up with the other three, and a tracker turns that measurement into new delays and phases. The chip carries four instances, one per sub-band.
 
-The block is one flat ASAP7 partition on one clock, ``clk``, at 1.125 GHz (889 ps), signed off at SS, 0.63 V, 100 C with OCV, and at FF for hold. It holds five SRAM macros and 56,181 synthesized standard cells inside an L-shaped outline, and 61,550 cells once routed, tap cells aside (``LAGS = 12``, sign-off of release 1.0, commit cd533c3). The plan estimated about 50,000 cells at ``LAGS = 16``, but the lanes came out about 6,000 cells above it. The block is therefore built with 12 lags, the smallest accepted value and the one nearest the estimate (run record Lag count from the first synthesis, runs/lags_choice.rst). The exact behaviour at the ports and registers is given in the interface note (doc/interface.rst). This note gives the structure, the clocking, the budgets and the floorplan.
+The block is one flat ASAP7 partition on one clock, ``clk``, at 1.125 GHz (889 ps), or at 1.25 GHz (800 ps) in its second speed grade (see Speed grade 1.25 GHz), signed off at SS, 0.63 V, 100 C with OCV, and at FF for hold. It holds five SRAM macros and 56,181 synthesized standard cells inside an L-shaped outline, and 61,550 cells once routed, tap cells aside (``LAGS = 12``, sign-off of release 1.0, commit cd533c3). The plan estimated about 50,000 cells at ``LAGS = 16``, but the lanes came out about 6,000 cells above it. The block is therefore built with 12 lags, the smallest accepted value and the one nearest the estimate (run record Lag count from the first synthesis, runs/lags_choice.rst). The exact behaviour at the ports and registers is given in the interface note (doc/interface.rst). This note gives the structure, the clocking, the budgets and the floorplan.
 
 Data flow
 ---------
@@ -444,3 +444,5 @@ File                     Change in release 1.1
 =======================  ===============================================================================
 
 Each gated register keeps its load condition, so its hold branch is reached only while its gate passes an edge with the condition clear, which no cycle with ``scan_en`` clear does. The sign-off's coverage check of the release 1.1 RTL gave 99.3% of lines (1,427 of 1,437) and 97.6% of branches (784 of 803), and eight of the branches missed are such hold branches.
+
+Release 1.2 leaves the RTL of release 1.1 unchanged, since its 1.25 GHz trial tied no change to a failing path (Speed grade 1.25 GHz). ``make rtl_release_check`` compares the RTL files and design.json with commit ef84b12.
