@@ -66,7 +66,7 @@ Known limitations
 - The 1.25 GHz grade's setup slack is mostly the 20 ps that the Vt step keeps on the paths that it slows. The logic's own headroom at 800 ps is about 10 ps at placement in the Farrow coefficient adds and the division by six.
 - The power margins are 0.29 mW and 0.73 mW under the goals, and 23.6 mW of the 1.25 GHz grade's power rests on the kit's SRAM models, as does every SRAM figure.
 - The two grades have different scan chains and netlists, so test patterns are per grade. The cell name is the same, so only the views' library names and the constraints' period tell the grades apart.
-- The delay SRAM of ``g_lane[1]`` is clocked about 60 ps ahead of the registers at SS, because the tree stage hangs it on an upper-level clock net, and that of ``g_lane[2]`` shares a leaf with 22 flops. Both meet timing.
+- In the 1.25 GHz grade the delay SRAM of ``g_lane[1]`` is clocked about 60 ps ahead of the registers at SS, because the tree stage hangs it on an upper-level clock net, and that of ``g_lane[2]`` shares a leaf with 22 flops. Both meet timing. In the 1.125 GHz grade the four delay SRAMs are clocked 14 to 21 ps after the registers.
 - The proofs against release 1.0 are unit by unit and for the top with the units as black boxes, with ``scan_en`` at 0. No single proof covers the whole design, and release 1.2 adds none because its RTL is that of release 1.1.
 - The timing views carry the block's OCV, so the top must time the block without a derate of its own. The shift views time capture at the shift period only.
 - The placer does not follow the plan's regions. The sign-off's mutant check lists mutant 102 as a survivor, which ``make mutants`` proves equivalent.
