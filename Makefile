@@ -26,7 +26,7 @@ export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE
 
 include tools/tools.mk
 
-STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 5_detail_place
+STAGES := 1_floorplan 2_pdn 3_global_place 4_scan_stitch 4_spare_cells 5_detail_place
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 FLOW_SHARED := $(filter-out $(wildcard flow/[0-9]*_*.tcl) flow/picture.tcl,$(wildcard flow/*.tcl))
 PLACED := $(BUILD_DIR)/5_detail_place
@@ -34,7 +34,7 @@ PLACED := $(BUILD_DIR)/5_detail_place
 # The last netlist of the flow: the placed one once a placement exists, else synthesis.
 EQUIV_NETLIST ?= $(if $(wildcard $(PLACED).odb),$(PLACED).v,$(NETLIST))
 
-.PHONY: all synth floorplan pdn global_place scan_stitch place equiv early early_synth bench check_floorplan ci signoff handoff clean FORCE
+.PHONY: all synth floorplan pdn global_place scan_stitch spare_cells place equiv early early_synth bench check_floorplan ci signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,6 +60,7 @@ floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 global_place: $(BUILD_DIR)/3_global_place.odb
 scan_stitch: $(BUILD_DIR)/4_scan_stitch.odb
+spare_cells: $(BUILD_DIR)/4_spare_cells.odb
 place: $(PLACED).odb $(PLACED).v
 
 LAYOUT_INPUTS := $(call stamp,$(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT))
@@ -76,7 +77,11 @@ $(BUILD_DIR)/3_global_place.odb: $(BUILD_DIR)/2_pdn.odb $(call stamp,flow/3_glob
 $(BUILD_DIR)/4_scan_stitch.odb: $(BUILD_DIR)/3_global_place.odb $(call stamp,flow/4_scan_stitch.tcl) $(LAYOUT_INPUTS)
 	$(call run_stage,4_scan_stitch,$<,$@)
 
-$(PLACED).odb: $(BUILD_DIR)/4_scan_stitch.odb $(call stamp,flow/5_detail_place.tcl) $(LAYOUT_INPUTS)
+# Spare cells are placed and fixed after stitching, so they stay out of the chains.
+$(BUILD_DIR)/4_spare_cells.odb: $(BUILD_DIR)/4_scan_stitch.odb $(call stamp,flow/4_spare_cells.tcl) $(LAYOUT_INPUTS)
+	$(call run_stage,4_spare_cells,$<,$@)
+
+$(PLACED).odb: $(BUILD_DIR)/4_spare_cells.odb $(call stamp,flow/5_detail_place.tcl) $(LAYOUT_INPUTS)
 	$(call run_stage,5_detail_place,$<,$@)
 
 $(PLACED).v: $(PLACED).odb
@@ -99,6 +104,21 @@ bench:
 # Holds the placed layout and the flow's settings to the floorplan and scan plan.
 check_floorplan: $(PLACED).def
 	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
+
+# SPARE CELLS
+# Counts the spares of a placed or routed layout by kind and by unit, and holds them
+# to the plan: fixed, inputs tied, outputs free, out of the chains, every unit in reach.
+SPARE_DEF ?= $(if $(wildcard $(BUILD_DIR)/final.def),$(BUILD_DIR)/final.def,$(PLACED).def)
+SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX).png
+
+.PHONY: check_spares spare_map
+
+check_spares:
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --chains $(BUILD_DIR)/scan_chains.txt \
+	  --report $(BUILD_DIR)/reports/spare_cells.rpt
+
+spare_map:
+	$(or $(PYTHON_EXE),python3) scripts/spare_map.py --def $(SPARE_DEF) --out $(SPARE_MAP) --width 1000
 
 # SPEED GRADE CHECKS
 # The 1.25 GHz constraints are generated from the 1.125 GHz ones and must not drift.
@@ -125,7 +145,7 @@ ci:
 	$(MAKE) sustained_rtl
 	$(MAKE) check_grade_sdc
 	for grade in $(GRADES); do \
-	  $(MAKE) GRADE=$$grade synth place check_floorplan equiv early || exit 1; \
+	  $(MAKE) GRADE=$$grade synth place check_floorplan check_spares equiv early || exit 1; \
 	done
 
 # The whole sign-off: every result of each grade rebuilt from the sources, the sign-off
@@ -145,7 +165,7 @@ $(GRADE_SIGNOFFS): signoff_%:
 
 signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check_floorplan scan_sim xcheck broadcast_report check_abstract check_views
+	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
 	$(MAKE) sustained_netlist latency_netlist
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 

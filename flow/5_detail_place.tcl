@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-stage_checkpoints 4_scan_stitch 5_detail_place
+stage_checkpoints 4_spare_cells 5_detail_place
 load_checkpoint
 estimate_parasitics -placement
 

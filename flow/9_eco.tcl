@@ -80,7 +80,7 @@ set database [ord::get_db]
 set swapped {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(SDFH\w+_ASAP7_75t_)(SL|L)$} $name -> base flavour]} {
+  if {![regexp {^(SDFH\w+_ASAP7_75t_)(SL|L)$} $name -> base flavour] || [string match spare_* [$inst getName]]} {
     continue
   }
   set worst ""

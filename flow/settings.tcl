@@ -170,3 +170,7 @@ set slvt_limit 25.0
 # SCAN
 set scan_chain_count 8
 set scan_flop_prefix SDFH
+
+# SPARE CELLS
+# Every unit has a spare group within this Manhattan distance of its register centre.
+set spare_reach 50

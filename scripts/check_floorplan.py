@@ -28,6 +28,7 @@ CHAIN_COUNT = 8
 DELAY_SRAM = "fakeram7_256x32"
 LAG_SRAM = "fakeram_256x64"
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -468,7 +469,9 @@ def check_chains(chains, design, masters):
     if max(lengths) - min(lengths) > 1:
         fail("scan: chain lengths %d to %d are not balanced" % (min(lengths), max(lengths)))
     components = {plain(name): c for name, c in design["components"].items()}
-    scan_flops = set(name for name, c in components.items() if SCAN_FLOP.match(c["master"]))
+    # Spare flops are scan cells too, but stay out of the chains.
+    scan_flops = set(name for name, c in components.items()
+                     if SCAN_FLOP.match(c["master"]) and not name.startswith(SPARE_PREFIX))
     seen = set()
     for chain in chains:
         if chain["length"] != len(chain["flops"]):
