@@ -74,10 +74,17 @@ foreach pin [$clock_port_net getITerms] {
 }
 
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM joins the leaf net whose driver is nearest its clock pin, so that it
-# is clocked with the registers that feed and read it. The leaf must hang, through
-# tree buffers alone, from the net that the SRAM was on, so that no clock gate
-# comes between.
+# Each SRAM gets a leaf of its own: a clock buffer beside its clock pin, driven from
+# the same tree net as the leaf that clocks most of its own registers (those that
+# launch into it and capture from it). Its clock pin loads 25 fF, as much as a whole
+# leaf of flops, so on a shared leaf it came late and slowed the flops with it. A
+# leaf is a tree net that drives no tree buffer, and it must hang, through tree
+# buffers alone, from the net that the SRAM was on, so that no clock gate comes
+# between. Should none of its registers sit on such a leaf, the leaf whose driver
+# is nearest the clock pin serves. The buffer's size is chosen once the constraints
+# are read again, below.
+source [file join [file dirname [info script]] .. scripts sram_neighbours.tcl]
+
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -106,46 +113,92 @@ proc tree_source {net} {
   return [$net getName]
 }
 
-proc register_count {net} {
+proc is_leaf {net} {
+  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+    return 0
+  }
   set registers 0
   foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set master [[$pin getInst] getMaster]
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      return 0
+    }
+    if {[$master isSequential]} {
       incr registers
     }
   }
-  return $registers
+  return [expr {$registers > 0}]
 }
 
 set leaf_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [net_driver $net] ne "NULL" && [register_count $net] > 0} {
+  if {[is_leaf $net]} {
     lappend leaf_nets $net
   }
 }
 puts "register leaf nets: [llength $leaf_nets]"
 
+set sram_leaf_report [open $report_dir/6_sram_leaves.rpt w]
+set sram_buffers {}
 foreach entry $sram_clock_pins {
   lassign $entry pin source
+  set sram [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   if {!$found} {
-    error "[[$pin getInst] getName]/clk has no shape"
+    error "[$sram getName]/clk has no shape"
+  }
+  set own [dict create]
+  set neighbours [sram_neighbours $sram]
+  foreach flop $neighbours {
+    set clock_pin [$flop findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    dict incr own [[$clock_pin getNet] getName]
   }
   set best NULL
+  set best_count 0
   set best_distance 0
   foreach net $leaf_nets {
+    if {[tree_source $net] ne $source} {
+      continue
+    }
+    set count [expr {[dict exists $own [$net getName]] ? [dict get $own [$net getName]] : 0}]
     lassign [center [[[net_driver $net] getInst] getBBox]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {($best eq "NULL" || $distance < $best_distance) && [tree_source $net] eq $source} {
+    if {$best eq "NULL" || $count > $best_count || ($count == $best_count && $distance < $best_distance)} {
       set best $net
+      set best_count $count
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    error "no leaf of the tree under $source for [[$pin getInst] getName]"
+    error "no leaf of the tree under $source for [$sram getName]"
   }
-  $pin connect $best
-  puts [format "%s clk on %s under %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
-    $source [expr {double($best_distance) / $dbu}]]
+  set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+  $pin connect $parent
+  lassign [center [$sram getBBox]] sram_x sram_y
+  set side [expr {$pin_x > $sram_x ? 1 : -1}]
+  set location [list [expr {double($pin_x) / $dbu + 2.0 * $side}] [expr {double($pin_y) / $dbu}]]
+  set name [string map {. _ \\ {} [ _ ] _} [$sram getName]]_clock
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [$sram getName]/clk] \
+    -location $location -buffer_name $name -net_name $name
+  set buffer ""
+  foreach driver [[$pin getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no clock buffer was put in for [$sram getName]"
+  }
+  [$pin getNet] setSigType CLOCK
+  lappend sram_buffers [list $sram $buffer $neighbours]
+  puts $sram_leaf_report [format "%s clk on its own buffer %s under %s, beside %s, which clocks %d of its %d registers" \
+    [$sram getName] [$buffer getName] [$parent getName] [$best getName] $best_count [llength $neighbours]]
 }
 
 # POST-TREE TIMING
@@ -154,6 +207,39 @@ foreach entry $sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_wire_values
+estimate_parasitics -placement
+
+# SRAM CLOCK BUFFERS
+# Each SRAM's buffer takes the tree buffer size whose arrival at the SRAM comes
+# nearest the mean arrival at its own registers, at SS with placement parasitics.
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+foreach entry $sram_buffers {
+  lassign $entry sram buffer neighbours
+  set own {}
+  foreach flop $neighbours {
+    lappend own [late_arrival [$flop getName]/CLK]
+  }
+  set target [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  set best_master ""
+  foreach master_name $clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set arrival [late_arrival [$sram getName]/clk]
+    puts [format "%s with %s: %.1f ps against %.1f ps" [$sram getName] $master_name $arrival $target]
+    if {$best_master eq "" || abs($arrival - $target) < $best_error} {
+      set best_master $master_name
+      set best_error [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  puts $sram_leaf_report [format "%s buffer %s: %.1f ps at SS against %.1f ps at its %d registers (%+.1f)" \
+    [$sram getName] $best_master $best_arrival $target [llength $own] [expr {$best_arrival - $target}]]
+}
+close $sram_leaf_report
 estimate_parasitics -placement
 
 puts "after the tree, before repair"

@@ -22,7 +22,7 @@ spef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 route: finish gds views
 
 # CLOCK TREE AND ROUTING
-$(BUILD_DIR)/6_cts.odb: $(PLACED).odb $(call stamp,flow/6_cts.tcl) $(BACKEND_INPUTS)
+$(BUILD_DIR)/6_cts.odb: $(PLACED).odb $(call stamp,flow/6_cts.tcl scripts/sram_neighbours.tcl) $(BACKEND_INPUTS)
 	$(call run_stage,6_cts,$<,$@)
 
 $(BUILD_DIR)/7_global_route.odb: $(BUILD_DIR)/6_cts.odb $(call stamp,flow/7_global_route.tcl) $(BACKEND_INPUTS)
@@ -69,7 +69,7 @@ $(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
+$(VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/sram_neighbours.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
 	$(call run_stage,11_views,$<,$@)
 	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$*.log
 

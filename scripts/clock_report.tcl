@@ -42,11 +42,15 @@ foreach clock $clocks {
 
 # SINKS
 # Registers are the clock pins of the kit's flops. Clock gates are left out, since
-# the tree times them early on purpose.
+# the tree times them early on purpose, and so are the spare flops, whose clock
+# pins are tied.
 set register_pins {}
 set sram_pins {}
 foreach pin [all_registers -clock_pins] {
   set master [get_property [get_property $pin instance] ref_name]
+  if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+    continue
+  }
   if {[lsearch -exact $macro_masters $master] >= 0} {
     lappend sram_pins $pin
   } elseif {![string match ICG* $master]} {
@@ -79,6 +83,31 @@ foreach row $sram_rows {
   lassign $row name early late
   lappend lines [format "  %-48s %8.1f %+8.1f" $name $late [expr {$late - $register_mean}]]
 }
+
+# SRAMS AGAINST THEIR OWN REGISTERS
+# The registers that launch into each SRAM and capture from it, found in the netlist.
+source [file join [file dirname [info script]] sram_neighbours.tcl]
+lappend lines ""
+lappend lines "SRAM clock pins against their own registers (late arrivals)"
+lappend lines [format "  %-48s %9s %8s %8s %8s %8s %8s" SRAM registers SRAM mean min max "SRAM-mean"]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set sram_late [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  set own {}
+  foreach flop [sram_neighbours $inst] {
+    lappend own [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+  }
+  if {[llength $own] == 0} {
+    error "no registers found around [$inst getName]"
+  }
+  set own [lsort -real $own]
+  set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  lappend lines [format "  %-48s %9d %8.1f %8.1f %8.1f %8.1f %+8.1f" [string map {\\ {}} [$inst getName]] [llength $own] \
+    $sram_late $own_mean [lindex $own 0] [lindex $own end] [expr {$sram_late - $own_mean}]]
+}
+
 lappend lines ""
 lappend lines "Insertion delay (mean register arrival): [format %.1f $register_mean] ps"
 lappend lines "Register skew (latest late less earliest early): [format %.1f [expr {[lindex [lsort -real [lmap row $register_rows {lindex $row 2}]] end] - [lindex [lsort -real [lmap row $register_rows {lindex $row 1}]] 0]}]] ps"
