@@ -23,9 +23,12 @@ classes:
                      buffers included)
   combinational      every other kit cell
   fill, tap, decap   FILLER*, TAPCELL*, DECAP* (fillers are not in the netlist)
+  spare cells        every instance named spare_*, tie cells included, whatever
+                     its kind
 
 units (first rule that applies):
   clock tree         clock tree cells, as above
+  spare cells        spare cells, as above
   name               the first component of a hierarchical instance name, with
                      g_lane[N] shown as "lane N" (every flop, clock gate and
                      SRAM has such a name)
@@ -75,6 +78,7 @@ CLASSES = [
     ("buffer", "buffers and inverters off the clock tree"),
     ("logic", "combinational"),
     ("fill", "fill, tap and decap"),
+    ("spare", "spare cells and their ties"),
 ]
 
 UNIT_RULES = [
@@ -85,6 +89,7 @@ UNIT_RULES = [
     ("input", "input cone, one unit"),
     ("none", "unattributed"),
     ("fill", "fill, tap and decap"),
+    ("spare", "spare cells"),
 ]
 
 FLOP_KINDS = ["SDFHx1", "Vt L", "Vt SL", "Vt R"]
@@ -94,6 +99,8 @@ CLOCK_TREE = "clock tree"
 PORTS = "ports"
 UNATTRIBUTED = "unattributed"
 FILL_ROW = "fill, tap and decap"
+SPARE_ROW = "spare cells"
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -405,6 +412,8 @@ def trace_clock(netlist, clocks):
 
 # CLASSES
 def classify(cell, name, tree):
+    if name.startswith(SPARE_PREFIX):
+        return "spare"
     if FILL.match(cell):
         return "fill"
     if not KIT_CELL.search(cell):
@@ -485,6 +494,8 @@ def attribute_units(netlist, classes, tree):
     for name, kind in classes.items():
         if kind == "fill":
             units[name], rules[name] = FILL_ROW, "fill"
+        elif kind == "spare":
+            units[name], rules[name] = SPARE_ROW, "spare"
         elif kind == "clock_tree":
             units[name], rules[name] = CLOCK_TREE, "clock"
         elif kind in ("flop", "clock_gate", "macro") or "." in name:
@@ -724,7 +735,7 @@ def table(header, rows):
 
 
 def unit_order(names):
-    special = [PORTS, CLOCK_TREE, UNATTRIBUTED, FILL_ROW]
+    special = [PORTS, CLOCK_TREE, UNATTRIBUTED, FILL_ROW, SPARE_ROW]
 
     def key(unit):
         lane = re.fullmatch(r"lane (\d+)", unit)
