@@ -210,8 +210,11 @@ set_wire_values
 estimate_parasitics -placement
 
 # SRAM CLOCK BUFFERS
-# Each SRAM's buffer takes the tree buffer size whose arrival at the SRAM comes
-# nearest the mean arrival at its own registers, at SS with placement parasitics.
+# Each SRAM's buffer takes the smallest tree buffer size whose arrival at the SRAM
+# lies within the tolerance of the mean arrival at its own registers, at SS with
+# placement parasitics, or the nearest size if none does. A smaller buffer draws
+# less clock power, and the 1.125 GHz grade has little power margin.
+set sram_arrival_tolerance 10
 proc late_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -233,6 +236,11 @@ foreach entry $sram_buffers {
       set best_master $master_name
       set best_error [expr {abs($arrival - $target)}]
       set best_arrival $arrival
+    }
+    if {abs($arrival - $target) <= $sram_arrival_tolerance} {
+      set best_master $master_name
+      set best_arrival $arrival
+      break
     }
   }
   $buffer swapMaster [[ord::get_db] findMaster $best_master]
