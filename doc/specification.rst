@@ -413,12 +413,114 @@ lag-sum SRAM      W/2 - 19 to W/2 - 2  H/2 + 2 to H/2 + 44  at the inside corner
 
 The antenna ports lie on the west edge of the south strip in antenna order. The output ports lie on the east edge below the notch. ``clk``, ``rst_n`` and the scan ports lie on the south edge, with ``clk`` at 0.42 W below the centroid of the L. Nothing faces the notch.
 
-The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder chooses its own root, and a root buffer placed at the centroid by hand was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). In release 1.2 the root lies 47 um north of the pin in the 1.125 GHz grade and at (86.3, 55.1) um, next to the centroid of the register load, in the 1.25 GHz grade. A trunk from the pin and a four-tap H-tree were tried at 800 ps and not adopted (runs/clock_trunk_trial.rst). The delay-buffer SRAMs' clock pins are hung on the register tree after it is built, and the lag-sum SRAM stays behind its clock gate, whose clock pin joins that tree.
+The power grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are the block's supply pins for the chip's M8 grid. Nothing is placed or routed above M7. The SRAMs get a macro grid from M4 to M5. The static IR drop must stay within 3% per rail. The clock enters at 0.42 W on the south edge, below the centroid of the L. The tree builder chooses its own root, and a root buffer placed at the centroid by hand was replaced by the builder at a cost of 20 ps of latency (runs/route_first.rst). In release 1.2 the root lies 47 um north of the pin in the 1.125 GHz grade and at (86.3, 55.1) um, next to the centroid of the register load, in the 1.25 GHz grade. A trunk from the pin and a four-tap H-tree were tried at 800 ps and not adopted (runs/clock_trunk_trial.rst). The delay-buffer SRAMs' clock pins are taken off the clock while the tree is built. From release 1.3 each then gets a clock buffer of its own beside its clock pin, driven from the tree net above the leaf that clocks most of its own registers (those that launch into it and capture from it), and the buffer's size is the tree buffer whose arrival at SS comes nearest the mean arrival at those registers. The target is that mean, and the clock report of each corner gives every SRAM's arrival against it. An SRAM's clock pin loads 25 fF, as much as a leaf of flops, so on a shared leaf, as in release 1.2, it came up to 45 ps after its registers, or 60 ps before them where it hung on an upper net. The lag-sum SRAM stays behind its clock gate, whose clock pin joins the register tree.
 
 Vt and layers
 -------------
 
 LVT cells are used without restriction and SLVT cells for at most 25% of the cells. From release 1.1 the ECO stage also places RVT flops, where a flop keeps ample slack, for power. No repair uses RVT. Routing uses M1 to M7.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the block carries a reserve of unused cells in its base layers, so that a later change of function can be made in the wires and vias alone while the transistor and cell masks stay as taped out. A metal-only change of this block connects spare cells to the existing nets, cuts and reroutes the nets it touches and leaves every cell where it is.
+
+Kinds
+~~~~~
+
+The spares are cells that the netlist already uses, chosen for small control changes, in groups of 19 cells. Each group has its own tie cells, so that a change can take a constant from inside the group.
+
+====================  =======================  =========  ===========  ==================================================
+Kind                  Cell                     Per group  Inputs tied  Use
+====================  =======================  =========  ===========  ==================================================
+``inv``               ``INVx1_ASAP7_75t_L``    3          low          inversion, mux select
+``nand2``             ``NAND2x1_ASAP7_75t_L``  2          high         AND and OR terms
+``nor2``              ``NOR2x1_ASAP7_75t_L``   2          low          AND and OR terms, reset of a flop by logic
+``aoi21``             ``AOI21x1_ASAP7_75t_L``  1          low          set and hold terms
+``oai21``             ``OAI21x1_ASAP7_75t_L``  1          low          set and hold terms
+``aoi22``             ``AOI22x1_ASAP7_75t_L``  1          low          two-term select
+``mux2``              ``AO22x1_ASAP7_75t_L``   1          low          2:1 mux, with an ``inv`` on its select
+``xor2``, ``xnor2``   ``XOR2x1``, ``XNOR2x1``  1 each     low          compare, parity, toggle
+``hold_buf``          ``BUFx2_ASAP7_75t_L``    1          low          hold delay on a short patch path
+``drive_buf``         ``BUFx4_ASAP7_75t_L``    1          low          repeater on a long patch wire
+``flop``              ``SDFHx1_ASAP7_75t_L``   2          low          state; D, SI, SE and CLK all tied
+``tie_lo``            ``TIELOx1_ASAP7_75t_L``  1                       the group's low net
+``tie_hi``            ``TIEHIx1_ASAP7_75t_L``  1                       the group's high net
+====================  =======================  =========  ===========  ==================================================
+
+The library has no mux cell, so the 2:1 mux is an ``AO22x1`` with one of the inverters on its select. The block's resets are synchronous, so a spare flop needs no reset pin: a ``nor2`` or ``aoi21`` of the group puts the reset into its D input. The flops are ``SDFHx1``, the scan cell of the whole netlist, since no plain flop is in use. The NAND inputs sit on the high tie and all other inputs on the low one, so each spare has a fixed output and draws only leakage, and both levels are at hand for a change that uses fewer inputs than a gate has.
+
+Count
+~~~~~
+
+A change that such a block meets after tape-out is a feature of some tens of gates and up to about a dozen flops, such as a status flag with its capture and clear, or a counter limit. The block carries 36 groups: 612 spare cells with 72 flops, and 72 tie cells, about 1% of the placed cells. Each control unit then has at least seven groups within reach, which covers such a change about three times over in gates and at least once in flops.
+
+Placement
+~~~~~~~~~
+
+The groups are placed by query from the data flow, after scan stitching and global placement, in three passes over the registers and clock gates of each unit as global placement left them:
+
+- The control units get several groups each, at the centres of a k-means split of their registers: the configuration parser, the status generator, the lag accumulator (integration control) and the tracker four each, and the lag correlator's own dump and freeze control two.
+- Every unit whose register centre has no group within the reach gets one at that centre.
+- The remaining groups go, one at a time, to the register farthest from any group, so that the datapath is covered evenly.
+
+Each group then takes the free two-row spot nearest its place, on the site grid and clear of taps, SRAM halos and other groups. In both grades every register of the block ends within the reach of a group.
+
+The reach is 50 um (Manhattan), derived from the longest wire that a patch path at 800 ps can carry beside a few gates. A path from a new flop through ``NAND2x1``, ``NOR2x1``, ``AOI21x1`` and ``XOR2x1`` to a new flop was timed at SS with OCV and uncertainty, with two long wires of equal length (register to group and group back) in the platform's average signal RC and in that of M2:
+
+=============================================  =========  =========
+Limit at SS, 800 ps, two long wires            avg RC     M2
+=============================================  =========  =========
+setup slack reaches 0, with 30 ps of skew      199 um     173 um
+slew reaches 320 ps (the kit's limit) at NAND  124 um     110 um
+=============================================  =========  =========
+
+The slew of the x1 driver binds long before timing does. At 124 um the path still has about 235 ps of setup slack. A reach of 50 um is 0.45 of the M2 slew limit, which leaves a routed wire about 2.2 times its Manhattan length. A patch that needs a longer wire takes the group's ``drive_buf`` as a repeater, which doubles a lone wire. A patch whose gates are spread over several groups is bound by timing at about 80 um a wire and must be timed as it is drawn. At FF a four-gate patch path keeps 18 ps of hold slack after a 30 ps allowance for skew between leaves, while a one-gate patch sits near zero and must take the ``hold_buf``.
+
+In flow and layout
+~~~~~~~~~~~~~~~~~~
+
+The stage ``flow/4_spare_cells.tcl`` places the groups between scan stitching and detailed placement. Every spare and tie cell is placed fixed, so legalization, the clock tree, repair and the ECO stage leave it where it is. The gates, the tie cells and the tie nets are also marked don't-touch, so that no repair sizes or buffers them. The flops are not, because a don't-touch flop stops the tree builder. Their inputs are tied and their outputs drive nothing. The stage writes its groups and the reason for each place to ``reports/4_spare_cells.rpt``. ``make check_spares`` counts the spares by kind and by unit neighbourhood in a placed or routed DEF, and checks that every spare is fixed, that every input is on its own group's tie net, that no spare output is loaded or in a scan chain and that every unit has a group within the reach. ``make spare_map`` draws the map over the L with the units' register centres (runs/spare_cells.png).
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop could be tied off, so that a change connects its clock pin to a nearby leaf, or put on the tree as a balanced sink. The spare flops are tied off:
+
+====================  ============================================  ===================================================
+Cost                  On the tree                                   Tied off
+====================  ============================================  ===================================================
+power                 about 0.1 mW for the 72 clock pins            leakage only
+                      (1.38 uW each at 1.125 GHz, TT), plus the
+                      leaf wire and buffers to the groups; about
+                      half of the 1.125 GHz grade's 0.29 mW margin
+skew                  72 more sinks, many at the die's edges,       none until a change; then one clock pin of
+                      that the tree must reach and balance          0.46 fF on a leaf that carries 20 to 45 fF
+hold                  none until a change                           the leaf moves by about a picosecond, which the
+                                                                    change re-times and repairs with spare buffers
+====================  ============================================  ===================================================
+
+The spare flops stay out of the scan chains, since they are placed after stitching. A flop used by a later change is therefore neither loaded nor observed by scan, and the faults of the change's logic can be found only through functional capture in neighbouring scan flops. For a change of a dozen flops and some tens of gates that is about 0.1% of the cells. The block has no ATPG run, so no coverage figure is given, and the scan test checked in the project is the flush of every chain.
+
+Names
+~~~~~
+
+Every spare is named ``spare_gNN_KIND_I``, with ``NN`` the group and ``I`` the index of the kind in the group (``spare_g07_nand2_1``). The tie cells are ``spare_gNN_tie_lo`` and ``spare_gNN_tie_hi`` on the nets ``spare_gNN_lo`` and ``spare_gNN_hi``. Scripts and the sign-off find the spares by these names, and the power breakdown gives them a class of their own.
+
+Layers
+~~~~~~
+
+A metal-only change may redraw the layers from V1 to M7 and must leave the base layers as they are. The layer numbers are those of the kit's layer map.
+
+===================================================================  =========================================
+Base layers, frozen (GDS layer)                                      May change (GDS layer)
+===================================================================  =========================================
+well (1), fin (2), gate (7), dummy gate (8), gate cut (10),          V1 (21), M2 (20), V2 (25), M3 (30),
+active (11), N and P select (12, 13), LIG (16), LISD (17), V0 (18),  V3 (35), M4 (40), V4 (45), M5 (50),
+M1 (19), SDT (88), Vt layers (97, 98, 110), boundary (100)           V5 (55), M6 (60), V6 (65), M7 (70)
+===================================================================  =========================================
+
+M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and the supply followpins run on M1 as well, so M1 belongs to the cells. The router draws signal wiring from M2 upwards and reaches each pin through V1, so a new connection to a spare needs new V1 cuts over its pins, and V1 is the lowest layer a change may touch. The M2 followpins and the M5 to M7 straps of the power grid lie on changeable layers, but a change must leave them as they are. V7 and above are not drawn by the block.
 
 RTL freeze
 ----------
