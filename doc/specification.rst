@@ -520,7 +520,7 @@ active (11), N and P select (12, 13), LIG (16), LISD (17), V0 (18),  V3 (35), M4
 M1 (19), SDT (88), Vt layers (97, 98, 110), boundary (100)           V5 (55), M6 (60), V6 (65), M7 (70)
 ===================================================================  =========================================
 
-M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and the supply followpins run on M1 as well, so M1 belongs to the cells. The router draws signal wiring from M2 upwards and reaches each pin through V1, so a new connection to a spare needs new V1 cuts over its pins, and V1 is the lowest layer a change may touch. The M2 followpins and the M5 to M7 straps of the power grid lie on changeable layers, but a change must leave them as they are. V7 and above are not drawn by the block.
+M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and the supply followpins run on M1 as well, so M1 belongs to the cells. The router draws signal wiring from M2 upwards and reaches each pin through a ``VIA12``, so a new connection to a spare needs new V1 cuts over its pins, and V1 is the lowest layer a change may touch. The via's M1 enclosure (18 x 22 nm) sits on the pin's own M1 shape. The routed layout of the 1.125 GHz trial holds 205,062 M1 shapes in its signal nets, every one of them such a via and none a wire. The M2 followpins and the M5 to M7 straps of the power grid lie on changeable layers, but a change must leave them as they are. V7 and above are not drawn by the block.
 
 RTL freeze
 ----------

@@ -33,3 +33,7 @@ clock_trunk_pin,800 ps trial placement,7_global_route (BUFx24 trunk from the clo
 clock_htree_four_taps,800 ps trial placement,7_global_route (hand-placed root and four region taps; not adopted),19.95,0.0,10.01,not read,not routed,not read,not counted,clock_trunk_trial.rst,not measured
 signoff_release_1_2,synthesis at 889 ps (56213 cells),sign-off (PASS) and release run (1.125 GHz grade; ECO shift hold 6 ps),24.9,0.0,8.1,not read,0,11899,62350,signoff_release_1_2.rst,50.71
 signoff_release_1_2_1250,synthesis at 800 ps (57921 cells),sign-off (PASS) and release run (1.25 GHz grade; ECO shift hold 6 ps),23.7,0.0,8.5,not read,0,not read,64168,signoff_release_1_2.rst,55.97
+spare_cells_first,synthesis at 889 ps (56213 cells),sign-off structure equiv gatesim slack electrical power clocks constrained (1.125 GHz; spares with reach 30 um; SRAMs on shared leaves),23.3,0.0,8.5,not read,not read,not read,63401,spare_cells.rst,50.90
+spare_cells_1250_first,synthesis at 800 ps (57921 cells),sign-off structure equiv gatesim slack electrical power clocks constrained (1.25 GHz; spares with reach 50 um; own SRAM buffers),14.2,0.0,8.1,not read,not read,not read,not counted,spare_cells.rst,55.75
+spare_cells_second,synthesis at 889 ps (56213 cells),sign-off structure equiv gatesim slack electrical power clocks constrained (1.125 GHz; commit f7874cf),25.6,0.0,8.2,not read,not read,not read,62940,spare_cells.rst,50.45
+spare_cells_1250_second,synthesis at 800 ps (57921 cells),9_eco (1.25 GHz; commit f7874cf; routed only),11.9,0.0,8.85,not read,0,not read,64855,spare_cells.rst,not measured
