@@ -34,17 +34,19 @@ The first failure of ``check_spares`` was a real one. The Vt step moves a flop o
 
 Both second runs pass ``check_spares`` with 36 groups of 19 cells, all fixed, every input on its own group's tie net, no output loaded and no spare in a chain. The 612 spare cells and 72 ties are 1.09% of the 62,940 placed cells in the 1.125 GHz grade and 1.05% of 64,855 in the 1.25 GHz grade. Every register of the block lies within the 50 um reach of a group (the stage's report), and every unit's register centre within 24.4 um (1.125 GHz) and 25.9 um (1.25 GHz).
 
+``scripts/check_spares.py`` was also seen to fail on copies of the placed DEF, each with one fault put in: a spare placed rather than fixed, a spare input moved to a functional net, a spare output given a load, a spare named in a copy of the chains file, a group missing a cell, a wrong master, an extra or stray ``spare_*`` instance, a reach of 10 um, a truncated DEF, a garbled net, and the release 1.2 layout, which has no groups. Each ended with ``check_spares: FAIL`` and exit 1.
+
 Groups within reach of the control units, from ``make check_spares``:
 
-=====================  =================  ================
-Unit                   1.125 GHz groups   1.25 GHz groups
-=====================  =================  ================
-``u_config_parser``    7                  13
-``u_lag_accumulator``  9                  10
-``u_lag_correlator``   7                  8
-``u_status_generator`` 10                 9
-``u_tracker``          7                  8
-=====================  =================  ================
+======================  =================  ================
+Unit                    1.125 GHz groups   1.25 GHz groups
+======================  =================  ================
+``u_config_parser``     7                  13
+``u_lag_accumulator``   9                  10
+``u_lag_correlator``    7                  8
+``u_status_generator``  10                 9
+``u_tracker``           7                  8
+======================  =================  ================
 
 The groups' places follow the placement of each grade, so the two grades have different maps. The stage's report (``reports/4_spare_cells.rpt``) gives each group's place and the pass that put it there: 18 for the control units, 3 (1.125 GHz) or 2 (1.25 GHz) for units beyond the reach, and the other 15 or 16 to the farthest registers.
 

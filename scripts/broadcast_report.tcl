@@ -291,16 +291,26 @@ add_row {clock gate enables} func [dict size $drivers] $enable_pins $depth $fano
 
 # SCAN ENABLE
 # Timed in the shift mode, where scan_en is data with its own budget. Every SE pin
-# of the design must hang on this tree.
+# of the design must hang on this tree, but those of the spare flops, which are tied
+# low with their other inputs and must stay so.
 set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   error "tree 'scan enable': no port scan_en"
 }
 lassign [walk [list [$port getNet]] {} "tree 'scan enable'"] depth fanout sinks
 set se_pins 0
+set spare_se_pins 0
 foreach inst $insts {
   set pin [$inst findITerm SE]
-  if {$pin ne "NULL"} {
+  if {$pin eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_se_pins
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne [regsub {_flop_\d+$} [$inst getName] _lo]} {
+      error "tree 'scan enable': [$inst getName]/SE is not on its group's low tie"
+    }
+  } else {
     incr se_pins
   }
 }
@@ -308,6 +318,7 @@ set se_sinks [llength [lsearch -all -inline [lmap pin $sinks {[$pin getMTerm] ge
 if {$se_pins == 0 || $se_sinks != $se_pins} {
   error "tree 'scan enable': reaches $se_sinks of the $se_pins SE pins"
 }
+puts "scan enable: $se_sinks SE pins on the tree, $spare_se_pins spare flop SE pins tied low"
 add_row {scan enable} shift 1 $sinks $depth $fanout
 
 # SETUP ROWS
