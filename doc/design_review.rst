@@ -333,3 +333,73 @@ The plan for the 1.25 GHz grade (specification, Speed grade 1.25 GHz) and the da
      - low
      - Fixed in the plan: 57,926 against 56,218 cells, SRAMs included in both, and 9,826 flops kept a step up.
      - the synthesis logs and the ECO stage's Vt report.
+
+Release 1.3.1 review
+--------------------
+
+The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum saturation flag, and the interface note's estimates packet) was worked through, case by case, by a reviewer with no part in the change, before any RTL. The reviewer also ran a probe bench on the release 1.3 RTL with a behavioural copy of the planned flags and near-limit sums written into the SRAM model. The tests and runs in the last column are planned for release 1.3.1 and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - To be covered by
+   * - F1
+     - The flags were to clear at ``start_now`` for ``integrating_bank``, which at a swap still names the bank just finished. Read so, the finished bank's flags clear 1,023 cycles before they are taken: the probe reported ``1000`` for ``1010``.
+     - high
+     - Fixed: a bank's flags clear when it starts to integrate, bank 0 at the first position after reset and ``~integrating_bank`` in the ``swap_now`` cycle, with the reason that a set and a clear of one flag never meet.
+     - a test of a saturation in the drain's last dump at the clear of the other bank, and of an integration with a saturation followed by one without.
+   * - F2
+     - The detection path was said to have a whole cycle, but its first leg ends on the clamp selects of the unit's longest path (31.1 ps and 32.9 ps of setup slack at SS in the release 1.3 trials), and the select nets are split by repair differently in each grade.
+     - high
+     - Fixed in the plan: the select nets are found in each grade's routed netlist and the event leg is timed at SS before a patch is drawn. The fallback registers the raw selects in two flops on the write clock and forms the event a cycle later (19 flops).
+     - the patch's timing at SS in each grade; the sign-off's ``slack`` on the ECO layouts.
+   * - F3
+     - The gate count of about 35 left out the detect term, the clear selects, the antenna select of the sent bit, the polarity inverters and hold buffers, and counted spare groups shared by the two units twice.
+     - medium
+     - Fixed: about 50 to 65 gates, itemized, over at least eight groups, with 15 and 14 distinct groups within reach, and paths over several groups timed as drawn.
+     - the per-grade patch mapping in the ECO record.
+   * - F4
+     - No stage may come between the event flop and the flags, since ``hold_address`` is read in its last valid cycle.
+     - low
+     - Stated in the plan.
+     - the saturation tests on the RTL and the ECO netlists.
+   * - F5
+     - The clock of the lag accumulator's new flops was not named. They need the free-running clock, not ``u_hold_gate`` or ``u_write_gate``, and each leaf they join must be timed again.
+     - medium
+     - Fixed: free-running leaves for the event flop and the flags, the pending and sending gates' nets for the status generator's flops; ``SE`` and ``SI`` stay tied low.
+     - the sign-off's ``clocks`` and ``slack`` on the ECO layouts; scan shift through the base's chains.
+   * - F6
+     - The spare flops have no reset pin and the plan did not say which new flops are reset. A one-edge reset on a detect cycle left the event flop set in the probe, and only the first-position clear removed its flag.
+     - medium
+     - Fixed: none of the 17 flops is reset, the RTL is written the same way, and the first-position clear is stated with its reason.
+     - a test with a one-edge reset on a detect cycle; the equivalence proofs.
+   * - F7
+     - The plan did not say how the equivalence proofs pair the new registers with the spare flops, nor that the spare check must accept the spares now in use.
+     - medium
+     - Fixed: a register name map for the new flops, and a list of used spares for ``make check_spares``.
+     - the sign-off's ``equiv`` and the project's proof of the ECO netlist; ``make check_spares`` on the ECO layouts.
+   * - F8
+     - The write into the SRAM model changes what the tracker reads, so the reference model needs the same write and the flag; a write is lost before the cell's first dump of the integration and inside its read-modify-write window; the drain's last dump carries at most 72 per part.
+     - medium
+     - Fixed: the injection rule, the matching model write and the three missing tests are in the plan's test section.
+     - the new saturation tests on the RTL and the ECO netlists.
+   * - F9
+     - "So that the stored sum is the limit" could be read as the condition, which would count a sum that lands exactly on a limit.
+     - low
+     - Fixed: the sum is clamped to the limit, and a sum landing exactly on a limit does not count.
+     - a test of a sum landing exactly on each limit.
+   * - F10
+     - "The tracker keeps the next drain from starting" is not exact: at ``LAGS`` = 16 a drain can start at the apply position itself.
+     - low
+     - Fixed: the next swap, which clears the reported bank, comes at least ``16 x LAGS`` positions after the apply position.
+     - none needed beyond the saturation tests; the outcome is unchanged.
+   * - F11
+     - The interface note's draft spoke of cycles after the swap and of bank clears, which are internals.
+     - low
+     - Fixed: the interface note gives the rule per integration and the apply position only.
+     - none.

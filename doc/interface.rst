@@ -178,7 +178,7 @@ Each lag cell holds two 14-bit pre-accumulators (real and imaginary). Cells are 
 Lag sums
 --------
 
-The lag-sum SRAM holds two banks. The sum of cell ``k`` in bank ``b`` lies at address ``128 * b + k``, with the real part in bits [63:32] and the imaginary part in [31:0], each 32-bit two's complement. A dumped value goes into the bank that is integrating at the dump: the new sum is the old sum plus the dumped value, saturated to 32 bits, or the dumped value alone when it is the cell's first dump into that bank since the bank started integrating. The memory runs a four-position schedule: read for the accumulation, tracker read, write of the accumulation, readout read. No two of these ever use one address in one cycle, because the tracker and the readout only address the finished bank.
+The lag-sum SRAM holds two banks. The sum of cell ``k`` in bank ``b`` lies at address ``128 * b + k``, with the real part in bits [63:32] and the imaginary part in [31:0], each 32-bit two's complement. A dumped value goes into the bank that is integrating at the dump: the new sum is the old sum plus the dumped value, saturated to 32 bits, or the dumped value alone when it is the cell's first dump into that bank since the bank started integrating. From release 1.3.1, a dump whose sum had to be saturated is reported in the ``saturated`` bit of its antenna in the estimates packet of its integration. The memory runs a four-position schedule: read for the accumulation, tracker read, write of the accumulation, readout read. No two of these ever use one address in one cycle, because the tracker and the readout only address the finished bank.
 
 Integrations
 ------------
@@ -267,6 +267,8 @@ Word    Content
 
 ``edge`` is set when the peak lies at the first or last lag. ``xd'`` and ``xp'`` are the tracker's new states whether or not they were applied.
 
+From release 1.3.1, bit 20 of word ``2+3a`` is ``saturated``, and the word is ``{3'b0, saturated, valid, discarded_d, discarded_p, edge, m[15:0]}``. Release 1.3 and earlier send it as 0. ``saturated`` is set when at least one dump into a lag sum of antenna ``a`` (cells ``a * LAGS`` to ``a * LAGS + LAGS - 1``) in the integration whose ``number`` the header gives had to be saturated to 32 bits, in its real or its imaginary part, the drain's dumps included (see Lag sums). A sum that lands exactly on a limit does not count, and a first dump into a bank, which replaces the sum, never saturates. The packet takes the bits with its other fields at the apply position, when every dump of that integration has been written.
+
 **Lag readout.** Writing CONTROL bit 0 requests a readout of the finished bank, in lag order: antenna 0 lags ``-H`` to ``H-1``, then antennas 1, 2 and 3. The packet is a header ``{4'h2, number[7:0], 12'(12 * LAGS + 1)}``, three words per lag sum ``{re[23:0]}``, ``{im[15:0], re[31:24]}``, ``{8'h00, im[31:16]}``, and a trailer ``{4'h3, number[7:0], aborted, 4'b0, lags_sent[6:0]}``.
 
 - A request while a readout is pending or running, or while its packet is still being sent, is ignored.
@@ -291,4 +293,8 @@ Configuration packet cut short by a separator               dropped whole, the p
 Gap (``tvalid`` low) inside a packet                        pauses the packet
 Reset in mid-traffic                                        every register cleared; SRAM words never written since are masked
 First cycle after reset                                     a sample or configuration word at ``E0`` is taken
+Saturation in the last dump of the drain (from 1.3.1)       counted for the integration that the drain ends, in its estimates packet
+An integration with a saturation, then one without (1.3.1)  ``saturated`` set in the first packet and clear in the next
+Estimates packet replaced before it starts (1.3.1)          the replacing packet sends its own integration's ``saturated`` bits
+Reset after a saturation (1.3.1)                            no later packet reports a dump from before the reset
 ==========================================================  =====================================================================

@@ -522,6 +522,55 @@ M1 (19), SDT (88), Vt layers (97, 98, 110), boundary (100)           V5 (55), M6
 
 M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and the supply followpins run on M1 as well, so M1 belongs to the cells. The router draws signal wiring from M2 upwards and reaches each pin through a ``VIA12``, so a new connection to a spare needs new V1 cuts over its pins, and V1 is the lowest layer a change may touch. The via's M1 enclosure (18 x 22 nm) sits on the pin's own M1 shape. The routed layout of the 1.125 GHz trial holds 205,062 M1 shapes in its signal nets, every one of them such a via and none a wire. The M2 followpins and the M5 to M7 straps of the power grid lie on changeable layers, but a change must leave them as they are. V7 and above are not drawn by the block.
 
+Release 1.3.1: lag-sum saturation flag
+--------------------------------------
+
+A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). The behaviour at the ports is given in the interface note (Status packets). This section is the plan, reviewed before any RTL (doc/design_review.rst, rows F1 to F11). Release 1.3 does not have the flag, and its bit 20 reads 0.
+
+Behaviour
+~~~~~~~~~
+
+A dump saturates when the old sum plus the dumped value lies outside the 32-bit range in its real or its imaginary part. The stored sum is then clamped to the limit. A sum that lands exactly on a limit does not count, and a first dump into a bank replaces the old sum and never saturates. ``saturated`` of antenna ``a`` is set when at least one dump into one of that antenna's cells (``k = a * LAGS`` to ``a * LAGS + LAGS - 1``) saturated in the integration that the packet's ``number`` names, the drain's dumps included. Bits [23:21] stay zero, and the lag readout does not change.
+
+An integration's dumps end with the drain. The drain's last dump, of cell ``4 * LAGS - 1``, is written seven cycles after the swap pulse, while the next integration already runs in the other bank, whose first sweep only replaces. The estimates packet takes its fields at the apply position, 1,024 positions after the swap, when every dump of the measured integration has been written. The next swap, which clears the flags of the reported bank, comes at least ``16 x LAGS`` positions after the apply position. The flag is therefore taken with the packet's other fields and belongs to the same integration.
+
+=============================================  ============================================================================
+Case                                           Outcome
+=============================================  ============================================================================
+saturation in the last dump of the drain       counted for the integration that the drain ends, reported in its packet
+an integration with a saturation, then one     the first packet has ``saturated`` set, the next has it clear
+without
+estimates packet replaced before it starts     the replacing packet carries the flags of its own integration, and the
+                                               replaced flags are never sent, like the other fields
+estimates packet waiting behind a lag packet   it keeps the flags taken at its apply position, whatever later swaps clear
+while the next integration swaps
+reset, also after a saturation or between a    every flag clears; integration 0 starts with clear flags, the packet of the
+swap and the apply position                    interrupted integration is never sent, and no later packet reports a dump
+                                               from before the reset
+saturation on one antenna                      that antenna's bit alone
+sum landing exactly on a limit                 not counted
+=============================================  ============================================================================
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is drawn for a metal-only implementation, with 17 flops, every new path from flop to flop:
+
+- **Event.** The lag accumulator detects a saturation where it forms the write data, in the cycle of ``accumulate_stage[2]``: the OR of the two clamp selects (the 33-bit sums' ``total[32] != total[31]``, real and imaginary), qualified by ``accumulate_stage[2]`` and not ``hold_first``, into one event flop on the free-running clock. The held cell address (``hold_address``) is loaded with ``take_accumulate`` and read in the fourth cycle after it, its last valid cycle, so no stage may be added between the event flop and the flags unless the address is registered too.
+- **Flags.** Eight flops, one per bank and antenna, on the free-running clock. The registered event sets the flag of the bank and antenna in ``hold_address`` (antenna from the cell number by comparison with ``LAGS``, ``2 * LAGS`` and ``3 * LAGS``). A bank's flags clear when that bank starts to integrate: bank 0 at the first position after reset, and at a swap the bank that starts, which is ``~integrating_bank`` in the ``swap_now`` cycle, since ``integrating_bank`` flips only at that edge. A set and a clear of one flag never meet: the bank that starts took its last dump one integration earlier, and its first sweep only replaces. The finished bank's flags can be set a few edges either side of the swap, so the clear must select its bank exactly.
+- **Reset.** None of the 17 flops has a reset term, since the spare flops have no reset pin and a reset by logic costs a gate each. That is correct because the first-position clear comes before any report: an event flop left set by a reset on a detect cycle sets a bank-0 flag that the first-position clear then removes, and no estimates packet starts before ``take_results`` loads the status generator's flops. The RTL of release 1.3.1 is written with the same flops and no reset, so that the netlist matches it register by register.
+- **Status generator.** The flags of ``finished_bank`` go to the status generator as ``finished_saturated[3:0]``. Four flops take them with the other pending fields at ``take_results`` on ``u_pending_gate``'s clock, and four more take those with the sending fields at ``start_estimates`` on ``u_sending_gate``'s clock. The bit of the antenna that ``estimates_index`` selects for words 2, 5, 8 and 11 goes into bit 20 of the status word.
+- **Gates.** About 50 to 65 gates: the detect term (about 3), the antenna decode of the cell number, a set and clear term for each flag, the two clear selects (about 3), the bank select (4), the antenna select of the sent bit by ``estimates_index`` (4 to 10), the OR into ``status_word[20]``, inverters for polarity, since the spare flop has only ``QN``, and up to 8 hold buffers on the one-gate paths from the bank select to the pending flops and from the pending to the sending flops.
+
+Timing of the first leg decides whether the change can be made in metal. The clamp selects end the longest path of the unit: from ``read_register`` through the 33-bit add to ``memory_write_data`` the 1.125 GHz trial of release 1.3 had 31.1 ps of setup slack at SS (``memory_write_data[54]``) and the 1.25 GHz trial 32.9 ps (``memory_write_data[44]``). The event path adds two gates and a wire to the nearest spare group, and loads the select nets. In each grade's routed layout the select nets are not single nets: repair split them (at 1.25 GHz the real part's 32 bits share ``rebuffer1170``, ``rebuffer764`` and an ``OA21x2``). Before any patch is drawn, the select nets of both parts must be found in each grade's routed netlist and the event leg timed at SS from the nearest group. Should it fail, the fallback registers the two clamp selects themselves, with no gate before them, in two spare flops on ``u_write_gate``'s clock beside ``memory_write_data``, and a third flop on the free-running clock registers ``accumulate_stage[2]`` and not ``hold_first``. The event is then formed one cycle later and sets the flags in the same cycle as before, since ``hold_address`` is still valid then, for 19 flops in all.
+
+The spares: the lag accumulator and the status generator have 15 (1.125 GHz) and 14 (1.25 GHz) distinct spare groups within the reach of one register centre or the other, with one ``aoi21``, one ``oai21``, one ``mux2`` and one ``hold_buf`` each, so the flag terms and the bank select spread over at least eight groups. ``status_word[20]`` lies 36 um (1.125 GHz) and 81 um (1.25 GHz) from the status generator's register centre, and about 110 um from the pending fields in the 1.25 GHz grade, so paths spread over several groups are timed as drawn, at about 80 um a wire (Spare cells and metal-only changes). The clock pin of each used spare flop joins a leaf of its clock net within the reach: a free-running leaf for the event flop and the flags, and leaves of the two gated nets for the status generator's flops. Every leaf so loaded and the hold at FF are timed again, and every used spare flop keeps ``SE`` and ``SI`` tied low. A register name map pairs each of the 17 (or 19) RTL registers with its spare flop for the equivalence proofs, and ``make check_spares`` takes the list of used spares, whose inputs and outputs may then leave the tie nets.
+
+Tests
+~~~~~
+
+A real saturation needs about 10^8 positions, which no simulation of the block can afford. The tests reach it by writing into the array of the testbench's model of the lag-sum SRAM (``tb/fakeram_256x64.v``) from the test, and the reference model gets the same write at the same position. A write counts only inside the integration that it targets and outside the cell's read-modify-write window (from its accumulate read to the write-back six cycles later), and not before the cell's first dump into the bank, which replaces the sum. For the drain's last dump, of cell ``4 * LAGS - 1``, which carries only the positions ``d-4`` to ``d-1``, at most 72 per part, the written sum must lie within that distance of the limit, with those positions unblanked. The model gains the flag in its lag sums and its estimates packet. The locked testbench and its cases stay as they are: the largest lag sum of the sustained run is 46,048, so bit 20 stays zero there. The new tests, in files of their own, check each row of the table above, the positive and the negative limit in the real and in the imaginary part, a sum landing exactly on a limit, a one-edge reset on a detect cycle, and a saturation in the last dump of the drain at the clear of the other bank, against the model, on the RTL and on each grade's routed ECO netlist.
+
 RTL freeze
 ----------
 
