@@ -37,3 +37,5 @@ spare_cells_first,synthesis at 889 ps (56213 cells),sign-off structure equiv gat
 spare_cells_1250_first,synthesis at 800 ps (57921 cells),sign-off structure equiv gatesim slack electrical power clocks constrained (1.25 GHz; spares with reach 50 um; own SRAM buffers),14.2,0.0,8.1,not read,not read,not read,not counted,spare_cells.rst,55.75
 spare_cells_second,synthesis at 889 ps (56213 cells),sign-off structure equiv gatesim slack electrical power clocks constrained (1.125 GHz; commit f7874cf),25.6,0.0,8.2,not read,not read,not read,62940,spare_cells.rst,50.45
 spare_cells_1250_second,synthesis at 800 ps (57921 cells),9_eco (1.25 GHz; commit f7874cf; routed only),11.9,0.0,8.85,not read,0,not read,64855,spare_cells.rst,not measured
+signoff_release_1_3,synthesis at 889 ps (56213 cells),sign-off (PASS) and release run (1.125 GHz grade; spare cells; own SRAM clock buffers),25.6,0.0,8.2,not read,0,9763,62940,signoff_release_1_3.rst,50.45
+signoff_release_1_3_1250,synthesis at 800 ps (57921 cells),sign-off (PASS) and release run (1.25 GHz grade; spare cells; own SRAM clock buffers),15.4,0.0,8.7,not read,0,9938,64855,signoff_release_1_3.rst,55.76
