@@ -30,7 +30,7 @@ Run                               Flow                                        Re
                                                                               +8.85 ps of hold
 ================================  ==========================================  ===========================================================
 
-The first failure of ``check_spares`` was a real one. The Vt step moves a flop one step up when every pin keeps 60 ps of setup slack, and the tied spare flops have no paths, so they all qualified. The ECO stage now skips every ``spare_*`` instance. The clock slew failure came from the SRAM scheme of release 1.2: the lane 0 and lane 1 SRAMs had both been hung on ``clknet_leaf_157_clk``, and their two clock pins of 25 fF each tripled that leaf's load to 73 fF. That is why every delay SRAM now has its own buffer.
+None of the sign-off's checks was wrong about a spare cell: ``structure`` took the tied inputs and free outputs without an entry, ``equiv`` and ``gatesim`` ignored the unread spares, and ``constrained`` and ``clocks`` passed with the spare flops' clock pins tied, so no pending row was needed. The first failure of ``check_spares`` was a real one. The Vt step moves a flop one step up when every pin keeps 60 ps of setup slack, and the tied spare flops have no paths, so they all qualified. The ECO stage now skips every ``spare_*`` instance. The clock slew failure came from the SRAM scheme of release 1.2: the lane 0 and lane 1 SRAMs had both been hung on ``clknet_leaf_157_clk``, and their two clock pins of 25 fF each tripled that leaf's load to 73 fF. That is why every delay SRAM now has its own buffer.
 
 Both second runs pass ``check_spares`` with 36 groups of 19 cells, all fixed, every input on its own group's tie net, no output loaded and no spare in a chain. The 612 spare cells and 72 ties are 1.09% of the 62,940 placed cells in the 1.125 GHz grade and 1.05% of 64,855 in the 1.25 GHz grade. Every register of the block lies within the 50 um reach of a group (the stage's report), and every unit's register centre within 24.4 um (1.125 GHz) and 25.9 um (1.25 GHz).
 
