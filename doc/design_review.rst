@@ -337,7 +337,7 @@ The plan for the 1.25 GHz grade (specification, Speed grade 1.25 GHz) and the da
 Release 1.3.1 review
 --------------------
 
-The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum saturation flag, and the interface note's estimates packet) was worked through, case by case, by a reviewer with no part in the change, before any RTL. The reviewer also ran a probe bench on the release 1.3 RTL with a behavioural copy of the planned flags and near-limit sums written into the SRAM model. The tests and runs in the last column are planned for release 1.3.1 and do not exist yet.
+The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum saturation flag, and the interface note's estimates packet) was reviewed from its text, before any RTL, by a reader who had no part in it. The cases below were worked through the text case by case, and a probe bench on the release 1.3 RTL, with a behavioural copy of the planned flags and near-limit sums written into the SRAM model, checked the timing claims. The plan was then fixed as each row says. The tests and runs in the last column are planned for release 1.3.1 and do not exist yet.
 
 .. list-table::
    :header-rows: 1
