@@ -184,6 +184,33 @@ rtl_checks:
 	$(MAKE) rtl_release_check
 	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units equiv_top
 
+# RELEASE 1.3 BASE
+# A metal-only change starts from the routed layouts of release 1.3 exactly. They are
+# rebuilt from a git archive of that commit by its own flow, in a folder of their own,
+# and each routed DEF must have the MD5 sum that the release record gives.
+BASE_RELEASE := 403cec2
+BASE_MD5_1125 := e06f1851531443642ac2408ee3efdafb
+BASE_MD5_1250 := 9c346cb29b75a5a4e09484d41988e33b
+BASE_SOURCE := build/base_1_3
+BASE_DEF := $(BASE_SOURCE)/$(BUILD_DIR)/final.def
+
+.PHONY: base_source base check_base
+
+base_source:
+	git rev-parse --verify --quiet "$(BASE_RELEASE)^{commit}" > /dev/null \
+	  || { echo "base: commit $(BASE_RELEASE) is not in the git history"; exit 1; }
+	test -s $(BASE_SOURCE)/Makefile || { mkdir -p $(BASE_SOURCE) && git archive $(BASE_RELEASE) | tar -x -C $(BASE_SOURCE); }
+	test -s $(BASE_SOURCE)/Makefile
+
+base: base_source
+	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) finish
+	$(MAKE) check_base
+
+check_base:
+	test -s $(BASE_DEF)
+	echo "$(BASE_MD5_$(GRADE))  $(BASE_DEF)" | md5sum --check --strict \
+	  || { echo "check_base: $(BASE_DEF) is not the routed layout of release 1.3"; exit 1; }
+
 # HAND-OFF
 # The views for chip integration, gathered in one folder a grade with the pin order and
 # the scan chains. The chains are stitched by placement, so each grade has its own.

@@ -525,7 +525,7 @@ M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and th
 Release 1.3.1: lag-sum saturation flag
 --------------------------------------
 
-A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). The behaviour at the ports is given in the interface note (Status packets). This section is the plan, reviewed before any RTL (doc/design_review.rst, rows F1 to F11). Release 1.3 does not have the flag, and its bit 20 reads 0.
+A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). ``make base`` rebuilds each grade's routed layout of release 1.3 from a git archive of commit 403cec2 and checks it against the MD5 sum of the release record, which is where the change starts. The behaviour at the ports is given in the interface note (Status packets). This section is the plan, reviewed before any RTL (doc/design_review.rst, rows F1 to F11). Release 1.3 does not have the flag, and its bit 20 reads 0.
 
 Behaviour
 ~~~~~~~~~

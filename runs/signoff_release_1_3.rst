@@ -23,7 +23,7 @@ Grade       Routed DEF                                   MD5
 1.25 GHz    ``build/gonzales_fsc_1250/final.def``        ``9c346cb29b75a5a4e09484d41988e33b``
 ==========  ===========================================  ==================================
 
-The same sums came out of three builds of the same flow: the working builds from which the run records and the integration notes were read, the clean checkout of f5ec0e7 and that of 403cec2, so the flow rebuilds these layouts bit for bit at four threads.
+The same sums came out of three builds of the same flow: the working builds from which the run records and the integration notes were read, the clean checkout of f5ec0e7 and that of 403cec2, so the flow rebuilds these layouts bit for bit at four threads. ``make base`` of each grade then rebuilt them a fourth time, from a git archive of 403cec2 in ``build/base_1_3`` of a later checkout, and ``make check_base`` found both sums again. The check was seen to fail on the placed DEF in place of the routed one.
 
 Sign-off
 --------
