@@ -297,6 +297,7 @@ module gonzales_fsc #(
   wire [7:0]  finished_number;
   wire [23:0] length_used;
   wire        finished_bank_ready;
+  wire [3:0]  finished_saturated;
   wire [31:0] measured_gains;
   wire [4:0]  measured_shift;
   wire [31:0] measured_peak_min;
@@ -340,7 +341,8 @@ module gonzales_fsc #(
     .finished_bank_ready (finished_bank_ready),
     .measured_gains      (measured_gains),
     .measured_shift      (measured_shift),
-    .measured_peak_min   (measured_peak_min)
+    .measured_peak_min   (measured_peak_min),
+    .finished_saturated  (finished_saturated)
   );
 
   // TRACKER
@@ -409,6 +411,7 @@ module gonzales_fsc #(
     .readout_start      (readout_start),
     .readout_abort      (readout_abort),
     .finished_number    (finished_number),
+    .finished_saturated (finished_saturated),
     .readout_running    (readout_running),
     .readout_sending    (readout_sending),
     .readout_read       (readout_read),

@@ -43,7 +43,8 @@ module lag_accumulator #(
   output reg         finished_bank_ready,
   output reg  [31:0] measured_gains,      // settings of the finished integration, for the tracker
   output reg  [4:0]  measured_shift,
-  output reg  [31:0] measured_peak_min
+  output reg  [31:0] measured_peak_min,
+  output wire [3:0]  finished_saturated   // per antenna, a dump of the finished integration was clamped
 );
 
   localparam SWEEP = 16 * LAGS;
@@ -441,6 +442,44 @@ module lag_accumulator #(
       write_address <= hold_address;
     end
   end
+
+  // SATURATION FLAGS
+  // Made in metal from spare flops, which have no reset: the first-position clear of bank 0
+  // removes whatever a reset leaves, and a bank's flags clear when it starts to integrate.
+  // The flags are read while hold_address still names the dumped cell.
+  function clamped;
+    input [31:0] sum;
+    input [13:0] step;
+    reg   [32:0] total;
+    begin
+      total = {sum[31], sum} + {{19{step[13]}}, step};
+      clamped = total[32] != total[31];
+    end
+  endfunction
+
+  reg       saturation_event;
+  reg [3:0] saturated_bank0;
+  reg [3:0] saturated_bank1;
+
+  wire [6:0] event_cell = hold_address[6:0];
+  wire [3:0] event_antenna = (event_cell < LAGS) ? 4'b0001 :
+                             (event_cell < 2 * LAGS) ? 4'b0010 :
+                             (event_cell < 3 * LAGS) ? 4'b0100 : 4'b1000;
+  wire [3:0] set_bank0 = {4{saturation_event & ~hold_address[7]}} & event_antenna;
+  wire [3:0] set_bank1 = {4{saturation_event & hold_address[7]}} & event_antenna;
+
+  // swap is high in exactly the swap_now cycle, before integrating_bank flips.
+  wire clear_bank0 = ~started | (swap & integrating_bank);
+  wire clear_bank1 = swap & ~integrating_bank;
+
+  always @(posedge clk) begin
+    saturation_event <= accumulate_stage[2] & ~hold_first &
+                        (clamped(read_register[63:32], hold_re) | clamped(read_register[31:0], hold_im));
+    saturated_bank0 <= clear_bank0 ? 4'd0 : saturated_bank0 | set_bank0;
+    saturated_bank1 <= clear_bank1 ? 4'd0 : saturated_bank1 | set_bank1;
+  end
+
+  assign finished_saturated = finished_bank ? saturated_bank1 : saturated_bank0;
 
   // READ PORTS
   // The drain's last write lands seven cycles after the swap pulse, in cell 4*LAGS-1, so a

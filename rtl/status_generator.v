@@ -25,6 +25,7 @@ module status_generator #(
   input  wire         readout_start,         // lag_accumulator, stage 18
   input  wire         readout_abort,         // lag_accumulator, stage 18
   input  wire [7:0]   finished_number,       // lag_accumulator, number of the finished integration
+  input  wire [3:0]   finished_saturated,    // lag_accumulator, per antenna, the finished integration's flags
   output reg          readout_running,       // for the next position
   output reg          readout_sending,
   output reg          readout_read,          // held until readout_taken
@@ -84,6 +85,8 @@ module status_generator #(
   reg [23:0] pending_length;
   reg [59:0] sending [0:3];
   reg [23:0] sending_length;
+  reg [3:0]  pending_saturated;              // no reset, loaded at take_results
+  reg [3:0]  sending_saturated;
   reg        estimates_ready;
 
   wire pending_clk;
@@ -114,6 +117,7 @@ module status_generator #(
       pending_number <= estimate_number;
       pending_length <= estimate_length;
     end
+    pending_saturated <= finished_saturated;
   end
 
   // READOUT STATE
@@ -190,6 +194,7 @@ module status_generator #(
     end else begin
       sending_length <= pending_length;
     end
+    sending_saturated <= pending_saturated;
   end
 
   always @(posedge clk) begin
@@ -393,6 +398,7 @@ module status_generator #(
   reg [23:0] estimates_word;
   reg [59:0] antenna_fields;
   reg [1:0]  antenna_word;
+  reg        antenna_saturated;
 
   always @(*) begin
     case (estimates_index)
@@ -400,6 +406,12 @@ module status_generator #(
       4'd5, 4'd6, 4'd7:    antenna_fields = sending[1];
       4'd8, 4'd9, 4'd10:   antenna_fields = sending[2];
       default:             antenna_fields = sending[3];
+    endcase
+    case (estimates_index)
+      4'd2, 4'd3, 4'd4:    antenna_saturated = sending_saturated[0];
+      4'd5, 4'd6, 4'd7:    antenna_saturated = sending_saturated[1];
+      4'd8, 4'd9, 4'd10:   antenna_saturated = sending_saturated[2];
+      default:             antenna_saturated = sending_saturated[3];
     endcase
     case (estimates_index)
       4'd2, 4'd5, 4'd8, 4'd11: antenna_word = 2'd0;
@@ -411,7 +423,7 @@ module status_generator #(
     end else if (estimates_index == 4'd1) begin
       estimates_word = sending_length;
     end else if (antenna_word == 2'd0) begin
-      estimates_word = {4'b0000, antenna_fields[59:40]};
+      estimates_word = {3'b000, antenna_saturated, antenna_fields[59:40]};
     end else if (antenna_word == 2'd1) begin
       estimates_word = {2'b00, antenna_fields[39:30], 2'b00, antenna_fields[29:20]};
     end else begin
