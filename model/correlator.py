@@ -77,20 +77,36 @@ class Correlator:
 
 
 class LagSums:
-    """Two banks of 32-bit lag sums."""
+    """Two banks of 32-bit lag sums, with a saturation flag per bank and antenna."""
 
     def __init__(self, lags):
+        self.lags = lags
         self.cells = 4 * lags
         self.sums = [[(0, 0)] * self.cells for _ in range(2)]
         self.written = [[False] * self.cells for _ in range(2)]
+        self.saturated = [[False] * 4 for _ in range(2)]
 
     def start(self, bank):
         self.written[bank] = [False] * self.cells
+        self.saturated[bank] = [False] * 4
 
     def accumulate(self, bank, k, re, im):
         if self.written[bank][k]:
             old_re, old_im = self.sums[bank][k]
-            self.sums[bank][k] = (saturate32(old_re + re), saturate32(old_im + im))
+            total_re = old_re + re
+            total_im = old_im + im
+            self.sums[bank][k] = (saturate32(total_re), saturate32(total_im))
+            # A sum that lands exactly on a limit is not clamped and does not count.
+            if self.sums[bank][k] != (total_re, total_im):
+                self.saturated[bank][k // self.lags] = True
         else:
             self.sums[bank][k] = (re, im)
             self.written[bank][k] = True
+
+    def write(self, bank, k, re, im):
+        """Overwrite a sum that the integrating bank already holds, as a test does in the SRAM."""
+        if not self.written[bank][k]:
+            raise ValueError("cell %d of bank %d has no dump in this integration yet" % (k, bank))
+        if (saturate32(re), saturate32(im)) != (re, im):
+            raise ValueError("written sum (%d, %d) is outside 32 bits" % (re, im))
+        self.sums[bank][k] = (re, im)

@@ -27,6 +27,10 @@ class Block:
     ``blank_count``     blanked output slots seen at the port
     ``tap_blanked``     per antenna, the positions blanked by the tap check
     ``epoch``           number of resets seen, also stored in each record
+
+    ``inject(position, cell, re, im)`` writes a lag sum of the integrating bank
+    at a position, as a test does in the SRAM, keeping a part given as None.
+    ``injections`` lists the writes made.
     """
 
     def __init__(self, lags=16, trace=None):
@@ -48,6 +52,7 @@ class Block:
         self.status_words = []
         self.blank_count = 0
         self.tap_blanked = [[] for _ in range(4)]
+        self.injections = []
         self.clear()
 
     # RESET
@@ -62,6 +67,7 @@ class Block:
         self.phase_commit = [None] * 4
         self.generated = {}
         self.outputs = {}
+        self.pending_writes = {}
         self.correlator = Correlator(self.lags)
         self.lag_sums = LagSums(self.lags)
         self.status = StatusGenerator()
@@ -151,7 +157,10 @@ class Block:
     def apply_tracker(self, n):
         run = self.pending_run
         self.pending_run = None
+        # Every dump of the measured integration, the drain's included, is in by now.
+        saturated = self.lag_sums.saturated[self.finished_bank]
         for antenna, result in enumerate(run["antennas"]):
+            result["saturated"] = saturated[antenna]
             generator = self.lanes[antenna].generator
             # A commit counts at its effective position.
             delay_kept = self.delay_commit[antenna] is not None and self.delay_commit[antenna] >= run["start"]
@@ -216,6 +225,8 @@ class Block:
                            (requantize(s_i - z_i, t_ref), requantize(s_q - z_q, t_ref))))
 
         draining = self.integration_step(n)
+        for cell, re, im in self.pending_writes.pop(n, ()):
+            self.write_sum(n, cell, re, im)
         frozen = self.correlator.frozen(n, blanked, draining)
         dumped = self.correlator.add(n, levels, frozen)
         if dumped is not None:
@@ -326,6 +337,22 @@ class Block:
         if self.readout_held:
             self.readout_held = False
             self.status.start_readout(Readout(self.finished_number, self.finished_bank, 4 * self.lags, s))
+
+    # TEST WRITES
+    # A write at position n lands after the swap of n and before the dump of n. It is refused
+    # before the cell's first dump into the integrating bank and outside 32 bits.
+
+    def inject(self, position, cell, re, im):
+        if self.position is not None and position <= self.position + LOOKAHEAD:
+            raise ValueError("position %d has already been modelled" % position)
+        self.pending_writes.setdefault(position, []).append((cell, re, im))
+
+    def write_sum(self, n, cell, re, im):
+        old = self.lag_sums.sums[self.bank][cell]
+        new = (old[0] if re is None else re, old[1] if im is None else im)
+        self.lag_sums.write(self.bank, cell, *new)
+        self.injections.append({"epoch": self.epoch, "position": n, "number": self.number, "bank": self.bank,
+                                "cell": cell, "old": old, "new": new})
 
     # LAG READOUT
 

@@ -5,7 +5,8 @@ def estimates_packet(number, length, antennas):
     """The 14 words of an estimates packet; antennas holds one dict per antenna."""
     words = [1 << 20 | (number & 0xFF) << 12 | 13, min(length, MASK24)]
     for result in antennas:
-        flags = result["valid"] << 3 | result["discarded_d"] << 2 | result["discarded_p"] << 1 | result["edge"]
+        flags = (result["saturated"] << 4 | result["valid"] << 3 | result["discarded_d"] << 2
+                 | result["discarded_p"] << 1 | result["edge"])
         words.append(flags << 16 | result["m"] & 0xFFFF)
         words.append((result["theta"] & 0x3FF) << 12 | result["xp"] >> 6)
         words.append((result["xd"] >> 6) & MASK24)
