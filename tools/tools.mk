@@ -16,6 +16,9 @@ LIBERTY_SS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nl
               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LIBERTY_SS := $(filter-out %_FAKE.lib,$(LIBERTY_SS))
 
+# The routed netlists also hold RVT flops from the ECO stage's Vt step.
+LIBERTY_EQUIV := $(LIBERTY_SS) $(filter-out %_FAKE.lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)))
+
 # SYNTHESIS
 # Synthesis writes its inner stages next to the netlist, for the equivalence hints.
 define run_synthesis
@@ -64,11 +67,11 @@ define check_equivalence
 	rm -rf $(EQUIV_DIR)/equiv
 	mkdir -p $(EQUIV_DIR)/equiv
 	test -d $(EQUIV_DIR)/stages
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_SS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_EQUIV)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/equiv/ref.findings -o $(EQUIV_DIR)/equiv/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/equiv/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/equiv/ref.log; exit 1; }
 	tclsh tools/remove_port.tcl $(1) $(EQUIV_DIR)/equiv/net.v scan_out
-	sed -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_SS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_EQUIV),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
 	  tools/equiv.yaml > $(EQUIV_DIR)/equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1; \
 	  status=$$?; grep "Verdict\|PASS\|FAIL" equiv/run.log | tail -3; \
