@@ -109,12 +109,14 @@ check_floorplan: $(PLACED).def
 # Counts the spares of a placed or routed layout by kind and by unit, and holds them
 # to the plan: fixed, inputs tied, outputs free, out of the chains, every unit in reach.
 SPARE_DEF ?= $(if $(wildcard $(BUILD_DIR)/final.def),$(BUILD_DIR)/final.def,$(PLACED).def)
+SPARE_CHAINS := $(BUILD_DIR)/scan_chains.txt
+SPARE_USED :=
 SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX).png
 
 .PHONY: check_spares spare_map
 
 check_spares:
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --chains $(BUILD_DIR)/scan_chains.txt \
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --chains $(SPARE_CHAINS) $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  --report $(BUILD_DIR)/reports/spare_cells.rpt
 
 spare_map:
@@ -138,14 +140,20 @@ check_grade_sdc:
 check_grade_pins:
 	python3 scripts/check_grade_pins.py $(foreach grade,$(GRADES),build/$(DESIGN)$(if $(filter 1125,$(grade)),,_$(grade)))
 
-# CI runs the quick checks first and the layout of each grade after them.
+# CI runs the quick checks first, then for each grade synthesis of the RTL with its proof,
+# the placed base of release 1.3 and the mapping of the patch on its spares, which must
+# pick the spares of the run record. Routing the base and the change, and the sign-off
+# of the result, are left to make signoff.
 ci:
 	$(MAKE) bench
 	$(MAKE) unit
 	$(MAKE) sustained_rtl
+	$(MAKE) saturation_rtl
 	$(MAKE) check_grade_sdc
 	for grade in $(GRADES); do \
-	  $(MAKE) GRADE=$$grade synth place check_floorplan check_spares equiv early || exit 1; \
+	  $(MAKE) GRADE=$$grade synth equiv patch_map || exit 1; \
+	  $(MAKE) -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
+	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(DESIGN)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
 	done
 
 # The whole sign-off: every result of each grade rebuilt from the sources, the sign-off
@@ -163,15 +171,25 @@ signoff: $(GRADE_SIGNOFFS)
 $(GRADE_SIGNOFFS): signoff_%:
 	$(MAKE) GRADE=$* signoff_grade
 
+# A metal-only change keeps the placement of its base, whose own floorplan check runs
+# in the base's folder. Its routed netlist is also proved against the RTL here.
 signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
+ifeq ($(LAYOUT),metal_eco)
+	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) check_floorplan
+	$(MAKE) check_spares scan_sim xcheck broadcast_report check_abstract check_views check_mask
+	$(MAKE) sustained_netlist latency_netlist saturation_netlist
+	$(MAKE) equiv_eco
+else
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
 	$(MAKE) sustained_netlist latency_netlist
+endif
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
-# Release 1.2 leaves the RTL of release 1.1 as it was. Any change to a file of the
-# design's list, or to the list, fails here until it is tied to a run and proved.
-RTL_RELEASE := ef84b12
+# Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. Any later
+# change to a file of the design's list, or to the list, fails here until it is tied to
+# a run and proved.
+RTL_RELEASE := 1fb057c
 
 rtl_release_check:
 	git rev-parse --verify --quiet "$(RTL_RELEASE)^{commit}" > /dev/null \
@@ -180,9 +198,12 @@ rtl_release_check:
 	  || { echo "rtl_release_check: the RTL differs from $(RTL_RELEASE)"; exit 1; }
 	echo "rtl_release_check: the $(words $(RTL_FILES)) RTL files and design.json equal those of $(RTL_RELEASE)"
 
+# equiv_units and equiv_top prove the units and top of release 1.1 equal to release 1.0.
+# The saturation flag changes the function of the lag accumulator, the status generator
+# and the top, so they no longer apply to the working tree and stay out of this list.
 rtl_checks:
 	$(MAKE) rtl_release_check
-	$(MAKE) sustained_rtl latency_rtl freeze_check unit mutants gating_check equiv_units equiv_top
+	$(MAKE) sustained_rtl latency_rtl saturation_rtl freeze_check unit mutants gating_check
 
 # RELEASE 1.3 BASE
 # A metal-only change starts from the routed layouts of release 1.3 exactly. They are
@@ -192,7 +213,8 @@ BASE_RELEASE := 403cec2
 BASE_MD5_1125 := e06f1851531443642ac2408ee3efdafb
 BASE_MD5_1250 := 9c346cb29b75a5a4e09484d41988e33b
 BASE_SOURCE := build/base_1_3
-BASE_DEF := $(BASE_SOURCE)/$(BUILD_DIR)/final.def
+BASE_BUILD_DIR := $(BASE_SOURCE)/build/$(DESIGN)$(GRADE_SUFFIX)
+BASE_DEF := $(BASE_BUILD_DIR)/final.def
 
 .PHONY: base_source base check_base
 
@@ -203,7 +225,7 @@ base_source:
 	test -s $(BASE_SOURCE)/Makefile
 
 base: base_source
-	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) finish
+	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) finish gds
 	$(MAKE) check_base
 
 check_base:
@@ -229,7 +251,7 @@ handoff_grade: route
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_FILES) $(SHIFT_VIEW_FILES) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
-	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	ls $(HANDOFF_DIR)
 
 clean:
@@ -242,5 +264,6 @@ include tools/units.mk
 include tools/mutants.mk
 include tools/equiv_units.mk
 include tools/equiv_top.mk
+include tools/saturation.mk
 
 include flow/backend.mk

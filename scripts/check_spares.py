@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
@@ -351,7 +352,35 @@ def check_fixed(groups, report):
     report.check("fixed", offenders, "%d spare and tie cells" % len(list(spare_cells(groups))))
 
 
-def check_connections(design, groups, masters, chains, report):
+def read_used(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows:
+        raise ValueError("no spare listed in " + path)
+    used = {}
+    for number, row in enumerate(rows, 2):
+        if not row.get("spare") or not row.get("master") or None in row:
+            raise ValueError("%s:%d: unparsed line, expected the columns spare and master" % (path, number))
+        if row["spare"] in used:
+            raise ValueError("%s:%d: %s is listed twice" % (path, number, row["spare"]))
+        used[row["spare"]] = row["master"]
+    return used
+
+
+def check_used(design, groups, used, report):
+    plan = {name: component for name, number, kind, level, component in spare_cells(groups) if kind not in TIE_CELLS}
+    offenders = []
+    for name, master in sorted(used.items()):
+        if name not in design["components"]:
+            offenders.append("%s is not in the layout" % name)
+        elif name not in plan:
+            offenders.append("%s is no spare logic cell" % name)
+        elif plan[name]["master"] != master:
+            offenders.append("%s is %s, listed as %s" % (name, plan[name]["master"], master))
+    report.check("used", offenders, "%d spares of the patch, each a spare logic cell of the layout" % len(used))
+
+
+def check_connections(design, groups, masters, chains, report, used):
     by_pin = {}
     for net, pins in design["nets"].items():
         for pin in pins:
@@ -360,8 +389,13 @@ def check_connections(design, groups, masters, chains, report):
 
     tied = []
     unloaded = []
+    still_tied = 0
     for name, number, kind, level, component in spare_cells(groups):
         wanted = "spare_g%02d_%s" % (number, level)
+        if name in used:
+            pins = masters[component["master"]]["inputs"]
+            still_tied += all(by_pin.get((name, pin), []) == [wanted] for pin in pins)
+            continue
         if kind in TIE_CELLS:
             pins = [TIE_CELLS[kind][1]]
         else:
@@ -393,8 +427,9 @@ def check_connections(design, groups, masters, chains, report):
                         and pin in masters[design["components"][instance]["master"]]["inputs"]:
                     continue
                 tied.append("net %s reaches %s/%s" % (net, instance, pin))
-    report.check("inputs tied", tied, "every spare input on its group's tie net, tie nets load nothing else")
-    report.check("outputs unloaded", unloaded, "no spare output has a load")
+    apart = " apart from the %d used (%d of them still tied)" % (len(used), still_tied) if used else ""
+    report.check("inputs tied", tied, "every spare input on its group's tie net%s, tie nets load nothing else" % apart)
+    report.check("outputs unloaded", unloaded, "no spare output has a load%s" % apart)
 
     chained = ["%s in chain %d" % (flop, chain["index"]) for chain in chains for flop in chain["flops"]
                if flop.startswith("spare_")]
@@ -465,6 +500,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--reach", type=float, help="reach in um, over the spare_reach of the settings")
     parser.add_argument("--report", help="file for the tables and results")
+    parser.add_argument("--used", help="patch_map.csv of scripts/map_patch.py: these spares may leave their ties")
     args = parser.parse_args()
     report = Report()
 
@@ -479,6 +515,7 @@ def main():
         chains = read_chains(args.chains)
         if not chains:
             raise ValueError("no chain in " + args.chains)
+        used = read_used(args.used) if args.used else {}
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.failed.append("cannot read the inputs: %s" % error)
         return finish(report, args.report)
@@ -491,7 +528,9 @@ def main():
         return finish(report, args.report)
     report.check("groups", offenders, "%d groups of %d cells" % (len(groups), len(group_plan())))
     check_fixed(groups, report)
-    check_connections(design, groups, masters, chains, report)
+    if args.used:
+        check_used(design, groups, used, report)
+    check_connections(design, groups, masters, chains, report, used)
     report_counts(design, groups, macros, report)
     check_reach(design, groups, reach, report)
 

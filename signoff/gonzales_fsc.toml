@@ -11,6 +11,15 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# METAL-ONLY CHANGE
+# Release 1.3.1 is wired on the spare cells of the routed release 1.3 layout, which
+# make base rebuilds from a git archive of that release. M1 is not listed: the check
+# counts each new VIA12 as a change of M1, though it lands inside a cell's M1 pin and
+# leaves the M1 mask as it was. make check_mask compares the M1 and V0 masks instead.
+[frozen]
+start = "build/base_1_3/build/gonzales_fsc/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"
