@@ -82,6 +82,13 @@ patch_map: $(PATCH_MAP_DEF) $(call stamp,$(ECO_PATCH))
 	python3 scripts/map_patch.py --patch $(ECO_PATCH) --def $(PATCH_MAP_DEF) --out $(PATCH_MAP_DIR) \
 	  --compare $(PATCH_RECORD)
 
+PATCH_PICTURE := runs/patch_cells$(GRADE_SUFFIX).png
+
+.PHONY: patch_picture
+patch_picture:
+	$(or $(PYTHON_EXE),python3) scripts/spare_map.py --def $(BUILD_DIR)/final.def --used $(PATCH_RECORD) \
+	  --connections $(ECO_MAP_DIR)/patch_connections.csv --out $(PATCH_PICTURE) --width 1000
+
 .PHONY: patch_record
 patch_record: $(ECO_MAP)
 	cp $(ECO_MAP_DIR)/patch_map.csv $(PATCH_RECORD)
