@@ -168,7 +168,8 @@ signoff: $(GRADE_SIGNOFFS)
 	$(MAKE) check_grade_sdc check_grade_pins
 	$(MAKE) rtl_checks
 
-$(GRADE_SIGNOFFS): signoff_%:
+# The base source is unpacked once, before the grades run side by side.
+$(GRADE_SIGNOFFS): signoff_%: base_source
 	$(MAKE) GRADE=$* signoff_grade
 
 # A metal-only change keeps the placement of its base, whose own floorplan check runs
@@ -221,7 +222,8 @@ BASE_DEF := $(BASE_BUILD_DIR)/final.def
 base_source:
 	git rev-parse --verify --quiet "$(BASE_RELEASE)^{commit}" > /dev/null \
 	  || { echo "base: commit $(BASE_RELEASE) is not in the git history"; exit 1; }
-	test -s $(BASE_SOURCE)/Makefile || { mkdir -p $(BASE_SOURCE) && git archive $(BASE_RELEASE) | tar -x -C $(BASE_SOURCE); }
+	test -s $(BASE_SOURCE)/Makefile || { rm -rf $(BASE_SOURCE).part && mkdir -p $(BASE_SOURCE).part \
+	  && git archive $(BASE_RELEASE) | tar -x -C $(BASE_SOURCE).part && mv $(BASE_SOURCE).part $(BASE_SOURCE); }
 	test -s $(BASE_SOURCE)/Makefile
 
 base: base_source
