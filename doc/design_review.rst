@@ -337,7 +337,7 @@ The plan for the 1.25 GHz grade (specification, Speed grade 1.25 GHz) and the da
 Release 1.3.1 review
 --------------------
 
-The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum saturation flag, and the interface note's estimates packet) was reviewed from its text, before any RTL, by a reader who had no part in it. The cases below were worked through the text case by case, and a probe bench on the release 1.3 RTL, with a behavioural copy of the planned flags and near-limit sums written into the SRAM model, checked the timing claims. The plan was then fixed as each row says. The tests and runs in the last column are planned for release 1.3.1 and do not exist yet.
+The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum saturation flag, and the interface note's estimates packet) was reviewed from its text, before any RTL, by a reader who had no part in it. The cases below were worked through the text case by case, and a probe bench on the release 1.3 RTL, with a behavioural copy of the planned flags and near-limit sums written into the SRAM model, checked the timing claims. The plan was then fixed as each row says. The last column names the tests and runs of release 1.3.1 that cover each row. Rows F12 to F14 were found while the change was built, and are listed here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -352,47 +352,47 @@ The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum 
      - The flags were to clear at ``start_now`` for ``integrating_bank``, which at a swap still names the bank just finished. Read so, the finished bank's flags clear 1,023 cycles before they are taken: the probe reported ``1000`` for ``1010``.
      - high
      - Fixed: a bank's flags clear when it starts to integrate, bank 0 at the first position after reset and ``~integrating_bank`` in the ``swap_now`` cycle, with the reason that a set and a clear of one flag never meet.
-     - a test of a saturation in the drain's last dump at the clear of the other bank, and of an integration with a saturation followed by one without.
+     - ``sat_drain`` and ``sat_next_clear`` of ``make saturation_rtl`` and ``make saturation_netlist``, on the RTL and both grades' routed netlists.
    * - F2
      - The detection path was said to have a whole cycle, but its first leg ends on the clamp selects of the unit's longest path (31.1 ps and 32.9 ps of setup slack at SS in the release 1.3 trials), and the select nets are split by repair differently in each grade.
      - high
      - Fixed in the plan: the select nets are found in each grade's routed netlist and the event leg is timed at SS before a patch is drawn. The fallback registers the raw selects in two flops on the write clock and forms the event a cycle later (19 flops).
-     - the patch's timing at SS in each grade; the sign-off's ``slack`` on the ECO layouts.
+     - the clamp select is not one net in either grade (row F13); the event leg is timed in the ECO stage and by the sign-off's ``slack`` on both grades' routed layouts (doc/release_1.3.1.rst).
    * - F3
      - The gate count of about 35 left out the detect term, the clear selects, the antenna select of the sent bit, the polarity inverters and hold buffers, and counted spare groups shared by the two units twice.
      - medium
      - Fixed: about 50 to 65 gates, itemized, over at least eight groups, with 15 and 14 distinct groups within reach, and paths over several groups timed as drawn.
-     - the per-grade patch mapping in the ECO record.
+     - the patch has 75 gates at 1.125 GHz and 76 at 1.25 GHz with 17 flops each, over the spare groups listed in runs/patch_map.csv and runs/patch_map_1250.csv.
    * - F4
      - No stage may come between the event flop and the flags, since ``hold_address`` is read in its last valid cycle.
      - low
      - Stated in the plan.
-     - the saturation tests on the RTL and the ECO netlists.
+     - the RTL sets the flags from ``saturation_event`` directly; the saturation cases on the RTL and the routed netlists.
    * - F5
      - The clock of the lag accumulator's new flops was not named. They need the free-running clock, not ``u_hold_gate`` or ``u_write_gate``, and each leaf they join must be timed again.
      - medium
      - Fixed: free-running leaves for the event flop and the flags, the pending and sending gates' nets for the status generator's flops; ``SE`` and ``SI`` stay tied low.
-     - the sign-off's ``clocks`` and ``slack`` on the ECO layouts; scan shift through the base's chains.
+     - each spare flop joins the leaf of the nearest register of its clock (``scripts/map_patch.py``); the sign-off's ``clocks`` and ``slack`` and ``make scan_sim`` through the base's chains, on both grades.
    * - F6
      - The spare flops have no reset pin and the plan did not say which new flops are reset. A one-edge reset on a detect cycle left the event flop set in the probe, and only the first-position clear removed its flag.
      - medium
      - Fixed: none of the 17 flops is reset, the RTL is written the same way, and the first-position clear is stated with its reason.
-     - a test with a one-edge reset on a detect cycle; the equivalence proofs.
+     - ``sat_reset_detect``, ``sat_reset_detect_bank1``, ``sat_reset_mid`` and ``sat_reset_apply``; the sign-off's ``equiv`` and ``make equiv_eco``.
    * - F7
      - The plan did not say how the equivalence proofs pair the new registers with the spare flops, nor that the spare check must accept the spares now in use.
      - medium
      - Fixed: a register name map for the new flops, and a list of used spares for ``make check_spares``.
-     - the sign-off's ``equiv`` and the project's proof of the ECO netlist; ``make check_spares`` on the ECO layouts.
+     - the patch's ``register`` attribute and ``scripts/rename_registers.py`` for ``make equiv_eco``; ``make check_spares`` with the used list on both grades' routed layouts.
    * - F8
      - The write into the SRAM model changes what the tracker reads, so the reference model needs the same write and the flag; a write is lost before the cell's first dump of the integration and inside its read-modify-write window; the drain's last dump carries at most 72 per part.
      - medium
      - Fixed: the injection rule, the matching model write and the three missing tests are in the plan's test section.
-     - the new saturation tests on the RTL and the ECO netlists.
+     - ``tests/gen_saturation.py`` follows the rules, and ``tb/saturation_tb.sv`` checks the array before each write and fails on an access to the cell within eight edges of it.
    * - F9
      - "So that the stored sum is the limit" could be read as the condition, which would count a sum that lands exactly on a limit.
      - low
      - Fixed: the sum is clamped to the limit, and a sum landing exactly on a limit does not count.
-     - a test of a sum landing exactly on each limit.
+     - ``sat_exact_limit``.
    * - F10
      - "The tracker keeps the next drain from starting" is not exact: at ``LAGS`` = 16 a drain can start at the apply position itself.
      - low
@@ -403,3 +403,18 @@ The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum 
      - low
      - Fixed: the interface note gives the rule per integration and the apply position only.
      - none.
+   * - F12
+     - The plan froze M1 for the sign-off's frozen check, which counts each new VIA12 as a change of M1. Every new connection to a spare lands on an M1 pin, so the first trial failed on 147 VIA12s, although the merged M1 mask of its GDS equalled the base's.
+     - medium
+     - Fixed: the frozen check holds the base layers, pins, pin order and outline, and ``make check_mask`` compares the merged M1 and V0 layers of the GDS with the base's.
+     - ``make check_mask`` on both grades; it was seen to fail on V1, which the change redraws.
+   * - F13
+     - The clamp select named by the plan is not a net of its own in either grade's routed netlist: random simulation of the write data's cone found none equal to it.
+     - high
+     - Fixed: the patch forms the event from the carry into bit 31 of each part and the two signs, which is the same function for operands of like sign, and the proofs of the routed netlists confirm it.
+     - ``make equiv_eco`` and the sign-off's ``equiv`` on both grades.
+   * - F14
+     - A first mapping spread the event leg over three spare groups and put the last gate into ``status_word[20]`` two groups away, which missed setup by 15.6 ps at 1.25 GHz and left 0.05 ps at 1.125 GHz.
+     - high
+     - Fixed: the patch's ``group`` and ``near`` attributes keep the event leg in the group beside the real carry, and the last gate into bit 20 is one AO22 beside its register.
+     - the ECO stage's timing and the sign-off's ``slack`` on both grades.

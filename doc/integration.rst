@@ -140,6 +140,15 @@ Spare cells
 
 From release 1.3 both grades carry 36 groups of spare cells for later changes made in metal alone: 612 cells of kinds the netlist uses, among them 72 flops, and 72 tie cells, about 1% of the cells. Every spare is named ``spare_*``, fixed in place, with its inputs tied to its group's tie cells and its outputs free. The spares are in the netlist, the GDS and the LEF obstructions, draw 1 uW, and are outside the scan chains, so test patterns do not change. A later metal-only change of the block may redraw V1 and M2 to M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70 of the kit's layer map) and leaves the base layers, M1 included, as they are. The block's pins, supply straps and outline do not change in such a change. The routed DEF of each grade of release 1.3 is recorded by its MD5 sum in runs/signoff_release_1_3.rst, so that the base of a later change can be checked against it.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is made in metal alone on the base of release 1.3. Both grades keep the base masks of release 1.3: every cell, filler, tap and tie in its place, the pins, the supply straps, the outline, and the M1 and V0 masks, which ``make check_mask`` compares with the base GDS. Only V1 and M2 to M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70) are redrawn. A chip that has taken release 1.3 changes those masks alone, and its floorplan, routing and time tags stay as they were.
+
+Software reads bit 20 of word ``2+3a`` of each estimates packet as ``saturated``: at least one of antenna ``a``'s lag sums was clipped to 32 bits during the integration that the packet's header numbers, so its delay and phase estimates were interpolated on clipped sums. The usual remedy is a shorter integration length or a lower gain. Release 1.3 and earlier send the bit as 0. The lag readout does not change (interface note, Status packets).
+
+The 92 and 93 spare cells that the change uses are listed by grade in runs/patch_map.csv and runs/patch_map_1250.csv. Their 17 flops are outside the scan chains, so test patterns of release 1.3 still shift through every chain. They do not test the new logic, whose registers are not scanned (doc/release_1.3.1.rst, Limitations).
+
 Broadcast and enable trees
 --------------------------
 

@@ -525,7 +525,7 @@ M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and th
 Release 1.3.1: lag-sum saturation flag
 --------------------------------------
 
-A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). ``make base`` rebuilds each grade's routed layout of release 1.3 from a git archive of commit 403cec2 and checks it against the MD5 sum of the release record, which is where the change starts. The behaviour at the ports is given in the interface note (Status packets). This section is the plan, reviewed before any RTL (doc/design_review.rst, rows F1 to F11). Release 1.3 does not have the flag, and its bit 20 reads 0.
+A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). ``make base`` rebuilds each grade's routed layout of release 1.3 from a git archive of commit 403cec2 and checks it against the MD5 sum of the release record, which is where the change starts. The behaviour at the ports is given in the interface note (Status packets). The behaviour and its cases were reviewed before any RTL (doc/design_review.rst, rows F1 to F11), and the implementation below is the one built. Release 1.3 does not have the flag, and its bit 20 reads 0.
 
 Behaviour
 ~~~~~~~~~
@@ -554,22 +554,64 @@ sum landing exactly on a limit                 not counted
 Implementation
 ~~~~~~~~~~~~~~
 
-The change is drawn for a metal-only implementation, with 17 flops, every new path from flop to flop:
+The RTL adds 17 registers, none of them with a reset, since the spare flops have no reset pin and a reset by logic would cost a gate each. The first clear of bank 0 removes whatever a reset leaves, and no estimates packet starts before ``take_results`` loads the pending flags.
 
-- **Event.** The lag accumulator detects a saturation where it forms the write data, in the cycle of ``accumulate_stage[2]``: the OR of the two clamp selects (the 33-bit sums' ``total[32] != total[31]``, real and imaginary), qualified by ``accumulate_stage[2]`` and not ``hold_first``, into one event flop on the free-running clock. The held cell address (``hold_address``) is loaded with ``take_accumulate`` and read in the fourth cycle after it, its last valid cycle, so no stage may be added between the event flop and the flags unless the address is registered too.
-- **Flags.** Eight flops, one per bank and antenna, on the free-running clock. The registered event sets the flag of the bank and antenna in ``hold_address`` (antenna from the cell number by comparison with ``LAGS``, ``2 * LAGS`` and ``3 * LAGS``). A bank's flags clear when that bank starts to integrate: bank 0 at the first position after reset, and at a swap the bank that starts, which is ``~integrating_bank`` in the ``swap_now`` cycle, since ``integrating_bank`` flips only at that edge. A set and a clear of one flag never meet: the bank that starts took its last dump one integration earlier, and its first sweep only replaces. The finished bank's flags can be set a few edges either side of the swap, so the clear must select its bank exactly.
-- **Reset.** None of the 17 flops has a reset term, since the spare flops have no reset pin and a reset by logic costs a gate each. That is correct because the first-position clear comes before any report: an event flop left set by a reset on a detect cycle sets a bank-0 flag that the first-position clear then removes, and no estimates packet starts before ``take_results`` loads the status generator's flops. The RTL of release 1.3.1 is written with the same flops and no reset, so that the netlist matches it register by register.
-- **Status generator.** The flags of ``finished_bank`` go to the status generator as ``finished_saturated[3:0]``. Four flops take them with the other pending fields at ``take_results`` on ``u_pending_gate``'s clock, and four more take those with the sending fields at ``start_estimates`` on ``u_sending_gate``'s clock. The bit of the antenna that ``estimates_index`` selects for words 2, 5, 8 and 11 goes into bit 20 of the status word.
-- **Gates.** About 50 to 65 gates: the detect term (about 3), the antenna decode of the cell number, a set and clear term for each flag, the two clear selects (about 3), the bank select (4), the antenna select of the sent bit by ``estimates_index`` (4 to 10), the OR into ``status_word[20]``, inverters for polarity, since the spare flop has only ``QN``, and up to 8 hold buffers on the one-gate paths from the bank select to the pending flops and from the pending to the sending flops.
+=============================  =================  ======================  ==================================================================
+Register                       Unit               Clock                   Next state
+=============================  =================  ======================  ==================================================================
+``saturation_event``           lag accumulator    free-running            ``accumulate_stage[2] & ~hold_first`` and either part clamped
+``saturated_bank0[3:0]``       lag accumulator    free-running            cleared by ``~started`` or by ``swap & integrating_bank``, else set
+                                                                          by the event for the antenna of ``hold_address``
+``saturated_bank1[3:0]``       lag accumulator    free-running            cleared by ``swap & ~integrating_bank``, else set as bank 0
+``pending_saturated[3:0]``     status generator   ``u_pending_gate``      the finished bank's flags (``finished_saturated``)
+``sending_saturated[3:0]``     status generator   ``u_sending_gate``      ``pending_saturated``
+=============================  =================  ======================  ==================================================================
 
-Timing of the first leg decides whether the change can be made in metal. The clamp selects end the longest path of the unit: from ``read_register`` through the 33-bit add to ``memory_write_data`` the 1.125 GHz trial of release 1.3 had 31.1 ps of setup slack at SS (``memory_write_data[54]``) and the 1.25 GHz trial 32.9 ps (``memory_write_data[44]``). The event path adds two gates and a wire to the nearest spare group, and loads the select nets. In each grade's routed layout the select nets are not single nets: repair split them (at 1.25 GHz the real part's 32 bits share ``rebuffer1170``, ``rebuffer764`` and an ``OA21x2``). Before any patch is drawn, the select nets of both parts must be found in each grade's routed netlist and the event leg timed at SS from the nearest group. Should it fail, the fallback registers the two clamp selects themselves, with no gate before them, in two spare flops on ``u_write_gate``'s clock beside ``memory_write_data``, and a third flop on the free-running clock registers ``accumulate_stage[2]`` and not ``hold_first``. The event is then formed one cycle later and sets the flags in the same cycle as before, since ``hold_address`` is still valid then, for 19 flops in all.
+A part is clamped when ``total[32] != total[31]`` in its 33-bit sum, as in the saturating add. The flags are set from the event in the cycle after it, while ``hold_address`` still names the dumped cell, so no stage may be added between the event and the flags. Bit 20 of the status word is the sending flag of the antenna that ``estimates_index`` selects, for words 2, 5, 8 and 11.
 
-The spares: the lag accumulator and the status generator have 15 (1.125 GHz) and 14 (1.25 GHz) distinct spare groups within the reach of one register centre or the other, with one ``aoi21``, one ``oai21``, one ``mux2`` and one ``hold_buf`` each, so the flag terms and the bank select spread over at least eight groups. ``status_word[20]`` lies 36 um (1.125 GHz) and 81 um (1.25 GHz) from the status generator's register centre, and about 110 um from the pending fields in the 1.25 GHz grade, so paths spread over several groups are timed as drawn, at about 80 um a wire (Spare cells and metal-only changes). The clock pin of each used spare flop joins a leaf of its clock net within the reach: a free-running leaf for the event flop and the flags, and leaves of the two gated nets for the status generator's flops. Every leaf so loaded and the hold at FF are timed again, and every used spare flop keeps ``SE`` and ``SI`` tied low. A register name map pairs each of the 17 (or 19) RTL registers with its spare flop for the equivalence proofs, and ``make check_spares`` takes the list of used spares, whose inputs and outputs may then leave the tie nets.
+Two clears differ from the first plan. Bank 0 clears while ``started`` is low, from reset through the first position, rather than at ``first_position`` alone: no dump is made in the warm-up, and ``started`` is one register output of the base where ``first_position`` is logic. The swap clear takes the ``swap`` register, which is high in exactly the ``swap_now`` cycle, before ``integrating_bank`` flips.
+
+The change is drawn as a gate-level patch of spare cells for each grade, ``eco/saturation_1125.v`` and ``eco/saturation_1250.v``, written by ``eco/saturation_patch.py``. The clamp select is not a net of its own in either grade's routed netlist. Synthesis merged it into the output logic of the 32 bits, and random simulation of the netlist's cone found no net equal to it. The patch forms it from the carry into bit 31 of each part, which is one net in each grade, and the two signs: the operands of a clamped sum have like signs, and the sum is clamped exactly when the carry into bit 31 differs from that sign. The equivalence proofs of the routed netlists confirm the function.
+
+=========  =====================  =====================  ===================================
+Grade      Real carry into 31     Imaginary carry        Setup slack of the real carry (SS)
+=========  =====================  =====================  ===================================
+1.125 GHz  ``_106044_/CON``       ``_106011_/CON`` (inv) 66.2 ps in the base
+1.25 GHz   ``_108275_/CON`` (inv) ``_106804_/CON`` (inv) 53.9 ps in the base
+=========  =====================  =====================  ===================================
+
+The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which needs one more inverter for the polarity of its taps. That is more than the 50 to 65 gates of the first estimate, because the antenna of a cell is decoded from ``hold_address[6:2]`` in 16 gates (with 12 lags each antenna starts at a multiple of four cells). Each port of a patch names the base pin or clock it joins, and three attributes steer the mapping: ``register`` pairs a flop with its RTL register for the proofs, ``group`` puts cells into one spare group and ``near`` puts a cell or group beside a base cell. The event leg (the two carry gates, the AO22 that forms the event and the event flop) shares the group beside the real carry, and the last gate into ``status_word[20]`` is one AO22 with an input on its group's high tie, beside that register. A first trial without them spread the event leg over three groups and missed setup at 1.25 GHz by 15.6 ps.
+
+``scripts/map_patch.py`` maps each patch cell onto the nearest free spare of its master. It takes the cells' places from the placed base and the nets and clock leaves from the routed one, so that the placed base in CI gives the same spares. A spare flop's clock pin joins the leaf of the nearest register of its clock. The mappings are kept as run records (``runs/patch_map.csv`` and ``runs/patch_map_1250.csv``), and ``make patch_map`` fails when a new mapping picks other spares.
+
+The ECO stage (``flow/12_metal_eco.tcl``) reads the base's routed database, connects the spares by odb, destroys the wires of every touched net (new nets, base nets that gain or lose a pin, tie nets that lose a pin), and routes them again by incremental global and detailed routing. It fails when any cell differs from the base in name, master, place, orientation or status. V1 and M2 to M7 change. The masks of M1 and V0 must equal those of the base: every new VIA12 lands inside an M1 pin of a cell, so it adds no M1 shape, and ``make check_mask`` compares the merged layers of the two GDS files. The sign-off's frozen check holds the base layers, pins, pin order and outline. It does not hold M1, because it counts each new VIA12 as a change of M1 (147 of them in the first trial), although the M1 mask is unchanged.
 
 Tests
 ~~~~~
 
-A real saturation needs about 10^8 positions, which no simulation of the block can afford. The tests reach it by writing into the array of the testbench's model of the lag-sum SRAM (``tb/fakeram_256x64.v``) from the test, and the reference model gets the same write at the same position. A write counts only inside the integration that it targets and outside the cell's read-modify-write window (from its accumulate read to the write-back six cycles later), and not before the cell's first dump into the bank, which replaces the sum. For the drain's last dump, of cell ``4 * LAGS - 1``, which carries only the positions ``d-4`` to ``d-1``, at most 72 per part, the written sum must lie within that distance of the limit, with those positions unblanked. The model gains the flag in its lag sums and its estimates packet. The locked testbench and its cases stay as they are: the largest lag sum of the sustained run is 46,048, so bit 20 stays zero there. The new tests, in files of their own, check each row of the table above, the positive and the negative limit in the real and in the imaginary part, a sum landing exactly on a limit, a one-edge reset on a detect cycle, and a saturation in the last dump of the drain at the clear of the other bank, against the model, on the RTL and on each grade's routed ECO netlist.
+A real saturation needs about 10^8 positions, which no simulation of the block can afford. The tests reach it by writing into the array of the testbench's model of the lag-sum SRAM (``tb/fakeram_256x64.v``) from the test, and the reference model gets the same write at the same position. A write counts only inside the integration that it targets and outside the cell's read-modify-write window, and not before the cell's first dump into the bank, which replaces the sum. For the drain's last dump, of cell ``4 * LAGS - 1``, which carries only the positions ``d-4`` to ``d-1``, at most 72 per part, the written sum must lie within that distance of the limit, with those positions unblanked. The locked testbench and its cases stay as they are: the largest lag sum of the sustained run is 46,048, so bit 20 stays zero there.
+
+``tests/gen_saturation.py`` builds each case from the model and writes a sum one past a limit (or exactly on it) halfway between two dumps of the target cell. ``tb/saturation_tb.sv`` makes the writes, checks that the array held the sum the model expects, fails if the design touches the cell within eight edges of a write, and compares all 24 bits of every status word. ``make saturation_rtl`` runs the cases on the RTL and ``make saturation_netlist`` on a routed netlist.
+
+=========================  ===========================================================================
+Case                       Check
+=========================  ===========================================================================
+sat_one_antenna            a saturation on one antenna sets that antenna's bit alone
+sat_real_positive          the positive limit of the real part
+sat_real_negative          the negative limit of the real part
+sat_imag_positive          the positive limit of the imaginary part
+sat_imag_negative          the negative limit of the imaginary part
+sat_exact_limit            a sum landing exactly on a limit is not counted
+sat_antenna_edges          the first and last cell of each antenna
+sat_drain                  a saturation in the drain's last dump, at the clear of the other bank
+sat_next_clear             an integration with a saturation, then integrations without
+sat_reset_mid              reset in mid-integration after a saturation
+sat_reset_apply            reset between a swap and the apply position
+sat_reset_detect           a one-edge reset on a detect cycle, bank 0
+sat_reset_detect_bank1     a one-edge reset on a detect cycle, bank 1
+sat_replaced               an estimates packet replaced before it starts
+sat_waiting                an estimates packet waiting behind a lag packet while the next swap comes
+=========================  ===========================================================================
 
 RTL freeze
 ----------
@@ -596,4 +638,4 @@ File                     Change in release 1.1
 
 Each gated register keeps its load condition, so its hold branch is reached only while its gate passes an edge with the condition clear, which no cycle with ``scan_en`` clear does. The sign-off's coverage check of the release 1.1 RTL gave 99.3% of lines (1,427 of 1,437) and 97.6% of branches (784 of 803), and eight of the branches missed are such hold branches.
 
-Release 1.2 leaves the RTL of release 1.1 unchanged, since its 1.25 GHz trial tied no change to a failing path (Speed grade 1.25 GHz). ``make rtl_release_check`` compares the RTL files and design.json with commit ef84b12.
+Release 1.2 leaves the RTL of release 1.1 unchanged, since its 1.25 GHz trial tied no change to a failing path (Speed grade 1.25 GHz). Release 1.3 keeps it too. Release 1.3.1 adds the saturation flag (commit 1fb057c), for the reason and with the tests given under Release 1.3.1: lag-sum saturation flag. ``make rtl_release_check`` compares the RTL files and design.json with that commit.
