@@ -580,7 +580,7 @@ Grade      Real carry into 31     Imaginary carry        Setup slack of the real
 1.25 GHz   ``_108275_/CON`` (inv) ``_106804_/CON`` (inv) 53.9 ps in the base
 =========  =====================  =====================  ===================================
 
-The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which needs one more inverter for the polarity of its taps. That is more than the 50 to 65 gates of the first estimate, because the antenna of a cell is decoded from ``hold_address[6:2]`` in 16 gates (with 12 lags each antenna starts at a multiple of four cells). Each port of a patch names the base pin or clock it joins, and three attributes steer the mapping: ``register`` pairs a flop with its RTL register for the proofs, ``group`` puts cells into one spare group and ``near`` puts a cell or group beside a base cell. The event leg (the two carry gates, the AO22 that forms the event and the event flop) shares the group beside the real carry, and the last gate into ``status_word[20]`` is one AO22 with an input on its group's high tie, beside that register. A first trial without them spread the event leg over three groups and missed setup at 1.25 GHz by 15.6 ps.
+The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which needs one more inverter for the polarity of its taps. That is more than the 50 to 65 gates of the first estimate, because the antenna of a cell is decoded from ``hold_address[6:2]`` in 17 gates (with 12 lags each antenna starts at a multiple of four cells). Each port of a patch names the base pin or clock it joins, and three attributes steer the mapping: ``register`` pairs a flop with its RTL register for the proofs, ``group`` puts cells into one spare group and ``near`` puts a cell or group beside a base cell. The event leg (the two carry gates, the AO22 that forms the event and the event flop) shares the group beside the real carry, and the last gate into ``status_word[20]`` is one AO22 with an input on its group's high tie, beside that register. A first trial without them spread the event leg over three groups and missed setup at 1.25 GHz by 15.6 ps.
 
 ``scripts/map_patch.py`` maps each patch cell onto the nearest free spare of its master. It takes the cells' places from the placed base and the nets and clock leaves from the routed one, so that the placed base in CI gives the same spares. A spare flop's clock pin joins the leaf of the nearest register of its clock. The mappings are kept as run records (``runs/patch_map.csv`` and ``runs/patch_map_1250.csv``), and ``make patch_map`` fails when a new mapping picks other spares.
 

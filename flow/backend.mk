@@ -109,6 +109,17 @@ $(BUILD_DIR)/final.odb: $(BASE_BUILD_DIR)/final.odb $(ECO_MAP) $(call stamp,flow
 	test -s $(BUILD_DIR)/final.v
 	cat $(BUILD_DIR)/reports/12_metal_eco.rpt
 
+# NETLIST OF THE CHANGE
+# The sign-off compares the routed netlist with the base's synthesized netlist and the
+# patch spliced in under the spares' names.
+ECO_SYNTH := $(BUILD_DIR)/synth_eco.v
+
+$(ECO_SYNTH): $(BASE_BUILD_DIR)/final.odb $(ECO_MAP) $(call stamp,scripts/splice_patch.py)
+	python3 scripts/splice_patch.py --base $(BASE_BUILD_DIR)/synth.v --patch $(ECO_PATCH) \
+	  --map $(ECO_MAP_DIR)/patch_map.csv --out $@
+
+route: $(ECO_SYNTH)
+
 # The used spares leave their ties, and the scan chains are those of the base.
 SPARE_USED = $(if $(filter $(BUILD_DIR)/final.def,$(SPARE_DEF)),$(ECO_MAP_DIR)/patch_map.csv)
 SPARE_CHAINS = $(BASE_BUILD_DIR)/scan_chains.txt

@@ -6,8 +6,11 @@ design = "design.json"
 [vars]
 build = "build/gonzales_fsc"
 
+# The netlist of the change is the base's synthesized netlist with the patch spliced in,
+# which make equiv_eco proves against the RTL. A fresh synthesis of the RTL laid out the
+# farrow filters' arithmetic anew, and the equivalence check left it undecided.
 [files]
-synth = "$build/synth.v"
+synth = "$build/synth_eco.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
