@@ -584,6 +584,8 @@ The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which
 
 ``scripts/map_patch.py`` maps each patch cell onto the nearest free spare of its master. It takes the cells' places from the placed base and the nets and clock leaves from the routed one, so that the placed base in CI gives the same spares. A spare flop's clock pin joins the leaf of the nearest register of its clock. The mappings are kept as run records (``runs/patch_map.csv`` and ``runs/patch_map_1250.csv``), and ``make patch_map`` fails when a new mapping picks other spares.
 
+The sign-off's equivalence check compares the routed netlist with the netlist of the change, which is the base's synthesized netlist with the patch spliced in under the spares' names (``scripts/splice_patch.py``, ``build/.../synth_eco.v``). A fresh synthesis of the new RTL laid out the farrow filters' arithmetic anew, and the check left 283 of their registers undecided against it. ``make equiv_eco`` proves the routed netlist itself against the RTL, with the used spare flops renamed after the registers that they hold.
+
 The ECO stage (``flow/12_metal_eco.tcl``) reads the base's routed database, connects the spares by odb, destroys the wires of every touched net (new nets, base nets that gain or lose a pin, tie nets that lose a pin), and routes them again by incremental global and detailed routing. It fails when any cell differs from the base in name, master, place, orientation or status. V1 and M2 to M7 change. The masks of M1 and V0 must equal those of the base: every new VIA12 lands inside an M1 pin of a cell, so it adds no M1 shape, and ``make check_mask`` compares the merged layers of the two GDS files. The sign-off's frozen check holds the base layers, pins, pin order and outline. It does not hold M1, because it counts each new VIA12 as a change of M1 (147 of them in the first trial), although the M1 mask is unchanged.
 
 Tests
