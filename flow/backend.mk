@@ -120,6 +120,19 @@ $(ECO_SYNTH): $(BASE_BUILD_DIR)/final.odb $(ECO_MAP) $(call stamp,scripts/splice
 
 route: $(ECO_SYNTH)
 
+# PATCH TIMING
+# Worst setup at SS and hold at FF through every patch cell, a session a corner.
+.PHONY: patch_timing
+patch_timing:
+	test -s $(BUILD_DIR)/final.spef
+	for corner in ss ff; do \
+	  CORNER=$$corner IN_DB=$(BUILD_DIR)/final.odb SPEF=$(BUILD_DIR)/final.spef MAP=$(ECO_MAP_DIR)/patch_map.csv \
+	    REPORT=$(BUILD_DIR)/reports/patch_timing_$$corner.txt \
+	    $(PNR) -log $(BUILD_DIR)/logs/patch_timing_$$corner.log scripts/patch_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/patch_timing_$$corner.log; exit 1; }; \
+	  tail -n +1 $(BUILD_DIR)/reports/patch_timing_$$corner.txt | grep "^worst"; \
+	done
+
 # The used spares leave their ties, and the scan chains are those of the base.
 SPARE_USED = $(if $(filter $(BUILD_DIR)/final.def,$(SPARE_DEF)),$(ECO_MAP_DIR)/patch_map.csv)
 SPARE_CHAINS = $(BASE_BUILD_DIR)/scan_chains.txt
