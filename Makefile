@@ -12,6 +12,17 @@ ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
+
+# LAYOUT SOURCE
+# Release 1.3.1 is a metal-only change of the routed base of release 1.3, so by default
+# final.odb is the base's final.odb with the grade's patch mapped onto its spares and
+# routed. LAYOUT=full builds it from the netlist through every stage. It is set here,
+# ahead of the recipes whose conditionals read it.
+LAYOUT := metal_eco
+LAYOUTS := metal_eco full
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT must be one of $(LAYOUTS))
+endif
 BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(BUILD_DIR)/synth.v

@@ -38,14 +38,7 @@ $(BUILD_DIR)/9_eco.odb: $(BUILD_DIR)/8_detail_route.odb $(call stamp,flow/9_eco.
 	$(call run_stage,9_eco,$<,$@)
 
 # LAYOUT SOURCE
-# Release 1.3.1 is a metal-only change of the routed base of release 1.3, so by
-# default final.odb is the base's final.odb with the grade's patch mapped onto its
-# spares and routed. LAYOUT=full builds it from the netlist through every stage.
-LAYOUT := metal_eco
-LAYOUTS := metal_eco full
-ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
-$(error LAYOUT must be one of $(LAYOUTS))
-endif
+# LAYOUT, set in the Makefile, chooses where final.odb comes from.
 
 ECO_PATCH := eco/saturation_$(GRADE).v
 ECO_MAP_DIR := $(BUILD_DIR)/patch
