@@ -39,3 +39,10 @@ spare_cells_second,synthesis at 889 ps (56213 cells),sign-off structure equiv ga
 spare_cells_1250_second,synthesis at 800 ps (57921 cells),9_eco (1.25 GHz; commit f7874cf; routed only),11.9,0.0,8.85,not read,0,not read,64855,spare_cells.rst,not measured
 signoff_release_1_3,synthesis at 889 ps (56213 cells),sign-off (PASS) and release run (1.125 GHz grade; spare cells; own SRAM clock buffers),25.6,0.0,8.2,not read,0,9763,62940,signoff_release_1_3.rst,50.45
 signoff_release_1_3_1250,synthesis at 800 ps (57921 cells),sign-off (PASS) and release run (1.25 GHz grade; spare cells; own SRAM clock buffers),15.4,0.0,8.7,not read,0,9938,64855,signoff_release_1_3.rst,55.76
+metal_eco_first_1250,release 1.3 base at 800 ps with the saturation patch (93 cells),12_metal_eco (first mapping; no group or near; 1.25 GHz),-15.6,,8.85,not read,0,not read,64855,metal_eco.rst,not measured
+metal_eco_first_1125,release 1.3 base at 889 ps with the saturation patch (92 cells),12_metal_eco (first mapping; no group or near; 1.125 GHz),0.05,0.0,8.49,not read,0,not read,62940,metal_eco.rst,not measured
+metal_eco_placed_only_1125,release 1.3 base at 889 ps with the saturation patch (92 cells),12_metal_eco (mapping on the placed base alone; spare flops on the clock root),-98.0,-106.4,-69.7,not read,0,not read,62940,metal_eco.rst,not measured
+metal_eco_1125,release 1.3 base at 889 ps with the saturation patch (92 cells),sign-off (1.125 GHz; frozen with M1 and equiv against a fresh synthesis failed; 28 other checks passed),25.6,0.0,8.3,not read,0,9763,62940,metal_eco.rst,50.48
+metal_eco_1250,release 1.3 base at 800 ps with the saturation patch (93 cells),sign-off frozen equiv slack electrical clocks drc (1.25 GHz),15.4,0.0,6.2,not read,0,not read,64855,metal_eco.rst,not measured
+signoff_release_1_3_1,release 1.3 base at 889 ps with the saturation patch (56305 cells in the netlist of the change),sign-off (PASS) and release run (1.125 GHz grade; metal-only change; commit 484c46b),25.6,0.0,8.3,not read,0,9763,62940,signoff_release_1_3_1.rst,50.48
+signoff_release_1_3_1_1250,release 1.3 base at 800 ps with the saturation patch (58014 cells in the netlist of the change),sign-off (PASS) and release run (1.25 GHz grade; metal-only change; commit 484c46b),15.4,0.0,6.2,not read,0,9938,64855,signoff_release_1_3_1.rst,55.79
