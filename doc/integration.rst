@@ -15,13 +15,13 @@ functional period                   889 ps                                  800 
 hand-off folder                     ``build/gonzales_fsc/handoff/``         ``build/gonzales_fsc_1250/handoff/``
 timing view libraries               ``gonzales_fsc_ss`` and so on           ``gonzales_fsc_1250_ss`` and so on
 functional constraints              ``gonzales_fsc_func.sdc``, 889 ps       ``gonzales_fsc_func.sdc``, 800 ps
-clock insertion delay, SS and FF    184.7 ps and 117.2 ps                   185.0 ps and 116.1 ps
+clock insertion delay, SS and FF    184.9 ps and 117.3 ps                   185.1 ps and 116.2 ps
 register arrival spread at SS       52.5 ps                                 54.5 ps
 block power at TT, workload run     50.5 mW                                 55.8 mW
 scan chains                         ``gonzales_fsc_scan_chains.txt``        ``gonzales_fsc_scan_chains.txt``
 ==================================  ======================================  ======================================
 
-The cell is ``gonzales_fsc`` in both grades, so LVS and the pins cannot tell the grades apart. The library names of the timing views and the period in the constraints can, and the chip's timing must read the views of the grade that it places. The scan chains are stitched by placement, so the two grades have different chains, and test patterns must be generated for the grade placed. ``make check_grade_pins`` compares the abstracts' pins and the pin order of the two grades' routed layouts, and found them identical in the release run of release 1.3 (commit 403cec2). The pin order and the pin shapes are also identical to those of release 1.2.
+The cell is ``gonzales_fsc`` in both grades, so LVS and the pins cannot tell the grades apart. The library names of the timing views and the period in the constraints can, and the chip's timing must read the views of the grade that it places. The scan chains are stitched by placement, so the two grades have different chains, and test patterns must be generated for the grade placed. ``make check_grade_pins`` compares the abstracts' pins and the pin order of the two grades' routed layouts, and found them identical in the release runs of release 1.3 (commit 403cec2) and release 1.3.1 (commit 484c46b). The pin order and the pin shapes are also identical to those of release 1.2.
 
 Views
 -----
@@ -48,21 +48,21 @@ File                               Content                                      
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 
-The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layouts of release 1.3 (commit 403cec2), every port figure agreed within 1.00 ps at SS and 0.74 ps at FF in the 1.125 GHz grade, and within 1.41 ps and 0.96 ps in the 1.25 GHz grade, in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional views' figures are:
+The views carry the block's OCV derates (0.95 early, 1.05 late) in every arc, the clock-to-output and clock tree arcs included. The top must therefore time the block's instance with no derate of its own. The clock insertion delay is inside the arcs, and the views were checked with a propagated clock at the block's clock pin only. ``make check_views`` times each view as one cell in a wrapper and compares the figures of every port with flat timing of the routed layout in the view's own mode, within 2.0 ps. On the layouts of release 1.3.1 (commit 484c46b), every port figure agreed within 1.00 ps at SS and 0.74 ps at FF in the 1.125 GHz grade, and within 1.41 ps and 0.96 ps in the 1.25 GHz grade, in both modes (runs/views.rst for the method, runs/views_shift.rst for the shift views). The functional views' figures of release 1.3.1 are below. None differs from release 1.3 by more than 0.2 ps.
 
 ================  ====================================  =========  =========  =========  =========
 Ports             Figure (ps)                           1.125 SS   1.125 FF   1.25 SS    1.25 FF
 ================  ====================================  =========  =========  =========  =========
-antenna inputs    latest input, before the edge         148.7      75.0       168.2      87.9
-antenna inputs    earliest input, after the edge        144.9      97.7       123.1      87.5
-``rst_n``         latest input, before the edge         -9.9       -9.2       -4.4       -4.3
-``rst_n``         earliest input, after the edge        128.1      92.0       126.1      86.2
-``scan_in``       latest input, before the edge         -24.6      -16.5      -4.5       -4.5
+antenna inputs    latest input, before the edge         148.7      74.9       168.1      87.9
+antenna inputs    earliest input, after the edge        144.9      97.7       123.2      87.5
+``rst_n``         latest input, before the edge         -9.9       -9.2       -4.5       -4.3
+``rst_n``         earliest input, after the edge        128.1      92.1       126.3      86.2
+``scan_in``       latest input, before the edge         -24.6      -16.6      -4.5       -4.5
 ``scan_in``       earliest input, after the edge        146.6      98.1       143.3      95.2
-stream outputs    clock to output, late                 424.9      230.9      417.7      226.6
-stream outputs    clock to output, early                296.7      170.4      287.4      164.4
-``scan_out``      clock to output, late                 374.6      206.1      371.1      200.2
-``scan_out``      clock to output, early                264.3      159.4      265.9      151.3
+stream outputs    clock to output, late                 424.9      231.0      417.7      226.6
+stream outputs    clock to output, early                296.8      170.4      287.4      164.4
+``scan_out``      clock to output, late                 374.8      206.2      371.2      200.3
+``scan_out``      clock to output, early                264.3      159.4      265.9      151.4
 ================  ====================================  =========  =========  =========  =========
 
 Times count from the clock edge at the clock port, with the constraints' port driver (BUFx4) on every input and 4 fF on every output, and include the 27 ps setup and 8 ps hold uncertainties. A negative latest input may arrive that long after the edge. Three antenna inputs (``tuser[1]`` of ``ant1`` to ``ant3``, which the block ignores) have no path and are left out.
@@ -79,25 +79,25 @@ functional, ``scan_en`` held at 0      ``gonzales_fsc_ss.lib``, ``_ff.lib``     
 scan shift and capture at 100 MHz      ``gonzales_fsc_shift_ss.lib``, ``_ff.lib``  no port, but capture is timed at the 10 ns shift clock, not at speed
 =====================================  ==========================================  ===================================================================
 
-The shift views time ``scan_en`` as data to all 11,557 scan enable pins, and the shift constraints give every port 4 ns of the 10 ns period. In this layout the figures of the other ports are the same in both modes within 0.01 ps, since the clock tree and the derates are the same. The scan ports read as in the functional views, and the scan enable as follows in the shift views of release 1.3:
+The shift views time ``scan_en`` as data to all 11,557 scan enable pins, and the shift constraints give every port 4 ns of the 10 ns period. In this layout the figures of the other ports are the same in both modes within 0.01 ps, since the clock tree and the derates are the same. The scan ports read as in the functional views, and the scan enable as follows in the shift views of release 1.3.1:
 
 ================  ====================================  =========  =========  =========  =========
 Ports             Figure (ps)                           1.125 SS   1.125 FF   1.25 SS    1.25 FF
 ================  ====================================  =========  =========  =========  =========
-``scan_en``       latest input, before the edge         914.1      551.9      1154.9     721.5
-``scan_en``       earliest input, after the edge        138.4      95.0       147.0      93.5
+``scan_en``       latest input, before the edge         914.2      551.7      1154.9     721.5
+``scan_en``       earliest input, after the edge        138.4      95.1       147.1      93.5
 ================  ====================================  =========  =========  =========  =========
 
-A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip must still meet the scan enable's earliest input of 138.4 ps (1.125 GHz) or 147.0 ps (1.25 GHz) after the edge at SS, which is a hold figure like any other.
+A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip must still meet the scan enable's earliest input of 138.4 ps (1.125 GHz) or 147.1 ps (1.25 GHz) after the edge at SS, which is a hold figure like any other.
 
 Outline and pins
 ----------------
 
 The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself.
 
-LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release run of release 1.3 (commit 403cec2) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
+LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release runs of release 1.3 (commit 403cec2) and release 1.3.1 (commit 484c46b) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
-The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage. For both grades of commit 403cec2, as for commits 4017200, ef84b12 and cd533c3, the file gives:
+The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage. For both grades of commits 484c46b and 403cec2, as for commits 4017200, ef84b12 and cd533c3, the file gives:
 
 - 76 pins on the west edge, y from 45 to 63 um: the four antenna streams, ``ant3`` southmost and ``ant0`` northmost,
 - 27 pins on the east edge below the notch, y up to 53 um: ``out_tvalid``, ``out_tdata``, ``out_tuser``,
@@ -107,12 +107,12 @@ The pin order file is written from the routed DEF by ``scripts/pin_order.py``. T
 Supplies
 --------
 
-VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop, with the supply fed at every M7 pin shape, was 0.51% (3.58 mV) on VDD and 0.51% on VSS in the 1.125 GHz grade, and 0.74% (5.18 mV) on VDD and 0.74% on VSS in the 1.25 GHz grade, in the sign-off runs of commit 403cec2. The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
+VDD and VSS are brought out as M7 straps, 0.544 um wide at a pitch of 10.8 um, which are the block's supply pins. The chip's M8 grid must cross every strap. The block's own static IR drop, with the supply fed at every M7 pin shape, was 0.51% (3.58 mV) in the 1.125 GHz grade and 0.74% (5.20 mV) in the 1.25 GHz grade, in the sign-off runs of release 1.3.1 (commit 484c46b), against 0.51% and 0.74% (5.18 mV) on each rail in release 1.3. The chip's grid adds its own drop, so the 3% per rail of the requirement must be shared between the two levels.
 
 Power
 -----
 
-The sign-off runs of release 1.3 (commit 403cec2) measured 50.5 mW (50.45) for the 1.125 GHz grade and 55.8 mW (55.76) for the 1.25 GHz grade at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking at 889 ps, and the same 17,800 cycles at 800 ps). Their goals are 51.0 mW and 56.7 mW, the same energy per combined sample. Of that, 22.1 mW and 23.6 mW are in the five SRAMs. Each SRAM is counted as its Liberty power plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis, which is the same in both grades. The Liberty power follows the clock, so the energy of an SRAM access is the same in both grades. The lag-sum SRAM's clock is gated with its enable.
+The sign-off runs of release 1.3.1 (commit 484c46b) measured 50.5 mW (50.48) for the 1.125 GHz grade and 55.8 mW (55.79) for the 1.25 GHz grade, 0.03 mW above release 1.3, at TT on the workload run of the testbench (15.8 us of sustained traffic with 10% blanking at 889 ps, and the same 17,800 cycles at 800 ps). Their goals are 51.0 mW and 56.7 mW, the same energy per combined sample. Of that, 22.1 mW and 23.6 mW are in the five SRAMs. Each SRAM is counted as its Liberty power plus the 1.5 mW that the specification fixes per SRAM for the power-grid analysis, which is the same in both grades. The Liberty power follows the clock, so the energy of an SRAM access is the same in both grades. The lag-sum SRAM's clock is gated with its enable.
 
 =============================================  ===================  ===================  ================
 SRAM                                           1.125 GHz (mW)       1.25 GHz (mW)        Analysis (mW)
@@ -129,7 +129,7 @@ The SRAM figures rest on the kit's typical-only SRAM model and are estimates. Th
 Clock, reset and test
 ---------------------
 
-``clk`` enters on the south edge. The tree's insertion delay, the mean clock arrival at the registers, is 184.7 ps at SS and 117.2 ps at FF in the 1.125 GHz grade and 185.0 ps and 116.1 ps in the 1.25 GHz grade (views clock reports of commit 403cec2), and the registers' arrivals spread over 52.5 ps and 54.5 ps at SS with OCV. A chip tree balanced for one grade moves the other grade's port budgets by under 1 ps at SS. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification. The timing views hold this delay in their arcs.
+``clk`` enters on the south edge. The tree's insertion delay, the mean clock arrival at the registers, is 184.9 ps at SS and 117.3 ps at FF in the 1.125 GHz grade and 185.1 ps and 116.2 ps in the 1.25 GHz grade (views clock reports of commit 484c46b, release 1.3.1), and the registers' arrivals spread over 52.6 ps and 54.5 ps at SS with OCV. A chip tree balanced for one grade moves the other grade's port budgets by under 1 ps at SS. The port budgets count from the mean clock arrival at the registers, so the chip's clock must arrive at the block's pin that much earlier than at the neighbours' registers to keep the budgets of the specification. The timing views hold this delay in their arcs.
 
 ``rst_n`` is synchronous and registered at the port, so it needs no synchronizer at the top, only the 490 ps input budget. The block is in reset from the third edge after ``rst_n`` falls until the third edge after it rises.
 
@@ -152,7 +152,7 @@ The 92 and 93 spare cells that the change uses are listed by grade in runs/patch
 Broadcast and enable trees
 --------------------------
 
-``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. The figures below are from the layouts of release 1.3 (commit 403cec2) with extracted parasitics, setup at SS and hold at FF in ps for each grade. The shift constraints time ``scan_en`` as data with a 4 ns budget:
+``make broadcast_report`` finds every broadcast and enable tree of the routed layout and gives its depth, its worst fanout and its worst slacks, setup at SS and hold at FF, in the mode that times it. The sources are registers, except that the scan enable starts at its port and the clock gate enables are traced back from the ENA pin of each ICG cell to the logic that makes the enable. In release 1.3.1 the scan enable's hold at FF is +13.0 ps and +13.5 ps (release build of commit 484c46b). The figures below are from the layouts of release 1.3 (commit 403cec2), whose trees release 1.3.1 keeps, with extracted parasitics, setup at SS and hold at FF in ps for each grade. The shift constraints time ``scan_en`` as data with a 4 ns budget:
 
 ============================================  ==========  ======  ======  =========  =======  =========  =======
 Tree                                          Mode        Sinks   Levels  1.125      1.125    1.25       1.25

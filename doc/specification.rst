@@ -525,7 +525,7 @@ M1 sets the line. The kit's cells draw their pins and inner wiring on M1, and th
 Release 1.3.1: lag-sum saturation flag
 --------------------------------------
 
-A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is to be made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). ``make base`` rebuilds each grade's routed layout of release 1.3 from a git archive of commit 403cec2 and checks it against the MD5 sum of the release record, which is where the change starts. The behaviour at the ports is given in the interface note (Status packets). The behaviour and its cases were reviewed before any RTL (doc/design_review.rst, rows F1 to F11), and the implementation below is the one built. Release 1.3 does not have the flag, and its bit 20 reads 0.
+A lag sum saturates without notice. At ``LAGS`` = 12 a position adds at most 18 to a sum, so a sum held at full-scale correlation reaches its 32-bit limit after about 1.2 x 10^8 positions, a tenth of a second at 1.125 GHz, while the integration length may be set up to 4.3 x 10^9 positions. The tracker then interpolates the peak on clipped sums. Release 1.3.1 reports it: bit 20 of word ``2+3a`` of the estimates packet becomes ``saturated`` for antenna ``a``. The change is made in metal alone on the base layers of release 1.3, with the spare cells (Spare cells and metal-only changes). ``make base`` rebuilds each grade's routed layout of release 1.3 from a git archive of commit 403cec2 and checks it against the MD5 sum of the release record, which is where the change starts. The behaviour at the ports is given in the interface note (Status packets). The behaviour and its cases were reviewed before any RTL (doc/design_review.rst, rows F1 to F11), and the implementation below is the one built. Release 1.3 does not have the flag, and its bit 20 reads 0.
 
 Behaviour
 ~~~~~~~~~
@@ -573,12 +573,12 @@ Two clears differ from the first plan. Bank 0 clears while ``started`` is low, f
 
 The change is drawn as a gate-level patch of spare cells for each grade, ``eco/saturation_1125.v`` and ``eco/saturation_1250.v``, written by ``eco/saturation_patch.py``. The clamp select is not a net of its own in either grade's routed netlist. Synthesis merged it into the output logic of the 32 bits, and random simulation of the netlist's cone found no net equal to it. The patch forms it from the carry into bit 31 of each part, which is one net in each grade, and the two signs: the operands of a clamped sum have like signs, and the sum is clamped exactly when the carry into bit 31 differs from that sign. The equivalence proofs of the routed netlists confirm the function.
 
-=========  =====================  =====================  ===================================
-Grade      Real carry into 31     Imaginary carry        Setup slack of the real carry (SS)
-=========  =====================  =====================  ===================================
-1.125 GHz  ``_106044_/CON``       ``_106011_/CON`` (inv) 66.2 ps in the base
-1.25 GHz   ``_108275_/CON`` (inv) ``_106804_/CON`` (inv) 53.9 ps in the base
-=========  =====================  =====================  ===================================
+=========  ============================  ============================  ===================================
+Grade      Real carry into 31            Imaginary carry               Setup slack of the real carry (SS)
+=========  ============================  ============================  ===================================
+1.125 GHz  ``_106044_/CON``              ``_106011_/CON``, inverse     66.2 ps in the base
+1.25 GHz   ``_108275_/CON``, inverse     ``_106804_/CON``, inverse     53.9 ps in the base
+=========  ============================  ============================  ===================================
 
 The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which needs one more inverter for the polarity of its taps. That is more than the 50 to 65 gates of the first estimate, because the antenna of a cell is decoded from ``hold_address[6:2]`` in 17 gates (with 12 lags each antenna starts at a multiple of four cells). Each port of a patch names the base pin or clock it joins, and three attributes steer the mapping: ``register`` pairs a flop with its RTL register for the proofs, ``group`` puts cells into one spare group and ``near`` puts a cell or group beside a base cell. The event leg (the two carry gates, the AO22 that forms the event and the event flop) shares the group beside the real carry, and the last gate into ``status_word[20]`` is one AO22 with an input on its group's high tie, beside that register. A first trial without them spread the event leg over three groups and missed setup at 1.25 GHz by 15.6 ps.
 
