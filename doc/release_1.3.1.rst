@@ -1,7 +1,7 @@
 Gonzales-FSC release 1.3.1
 ==========================
 
-Release 1.3.1 reports lag-sum saturation to software: bit 20 of word ``2+3a`` of each estimates packet is set when a lag sum of antenna ``a`` was clipped to 32 bits in the integration that the packet reports (interface note, Status packets). The change is made in metal alone on the base of release 1.3 in both speed grades. Every cell, filler, pin and supply strap stays where release 1.3 put it, the M1 and V0 masks are those of release 1.3, and only V1 and M2 to M7 are redrawn. Both grades are built from commit 484c46b, whose whole sign-off (``make -j 2 signoff`` in a clean checkout) and release runs (``signoff run --release`` of each grade) gave SIGNOFF PASS (runs/signoff_release_1_3_1.rst).
+Release 1.3.1 reports lag-sum saturation to software: bit 20 of word ``2+3a`` of each estimates packet is set when a lag sum of antenna ``a`` was clipped to 32 bits in the integration that the packet reports (interface note, Status packets). The change is made in metal alone on the base of release 1.3 in both speed grades. Every cell, filler, pin and supply strap stays where release 1.3 put it, the M1 and V0 masks are those of release 1.3, and only V1 and M2 to M7 are redrawn. Both grades are built from commit 484c46b, whose whole sign-off (``make -j 2 signoff`` in a clean checkout) and release runs (``signoff run --release`` of each grade) gave SIGNOFF PASS (runs/signoff_release_1_3_1.rst). Later commits add the records and documents, and change no RTL, patch, constraint or layout script.
 
 The change
 ----------
