@@ -13,27 +13,40 @@ $(error GRADE must be one of $(GRADES))
 endif
 GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
 
+# OUTLINES
+# OUTLINE chooses the block's outline: release is the L of releases 1.0 to 1.3.1, and
+# compact the 15% smaller L of release 1.4, laid out for the 1.125 GHz grade. The core
+# box of each stands in the OUTLINE section of flow/settings.tcl. The compact outline has
+# its own build folder and sign-off configuration.
+OUTLINES := release compact
+OUTLINE := release
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES))
+endif
+OUTLINE_SUFFIX := $(if $(filter release,$(OUTLINE)),,_$(OUTLINE))
+
 # LAYOUT SOURCE
 # Release 1.3.1 is a metal-only change of the routed base of release 1.3, so by default
-# final.odb is the base's final.odb with the grade's patch mapped onto its spares and
-# routed. LAYOUT=full builds it from the netlist through every stage. It is set here,
-# ahead of the recipes whose conditionals read it.
-LAYOUT := metal_eco
+# final.odb of the release outline is the base's final.odb with the grade's patch mapped
+# onto its spares and routed. LAYOUT=full builds it from the netlist through every stage,
+# as the compact outline always does. It is set here, ahead of the recipes whose
+# conditionals read it.
+LAYOUT := $(if $(filter release,$(OUTLINE)),metal_eco,full)
 LAYOUTS := metal_eco full
 ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT must be one of $(LAYOUTS))
 endif
-BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)
+BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST := $(BUILD_DIR)/synth.v
 SDC_FUNC := constraints/$(DESIGN)$(GRADE_SUFFIX)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml
 LAGS :=
 
 # The stage scripts find their files through NETLIST, SDC_FUNC, SDC_SHIFT and BUILD_DIR,
 # and each reads the checkpoint IN_DB and writes OUT_DB (see tools/tools.mk).
-export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE
+export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE OUTLINE
 
 include tools/tools.mk
 
@@ -114,7 +127,7 @@ bench:
 
 # Holds the placed layout and the flow's settings to the floorplan and scan plan.
 check_floorplan: $(PLACED).def
-	python3 scripts/check_floorplan.py --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
 
 # SPARE CELLS
 # Counts the spares of a placed or routed layout by kind and by unit, and holds them
@@ -122,7 +135,7 @@ check_floorplan: $(PLACED).def
 SPARE_DEF ?= $(if $(wildcard $(BUILD_DIR)/final.def),$(BUILD_DIR)/final.def,$(PLACED).def)
 SPARE_CHAINS := $(BUILD_DIR)/scan_chains.txt
 SPARE_USED :=
-SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX).png
+SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png
 
 .PHONY: check_spares spare_map
 
@@ -153,8 +166,9 @@ check_grade_pins:
 
 # CI runs the quick checks first, then for each grade synthesis of the RTL with its proof,
 # the placed base of release 1.3 and the mapping of the patch on its spares, which must
-# pick the spares of the run record. Routing the base and the change, and the sign-off
-# of the result, are left to make signoff.
+# pick the spares of the run record. Last, the compact outline is placed from its own
+# synthesis, held to its floorplan and spare plan, and given the early sign-off. Routing,
+# and the sign-off of the routed layouts, are left to make signoff.
 ci:
 	$(MAKE) bench
 	$(MAKE) unit
@@ -166,22 +180,27 @@ ci:
 	  $(MAKE) -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
 	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(DESIGN)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
 	done
+	$(MAKE) OUTLINE=compact synth place check_floorplan check_spares early
 
-# The whole sign-off: every result of each grade rebuilt from the sources, the sign-off
-# command, then the project's own checks of what the command does not measure. The
-# checks of the RTL alone run once, since both grades share it.
-# With make -j 2 the two grades run side by side, each at its own THREADS.
+# The whole sign-off: every result of each configuration rebuilt from the sources, the
+# sign-off command, then the project's own checks of what the command does not measure.
+# The configurations are the two grades of release 1.3.1 in the release outline and the
+# compact outline of release 1.4. The checks of the RTL alone run once, since all three
+# share it. With make -j 3 they run side by side, each at its own THREADS.
 GRADE_SIGNOFFS := $(addprefix signoff_,$(GRADES))
 
-.PHONY: $(GRADE_SIGNOFFS)
+.PHONY: $(GRADE_SIGNOFFS) signoff_compact
 
-signoff: $(GRADE_SIGNOFFS)
+signoff: $(GRADE_SIGNOFFS) signoff_compact
 	$(MAKE) check_grade_sdc check_grade_pins
 	$(MAKE) rtl_checks
 
 # The base source is unpacked once, before the grades run side by side.
 $(GRADE_SIGNOFFS): signoff_%: base_source
 	$(MAKE) GRADE=$* signoff_grade
+
+signoff_compact:
+	$(MAKE) GRADE=1125 OUTLINE=compact signoff_grade
 
 # A metal-only change keeps the placement of its base, whose own floorplan check runs
 # in the base's folder. Its routed netlist is also proved against the RTL here.
@@ -194,7 +213,7 @@ ifeq ($(LAYOUT),metal_eco)
 	$(MAKE) equiv_eco
 else
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained_netlist latency_netlist
+	$(MAKE) sustained_netlist latency_netlist saturation_netlist
 endif
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
@@ -247,12 +266,14 @@ check_base:
 	  || { echo "check_base: $(BASE_DEF) is not the routed layout of release 1.3"; exit 1; }
 
 # HAND-OFF
-# The views for chip integration, gathered in one folder a grade with the pin order and
-# the scan chains. The chains are stitched by placement, so each grade has its own.
+# The views for chip integration, gathered in one folder a configuration with the pin
+# order and the scan chains. The chains are stitched by placement, so each has its own.
+# Only the two grades share an outline and pins.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 handoff:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff_grade || exit 1; done
 	$(MAKE) check_grade_pins
+	$(MAKE) GRADE=1125 OUTLINE=compact handoff_grade
 
 handoff_grade: route
 	rm -rf $(HANDOFF_DIR)

@@ -30,6 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repaired.rpt
+write_guides $report_dir/7_route.guide
 global_connect
 
 # REPORTS

@@ -169,13 +169,26 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py
 	grep "^merge_gds:" $(BUILD_DIR)/logs/merge_gds.log
 
 # PICTURE
-# The README's picture, drawn from the routed DEF with the macros and pin edges over
-# dimmed routing.
+# The README's picture of each outline, drawn from the routed DEF with the macros and
+# pin edges over dimmed routing.
+PICTURE := doc/layout$(OUTLINE_SUFFIX).png
 .PHONY: picture
-picture: doc/layout.png
+picture: $(PICTURE)
 
-doc/layout.png: $(BUILD_DIR)/final.def $(call stamp,scripts/layout_picture.py)
+$(PICTURE): $(BUILD_DIR)/final.def $(call stamp,scripts/layout_picture.py)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $< --out $@ --width 1000
+
+# CONGESTION MAP
+# Route-guide usage over the tracks of each gcell after global routing, once with every
+# guide and once with the wires alone (guides over more than one gcell).
+CONGESTION_MAP := runs/congestion$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+.PHONY: congestion_map
+congestion_map: $(BUILD_DIR)/7_global_route.odb
+	test -s $(BUILD_DIR)/reports/7_route.guide
+	$(KLAYOUT_PYTHON) scripts/congestion_map.py --def $(PLACED).def --guides $(BUILD_DIR)/reports/7_route.guide \
+	  --out $(CONGESTION_MAP).png --report $(BUILD_DIR)/reports/congestion.txt --width 1000 --title "$(BUILD_DIR) at global route"
+	$(KLAYOUT_PYTHON) scripts/congestion_map.py --def $(PLACED).def --guides $(BUILD_DIR)/reports/7_route.guide \
+	  --out $(CONGESTION_MAP)_wires.png --report $(BUILD_DIR)/reports/congestion_wires.txt --width 1000 --wires-only --title "$(BUILD_DIR) at global route"
 
 # VIEWS
 # Each corner and mode is written in a session of its own. The functional slow

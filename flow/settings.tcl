@@ -131,14 +131,37 @@ proc set_wire_values {} {
   set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
 }
 
+# OUTLINE
+# One flow serves two outlines of the same block, and OUTLINE chooses one. Only the
+# core box differs: the notch, the SRAM row and its channels, the lag-sum SRAM, the pin
+# rows, the power grid, the spare groups and the regions all follow from it by query.
+# The width is an even number of sites and the height an even number of rows, so that
+# the notch edges fall on site and row edges; the aspect ratio is 1.6 in both.
+#   release  the L of releases 1.0 to 1.3.1: the core box that 53% utilization of
+#            release 1.0's netlist gave, kept fixed since so that the outline does not
+#            follow the netlist. Die 206.064 x 129.6 um, 26,706 um2.
+#   compact  the L of release 1.4, 85% of the release L's bounding box: 217 rows, the
+#            most whose die with its margins and 1.6 times the width stays within
+#            22,700 um2. Die 189.648 x 119.34 um, 22,632.6 um2.
+# The floorplan stage prints the utilization that the current netlist gives in it.
+set outline_table {
+  release {core_width 203.904 core_height 127.44}
+  compact {core_width 187.488 core_height 117.18}
+}
+env_default OUTLINE release
+if {![dict exists $outline_table $::env(OUTLINE)]} {
+  error "unknown OUTLINE $::env(OUTLINE), expected one of [dict keys $outline_table]"
+}
+set outline_name $::env(OUTLINE)
+set core_width [dict get $outline_table $outline_name core_width]
+set core_height [dict get $outline_table $outline_name core_height]
+# The compact outline's views are told apart by their library name too.
+if {$outline_name ne "release"} {
+  append grade_library _$outline_name
+}
+
 # FLOORPLAN
-# The outline is the specification's and the same for both grades: the core box that
-# 53% utilization of release 1.0's netlist gave at an aspect ratio of 1.6, kept fixed
-# since then so that the outline does not follow the netlist. The floorplan stage
-# prints the utilization that the current netlist gives in it.
 set site asap7sc7p5t
-set core_width 203.904             ;# 1,888 sites
-set core_height 127.44             ;# 236 rows
 set notch_share 0.5                ;# the notch is the northeast W/2 x H/2
 set die_margin 1.08                ;# core to die edge, four rows
 set macro_halo 1.08                ;# rows are cut this far from each SRAM

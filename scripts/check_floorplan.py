@@ -6,15 +6,15 @@ import re
 import sys
 
 # TARGETS
-# The core box is fixed for both speed grades: the one that 53% utilization of
-# release 1.0's netlist gave at an aspect ratio of 1.6.
-CORE_WIDTH = 203.904
-CORE_HEIGHT = 127.44
-# The synthesized netlist may fill the L to 58%: scan cells, taps and repair come on
-# top of it, and past 65% the clock tree and hold buffers no longer fit without
-# legalization moving cells far.
-UTILIZATION_MAX = 0.58
-PLACED_UTILIZATION_MAX = 0.65
+# Each outline has a fixed core box. The release L is the one that 53% utilization of
+# release 1.0's netlist gave at an aspect ratio of 1.6. There the synthesized netlist
+# may fill the L to 58% and the placed one to 65%. The compact L is 85% of the release
+# L's bounding box, so the same netlist starts at about 62.5%. Its bars follow the
+# compact trials, which placed, routed and closed at 70.6% placed.
+OUTLINE_PLANS = {
+    "release": {"core_width": 203.904, "core_height": 127.44, "utilization_max": 0.58, "placed_max": 0.65},
+    "compact": {"core_width": 187.488, "core_height": 117.18, "utilization_max": 0.64, "placed_max": 0.73},
+}
 ASPECT_RATIO = 1.6
 NOTCH_SHARE = 0.5
 DELAY_ROW_SHARE = 0.29
@@ -53,6 +53,7 @@ def plain(name):
 def read_settings(path):
     values = {}
     regions = {}
+    outlines = {}
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^set\s+(\w+)\s+(\S+)", line)
@@ -61,7 +62,11 @@ def read_settings(path):
             match = re.match(r"^set\s+region\((\w+)\)\s+\{([^}]*)\}", line)
             if match:
                 regions[match.group(1)] = [float(v) for v in match.group(2).split()]
+            match = re.match(r"^\s+(\w+)\s+\{core_width\s+(\S+)\s+core_height\s+(\S+)\}", line)
+            if match:
+                outlines[match.group(1)] = {"core_width": match.group(2), "core_height": match.group(3)}
     values["regions"] = regions
+    values["outlines"] = outlines
     return values
 
 
@@ -251,8 +256,13 @@ def outline(die, margin):
 
 
 # CHECKS
-def check_settings(settings):
-    expected = {"core_width": CORE_WIDTH, "core_height": CORE_HEIGHT, "notch_share": NOTCH_SHARE,
+def check_settings(settings, plan, outline_name):
+    outline_settings = settings["outlines"].get(outline_name)
+    if outline_settings is None:
+        fail("settings: the outline table has no %s outline" % outline_name)
+    else:
+        settings = dict(settings, **outline_settings)
+    expected = {"core_width": plan["core_width"], "core_height": plan["core_height"], "notch_share": NOTCH_SHARE,
                 "clock_pin_share": CLOCK_SHARE, "scan_chain_count": CHAIN_COUNT}
     for name, value in expected.items():
         if name not in settings:
@@ -269,14 +279,16 @@ def check_settings(settings):
             fail("settings: %s reach %s, above %s" % (name, layer, TOP_LAYER))
 
 
-def check_outline(shape, cell_area, macro_area, design, masters):
+def check_outline(shape, cell_area, macro_area, design, masters, plan):
     if shape is None:
         fail("outline: the die is not a rectangle with its northeast quarter notched out")
         return
     aspect = shape["width"] / shape["height"]
     note("core box %.3f x %.3f um, aspect %.3f" % (shape["width"], shape["height"], aspect))
-    if abs(shape["width"] - CORE_WIDTH) > 1e-3 or abs(shape["height"] - CORE_HEIGHT) > 1e-3:
-        fail("outline: core box %.3f x %.3f um, plan %.3f x %.3f" % (shape["width"], shape["height"], CORE_WIDTH, CORE_HEIGHT))
+    if abs(shape["width"] - plan["core_width"]) > 1e-3 or abs(shape["height"] - plan["core_height"]) > 1e-3:
+        fail("outline: core box %.3f x %.3f um, plan %.3f x %.3f"
+             % (shape["width"], shape["height"], plan["core_width"], plan["core_height"]))
+    note("die %.3f x %.3f um, bounding box %.1f um2" % (shape["die_w"], shape["die_h"], shape["die_w"] * shape["die_h"]))
     if abs(aspect - ASPECT_RATIO) > 0.01:
         fail("outline: aspect %.3f, plan %.1f" % (aspect, ASPECT_RATIO))
     for axis, size in (("notch_x", "width"), ("notch_y", "height")):
@@ -287,13 +299,13 @@ def check_outline(shape, cell_area, macro_area, design, masters):
     utilization = (cell_area + macro_area) / l_area
     note("L core %.1f um2, synthesized cells %.1f um2, SRAMs %.1f um2, utilization %.2f%%"
          % (l_area, cell_area, macro_area, 100 * utilization))
-    if utilization > UTILIZATION_MAX:
-        fail("utilization %.2f%% over the L is over %.0f%%" % (100 * utilization, 100 * UTILIZATION_MAX))
+    if utilization > plan["utilization_max"]:
+        fail("utilization %.2f%% over the L is over %.0f%%" % (100 * utilization, 100 * plan["utilization_max"]))
     placed = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                  for c in design["components"].values())
     note("placed utilization %.2f%% (cells, taps, scan, repair and SRAMs)" % (100 * placed / l_area))
-    if placed / l_area > PLACED_UTILIZATION_MAX:
-        fail("placed utilization %.2f%% is over %.0f%%" % (100 * placed / l_area, 100 * PLACED_UTILIZATION_MAX))
+    if placed / l_area > plan["placed_max"]:
+        fail("placed utilization %.2f%% is over %.0f%%" % (100 * placed / l_area, 100 * plan["placed_max"]))
     return l_area
 
 
@@ -535,6 +547,7 @@ def main():
     parser.add_argument("--netlist", default=os.environ.get("NETLIST", os.path.join(build, "synth.v")))
     parser.add_argument("--chains", default=os.path.join(build, "scan_chains.txt"))
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE", "release"), choices=sorted(OUTLINE_PLANS))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -553,10 +566,11 @@ def main():
         master = masters[component["master"]]
         if master["class"].startswith("BLOCK"):
             macro_area += master["size"][0] * master["size"][1]
-    print("check_floorplan: %s" % args.def_file)
-    check_settings(settings)
+    plan = OUTLINE_PLANS[args.outline]
+    print("check_floorplan: %s, %s outline" % (args.def_file, args.outline))
+    check_settings(settings, plan, args.outline)
     shape = outline(design["die"], float(settings.get("die_margin", "nan")))
-    check_outline(shape, cell_area, macro_area, design, masters)
+    check_outline(shape, cell_area, macro_area, design, masters, plan)
     if shape is not None:
         check_notch(shape, design, masters)
         check_pins(shape, design)
