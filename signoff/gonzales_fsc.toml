@@ -16,12 +16,14 @@ gds = "$build/final.gds"
 
 # METAL-ONLY CHANGE
 # Release 1.3.1 is wired on the spare cells of the routed release 1.3 layout, which
-# make base rebuilds from a git archive of that release. M1 is not listed: the check
-# counts each new VIA12 as a change of M1, though it lands inside a cell's M1 pin and
-# leaves the M1 mask as it was. make check_mask compares the M1 and V0 masks instead.
+# make base rebuilds from a git archive of that release. M1 belongs to the cells and
+# is frozen. The check counts each new VIA12 on a cell's M1 pin as a change of M1, and
+# its except matches the changed nets, not the cells, so M1 stands open in
+# signoff/pending and make check_mask compares the M1 and V0 masks with the base's.
 [frozen]
 start = "build/base_1_3/build/gonzales_fsc/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1"]
 
 # MODES
 [[mode]]
