@@ -45,7 +45,7 @@ worst setup at SS through the patch     +11.6 ps (``u_bit20``)                  
 worst hold at FF through the patch      +18.2 ps                   +7.3 ps
 ======================================  =========================  =========================
 
-The worst hold path through the patch runs from a pending flag through its inverter into the sending flag, whose gated clocks arrive about 20 ps apart at FF. The sign-off times every path on its own extraction. Its worst setup paths of both grades lie outside the patch, while its worst hold path of the 1.25 GHz grade is this pending-to-sending path, at +6.2 ps. The project's timing reads the path into ``status_word[20]`` of the 1.125 GHz grade at +11.6 ps, against the sign-off's worst of +25.6 ps elsewhere, and that gap between the two extractions is not explained.
+The worst hold path through the patch runs from a pending flag through its inverter into the sending flag, whose gated clocks arrive about 20 ps apart at FF. The sign-off times every path on its own extraction. Its worst setup paths of both grades lie outside the patch, while its worst hold path of the 1.25 GHz grade is this pending-to-sending path, at +6.2 ps. The project's timing reads the path into ``status_word[20]`` of the 1.125 GHz grade at +11.6 ps, against the sign-off's worst of +25.6 ps elsewhere. The sign-off's own slack on that path is +40.2 ps: the flow's extraction puts about 10% more capacitance on its nets (17.5 ps), and the router's timer takes two tied inputs of the path's OA332 gates as switching together (11.2 ps). The run record Metal-only change of release 1.3.1 (runs/metal_eco.rst, section Slack into ``status_word[20]``) gives the figures net by net.
 
 Frozen check
 ------------

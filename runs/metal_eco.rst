@@ -65,3 +65,62 @@ Own checks on the trial layouts
 - ``make patch_timing``, worst through a patch cell with the flow's extraction: setup at SS +11.6 ps (1.125 GHz, ``u_bit20`` on ``status_word[20]``) and +47.0 ps (1.25 GHz, ``u_carry_re``), hold at FF +18.2 ps and +7.3 ps (the inverter between a pending and a sending flop).
 
 Not checked in these trials: the 1.25 GHz grade's whole sign-off, which the release run made.
+
+Slack into ``status_word[20]``: the two extractions
+---------------------------------------------------
+
+``make patch_timing`` reads the path into ``status_word[20]`` of the 1.125 GHz grade at +11.6 ps, and the ECO stage has it as the block's worst setup path. The sign-off times the same path at +40.2 ps, well clear of its worst of +25.6 ps on a farrow filter path, so its setup report, which lists the five worst paths, does not show it. The sign-off's figure is the endpoint's row in its timing facts at SS in functional mode (``timing/func/SS/sta.tsv``)::
+
+    slack  max  setup  0  0.040249  u_status_generator.status_word[20]$_SDFF_PP0_/D  u_status_generator.estimates_index[2]$_SDFFE_PP0P_/QN
+
+The path starts at ``estimates_index[2]`` and passes 12 base gates and ``u_bit20`` (``spare_g05_mux2_0``), the only driver of the flop's D pin, so this row is the path of ``make patch_timing``. Every figure here is from the release run of commit 484c46b: its routed build of the 1.125 GHz grade and that build's sign-off folder.
+
+We timed the path in the session of ``make patch_timing`` (the router's timer, SS alone, four threads) on the build's ``final.odb``, once with the flow's ``final.spef`` and once with the sign-off's ``parasitics/SS.spef``. The constraints were ``constraints/gonzales_fsc_func.sdc`` of 484c46b in every session.
+
+==============================================  ===============  ===================
+Timer                                           Flow extraction  Sign-off extraction
+==============================================  ===============  ===================
+router, as ``make patch_timing``                +11.6 ps         +29.1 ps
+router, tied inputs timed one by one            +22.8 ps         +40.3 ps
+sign-off, ``timing/func/SS/sta.tsv``            not timed        +40.2 ps
+==============================================  ===============  ===================
+
+The gap of 28.7 ps has two causes. The flow's extraction puts more capacitance on every net of the path, which costs 17.5 ps, and the router's timer is slower on two gates whose inputs are tied, which costs 11.2 ps.
+
+Extraction
+~~~~~~~~~~
+
+The flow's SPEF is the router's own extraction, written by the views stage from the routed database. The sign-off extracts the same routed DEF with OpenROAD and the kit's rules file, with the same via resistances. Both timers count coupling as capacitance to ground, so only the total per net matters. The two files agree on resistance within about 2% and on the number of resistors per net within a few, but the router's extraction finds more capacitance on nearly every net. Over the 68,424 nets of both files it totals 42.6 pF against 38.4 pF (+11%), the median signal net above 0.5 fF carries 10% more, and it counts much more of it to ground (36.8 pF against 23.9 pF) and less as coupling (5.8 pF against 14.5 pF). No net of the path is missing from either file.
+
+On the path each net carries 3 to 25% more wire capacitance in the flow's file (the 0.03 fF stub ``_019419_`` aside), and each stage is 0.2 to 2.9 ps slower, 17.4 ps in all. The patch's own nets are no exception (``eco_word_bit20_flagged`` +10%, the rerouted ``_058329_`` +3%), so the new VIA12 and M1 access play no part. Wire capacitance and resistance are the SPEF totals of each net, and the stage delay is the cell's delay and the wire's to the next pin of the path, both from the router's timer as in ``make patch_timing``. Each pair reads flow extraction / sign-off extraction:
+
+==============================  ==========================  =============  ===========  ===============
+Stage                           Net                         Wire, fF       R, ohm       Delay, ps
+==============================  ==========================  =============  ===========  ===============
+``estimates_index[2]`` (QN)     ``_010976_``                3.61 / 3.23    1106 / 1123  149.2 / 146.3
+``_068835_`` (INVx1)            ``_018931_``                0.42 / 0.34    245 / 252    46.2 / 44.7
+``_069284_`` (OR2x4)            ``_019400_``                8.19 / 7.22    2716 / 2772  66.4 / 64.8
+``_069300_`` (OR2x2)            ``_019416_``                6.66 / 5.76    2134 / 2171  74.7 / 71.8
+``_069302_`` (AND4x1)           ``_019418_``                0.79 / 0.69    460 / 471    75.2 / 73.8
+``_069303_`` (INVx1)            ``_019419_``                0.03 / 0.01    73 / 73      9.0 / 8.8
+``_084921_`` (OR2x2)            ``_036405_``                4.42 / 3.99    1518 / 1547  43.6 / 42.8
+``_084922_`` (AO21x1)           ``_036406_``                3.35 / 2.87    1152 / 1175  58.3 / 56.4
+``_084957_`` (OA21x2)           ``_036441_``                2.83 / 2.60    768 / 782    54.8 / 53.8
+``_084961_`` (OA332x1)          ``_036445_``                0.10 / 0.09    104 / 106    56.3 / 55.9
+``_084962_`` (OA332x1)          ``_036446_``                0.47 / 0.40    159 / 161    52.3 / 51.7
+``_084963_`` (INVx1)            ``_036447_``                1.23 / 1.13    259 / 262    20.8 / 20.1
+``_103510_`` (AO21x1)           ``_058329_``                3.77 / 3.66    559 / 567    44.9 / 44.2
+``u_bit20`` (AO22x1)            ``eco_word_bit20_flagged``  1.26 / 1.14    307 / 312    37.6 / 36.8
+data path, launch to D                                                                  789.3 / 771.9
+==============================  ==========================  =============  ===========  ===============
+
+The clocks are not the cause. With the sign-off's extraction the launch clock reaches ``estimates_index[2]`` 1.6 ps later (208.2 ps against 206.5 ps) and the capture clock reaches ``status_word[20]`` 1.8 ps later (174.7 ps against 172.9 ps after the edge), so the slack gains 0.2 ps from them. Pessimism removal (6.7 ps) and the setup time (34.2 ps and 34.3 ps) hardly move, and both sessions apply the same uncertainty of 27 ps and derates of 0.95 and 1.05.
+
+Tied inputs
+~~~~~~~~~~~
+
+``_084961_`` and ``_084962_`` are OA332x1 cells whose B2 and B3 pins share one net, and the path enters at B2. The router's timer times inputs that carry one signal as switching together. With the flow's extraction this gives the two cells 56.2 ps and 52.1 ps, against 50.2 ps and 47.2 ps when each input is timed by itself. On the path this is 11.3 ps with the flow's extraction and 11.2 ps with the sign-off's. Timed that way and with the sign-off's extraction, the router's timer gives +40.3 ps, within 0.1 ps of the sign-off's own figure.
+
+The extraction alone accounts for the 5 ps that the trials above note between the flow's figures and the sign-off's. The sign-off's worst path, into ``g_lane[3].u_farrow_filter.g_part[0].v1[12]``, has no gate with tied inputs, and there the router's timer gives +20.2 ps with the flow's extraction and +25.5 ps with the sign-off's. The path into ``status_word[20]`` is therefore not the block's worst at sign-off, and ``make patch_timing`` and the ECO stage read it 28.7 ps below the sign-off.
+
+We ran the sessions of the first table, at SS in functional mode, and compared the two SPEF files net by net. No extraction was repeated, so we have not seen which part of the router's extraction adds the capacitance. Hold at FF and the 1.25 GHz grade were not compared. ``make patch_timing`` itself was not run again, and its report in the working build reads +11.6 ps, as the first session does.
