@@ -10,10 +10,10 @@ import sys
 # release 1.0's netlist gave at an aspect ratio of 1.6. There the synthesized netlist
 # may fill the L to 58% and the placed one to 65%. The compact L is 85% of the release
 # L's bounding box, so the same netlist starts at about 62.5%. Its bars follow the
-# compact trials, which placed, routed and closed at 70.6% placed.
+# first compact trial, which placed at 69.8% and routed and closed at 72.5%.
 OUTLINE_PLANS = {
     "release": {"core_width": 203.904, "core_height": 127.44, "utilization_max": 0.58, "placed_max": 0.65},
-    "compact": {"core_width": 187.488, "core_height": 117.18, "utilization_max": 0.64, "placed_max": 0.73},
+    "compact": {"core_width": 187.488, "core_height": 117.18, "utilization_max": 0.64, "placed_max": 0.72},
 }
 ASPECT_RATIO = 1.6
 NOTCH_SHARE = 0.5
