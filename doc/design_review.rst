@@ -418,3 +418,58 @@ The plan for the lag-sum saturation flag (specification, Release 1.3.1: lag-sum 
      - high
      - Fixed: the patch's ``group`` and ``near`` attributes keep the event leg in the group beside the real carry, and the last gate into bit 20 is one AO22 beside its register.
      - the ECO stage's timing and the sign-off's ``slack`` on both grades.
+
+Compact outline review
+----------------------
+
+The cases below were worked through the plan of section Compact outline of the specification before the layout was signed off, with the data of the first compact trial (build/gonzales_fsc_compact and its sign-off run) at hand, against the release 1.3 base and the 1.125 GHz trial of release 1.3.1 (build/signoff_trial_eco_1125) in the release L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CO1
+     - At 70.2% placed density in the correlator arm (59.3% in the release L) the lag cells' wiring could overflow global routing or leave the detailed router with violations. The plan puts the lag cells in the arm, but the placer puts 93% to 98% of each lag row's registers in the output end, as it did in the release L (80% to 98%). The arm holds the tracker, the configuration parser, the lag accumulator, the status generator and lane 0's Farrow filter and rotator.
+     - medium
+     - No change to the layout. Where the lag cells stand (output end, 67.5% against 55.4%) the guides' demand per track rose from 32% to 36% on M2 and from 37% to 42% on M3, the gcells at 90% or more of their tracks (all guides) from 20 to 38, and the wires-only map peaks at 75% (73%). In the arm those gcells rose from 185 to 248, with a wires-only peak of 87.5% in both. Over the block the demand rose by about 11%, less than the area ratio, since the wires are 7% shorter. Plan change: the region table and the list of hot places name the units where they stand.
+     - compact trial 1 global route: overflow (770 tracks on the first routes and none at the end, against 1,598 and none) and congestion map by region; its detailed route: no violations after six iterations, as in the release L; sign-off ``drc`` and ``routing`` of the compact configuration (no violations).
+   * - CO2
+     - The 76 antenna inputs share 12.3 um of the west edge (y = 45.23 to 57.52 um) at 0.164 um, 3.4 M4 tracks on average, and the strip above the delay SRAMs keeps 16.6 um (21.7 um in the release L, not the 22.7 um of the plan). Crowded pin access, or port registers pushed away from the edge, could break the 542 ps that the 320 ps input delay leaves.
+     - low
+     - None. The pins snap to 3 or 4 tracks apart and route without violations. The port registers of lanes 1 to 3 stand in the channel beside the first delay SRAM, down to a few um above the south edge, as in the release L. The worst input path at SS (``ant1_tuser[0]`` to ``g_lane[1].u_input_port.sample_q[0]``) keeps +221.9 ps (+216.0 ps in the release L), so it uses about 320 ps of the 542 ps, and hold at FF keeps +8.0 ps from ``ant0_tdata[12]`` (+10.4 ps). Plan change: the snapped pitch and 21.7 um.
+     - sign-off of the compact configuration: ``slack``, func SS input paths from ``ant*`` and func FF hold from ``ant*``; sign-off ``drc`` of the compact configuration (no violations).
+   * - CO3
+     - The channels between the delay SRAMs shrink from 6.43 to 5.24 um (3.08 um of rows between the halos), and each SRAM's 32 read-data pins face east into one of them. The window registers could be pushed away, so that the read into the window (stage 5 to 6) gains wire or its wires overflow the channel. The plan keeps the windows in the delay-buffer row.
+     - medium
+     - No timing change. The placer puts each window beside its tap selection, 41 to 69 um (median) from its SRAM's read pins, lane 0's in the arm and the others in the lanes (35 to 102 um in the release L). The read data leave the channels at once and cross the next SRAMs on M6, since M1 to M4 are blocked over the macros. Global routing's tightest area, 91% of what detailed routing can fill, lies there, over the west side of lane 3's SRAM at y = 4.6 to 6.8 um, and M6 over the read pins rose from 13% to 19% of its tracks. The read paths keep +513.4 to +525.2 ps at SS (+518.4 to +528.8 ps in the release L) and at least 186.8 ps of hold at FF. Plan change: the SRAM row's M6 is named as a hot place, and the windows are no longer placed in the delay-buffer row.
+     - compact trial 1 global route: tightest area and congestion map over the SRAM row; timing of the trial's routed database with its own extraction, paths from ``rd_out`` of each delay SRAM; sign-off of the compact configuration: ``slack``, func SS at the windows' ``slot_data`` registers (at least +403.7 ps).
+   * - CO4
+     - Nets between the arm (tracker, configuration, lag accumulator and the lag-sum SRAM's west-facing pins) and the strip (lanes and lag cells) turn round the notch's inner corner, which comes 8% nearer in each direction. The release L's tightest global-route area, 90%, lay at that corner.
+     - low
+     - None. In the routed trial 818 nets cross the foot of the arm (8.7 per um, 8.4 in the release L), 545 cross the notch's inner wall below it (9.3 per um, 9.8), and 56 wrap the corner (60). Within 10 um of the corner the wires-only map peaks at 86.7% (100% in the release L), and the tightest area has moved to the SRAM row (CO3).
+     - compact trial 1 global route: congestion map within 10 um of the notch corner; its detailed route: no violations; sign-off ``drc`` of the compact configuration (no violations).
+   * - CO5
+     - The same power over 85% of the area raises the current density by 1/0.85, on 17 VDD and 18 VSS M7 straps against 19 each. The plan expects the drop to stay near 0.51% because the squared distance to the feed falls by 0.85. The chip feeds every M7 strap, whose 10.8 um pitch is kept, so that distance does not change and the drop rises with the current density.
+     - low
+     - Plan change: the argument is replaced. The mean drop rose from 0.69 to 0.84 mV on VDD (0.69 to 0.81 mV on VSS), close to the ratio, while the worst drop, which local current peaks set, fell to 0.49% and 0.47% (0.51% in the release L), with the worst VDD drop at lane 0's delay SRAM. The release L gave 0.51% to 0.68% at 1.125 GHz over releases 1.0 to 1.3.1, so the worst drop is read from the sign-off, not scaled.
+     - sign-off ``ir`` of the compact configuration: worst and mean drop of VDD and VSS, within 3%.
+   * - CO6
+     - Shorter wires speed up the scan enable's branches and the chain hops, and the ECO stage repairs shift hold only to 6 ps. The plan does not mention shift hold.
+     - low
+     - None in the flow. Before the ECO stage one SE pin failed in shift, that of ``g_lane[2].u_delay_buffer.slot_data[108]``, a window register behind a slot gate placed at (78.3, 1.6) um beside the ``scan_en`` pin and fed straight from its port buffer: -16.5 ps at FF and -27.1 ps at SS (-21.2 and -28.8 ps at one SE pin of the release 1.3 base). Three hold buffers brought it to +7.2 ps. The sign-off gives +6.8 ps at FF on SE pins of lane 1's Farrow filter, with 16 SE pins under 10 ps (none in the release L), +8.8 ps on the chains' SI pins and +8.0 ps on the antenna inputs. Plan change: shift hold at FF is stated as repaired at the ECO stage and read at the SE pins.
+     - the ECO stage's shift hold at FF and SS before and after repair (logs/9_eco.log of each compact trial); sign-off of the compact configuration: ``slack``, shift FF hold.
+   * - CO7
+     - At 69.8% placed utilization a group could land far from its site, and a unit could lose groups within the 50 um reach. The plan says that the groups stand closer together and that every unit has at least as many groups in reach as before.
+     - low
+     - Every register is within the reach (none of 11,574 beyond, the farthest unit centre 22.7 um from a group against 24.4 um), and the groups landed no farther from their sites (mean 2.3 um, at most 29.3 um, against 2.6 and 28.7 um). The groups are placed by query, not scaled, and six units have fewer in reach: the lag correlator's dump and freeze control has 6 against 7, below the seven that section Count gives each control unit, lag row 3 has 4 against 7 and ``g_lane[1].u_delay_buffer`` 4 against 6. Six groups still hold 90 gates and 12 flops. Plan change: the trial's counts replace the claim.
+     - ``make check_spares`` on the compact placed and routed DEFs: reach and groups per unit (PASS on the trial); the group distances in reports/4_spare_cells.rpt.
+   * - CO8
+     - The plan's rule for a change before detailed routing, a hot spot above 90% of the wires' tracks, names neither map nor global routing's own figure, and they disagree on the first trial: the wires-only map peaks at 87.5%, the map of all guides at 150% with 434 gcells at 100% or more (131% and 162 in the release L), and global routing's tightest area at 91%. The maps model no blockages, power straps or pin access. Their hottest gcells lie in the lanes around the rotator and Farrow multipliers (532 gcells at 90% or more, against 140), a place that the plan does not list.
+     - medium
+     - Plan change. A trial must end global routing with no overflow and detailed routing with no violations, and global routing's tightest area and the wires-only map locate the spot for a change. The list of hot places gains the lanes' multipliers and the SRAM row's M6 (CO3), and the lag cells move from the arm to the output end (CO1).
+     - compact trial 1 global route: overflow and tightest area; ``make congestion_map``, both maps; its detailed route: violations.

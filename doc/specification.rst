@@ -641,3 +641,94 @@ File                     Change in release 1.1
 Each gated register keeps its load condition, so its hold branch is reached only while its gate passes an edge with the condition clear, which no cycle with ``scan_en`` clear does. The sign-off's coverage check of the release 1.1 RTL gave 99.3% of lines (1,427 of 1,437) and 97.6% of branches (784 of 803), and eight of the branches missed are such hold branches.
 
 Release 1.2 leaves the RTL of release 1.1 unchanged, since its 1.25 GHz trial tied no change to a failing path (Speed grade 1.25 GHz). Release 1.3 keeps it too. Release 1.3.1 adds the saturation flag (commit 1fb057c), for the reason and with the tests given under Release 1.3.1: lag-sum saturation flag. ``make rtl_release_check`` compares the RTL files and design.json with that commit.
+
+Compact outline
+---------------
+
+Release 1.4 lays out the same 1.125 GHz block in a smaller L for the chip's next floorplan. The RTL (commit 1fb057c), the clock, the modes, the port delays, the memories, the pin edges and pin order, scan shift at 100 MHz and the latency of 20 cycles are those of release 1.3.1. Only the outline changes, so the block is a fresh implementation from the RTL with spare cells of its own. ``OUTLINE=compact`` selects it in the flow, and ``signoff/gonzales_fsc_compact.toml`` signs it off against the limits of the 1.125 GHz grade, with the die at most 22,700 um2 and the latency at most 20.
+
+Outline
+~~~~~~~
+
+The L keeps the aspect ratio of 1.6 and the northeast-quarter notch. Its bounding box may be 85% of the release L's 26,706 um2, about 190.0 x 119.5 um before snapping. The core height must be an even number of rows (0.54 um) and the width an even number of sites (0.108 um), so that the notch edges land on row and site edges, and the die adds four rows (1.08 um) on every side. With 436 rows the box is 190.512 x 119.88 um (22,838 um2), over the limit, so the core has 434.
+
+==========================  ====================  ====================
+Figure                      Release L             Compact L
+==========================  ====================  ====================
+core box                    203.904 x 127.44 um   187.488 x 117.18 um
+rows x sites                472 x 3,776           434 x 3,472
+die                         206.064 x 129.6 um    189.648 x 119.34 um
+bounding box                26,706 um2            22,632.6 um2
+core of the L (0.75 W H)    19,489.1 um2          16,477.4 um2
+notch (core)                101.952 x 63.72 um    93.744 x 58.59 um
+==========================  ====================  ====================
+
+Area budget
+~~~~~~~~~~~
+
+The budget counts the netlist of the RTL of commit 1fb057c in the first compact trial (run record Compact outline trials, runs/compact_trial.rst). The routed standard cells of the release 1.3 base, for comparison, take 9,863.0 um2.
+
+====================================================  ===========  ============  ===========
+Area (um2)                                            Synthesized  Placed        Routed
+====================================================  ===========  ============  ===========
+logic, with scan flops from placement on              8,197.6      9,077.2       9,085.1
+repair and hold buffers                               0            142.7         478.6
+clock tree buffers                                    0            0.5           98.2
+spare and tie cells (36 groups, 684 cells)            0            84.0          84.0
+tap cells                                             0            87.8          87.8
+standard cells in all                                 8,197.6      9,392.2       9,833.6
+SRAMs                                                 2,106.7      2,106.7       2,106.7
+====================================================  ===========  ============  ===========
+
+- Over the compact L the synthesized netlist fills 62.5%, against 52.8% in the release L. The placed netlist with its taps, scan cells, spares and SRAMs fills 69.8%, and the routed one 72.5%.
+- The SRAM halos of 1.08 um take up to 586 um2 more (114 um2 at each delay SRAM, 132 um2 at the lag-sum SRAM), less where a halo meets the core edge.
+- The channels between the delay SRAMs shrink from 6.43 to 5.24 um, which leaves 3.08 um of rows between the halos.
+
+The regions keep their shares of the box. The placer places freely, so each region holds what the placement put there, in both outlines. Their placed densities, counted over each region less its SRAMs by ``make check_floorplan``, are those of the release 1.3 base and of the first compact trial:
+
+================  ===============  ===============  ==========================================================
+Region            Release L        Compact L        Holds
+================  ===============  ===============  ==========================================================
+correlator arm    59.3%            70.2%            tracker, configuration parser, lag accumulator, status generator, lane 0's Farrow filter, rotator and window
+delay-buffer row  66.9%            74.1%            input ports, part of the delay generators, a third of the configuration parser
+lanes             55.5%            67.8%            Farrow filters, rotators and windows of lanes 1 to 3, combiner, requantizer, output stage
+output end        55.4%            67.5%            lag cells (the correlator array)
+================  ===============  ===============  ==========================================================
+
+Macro places
+~~~~~~~~~~~~
+
+The SRAMs stand where the release floorplan puts them, by the same rules scaled by query. The four delay SRAMs fill 0.29 W along the south edge, flipped so that their pins face east, at x = 1.080, 14.678, 28.276 and 41.874 um and y = 1.104 um. The lag-sum SRAM sits 2 um west of the notch's inner corner and 2 um above the strip, at (76.086, 61.584) um, pins to the west. Each SRAM is 42 um tall, so the strip keeps 16.6 um of rows above the delay SRAMs (21.7 um in the release L).
+
+Pins
+~~~~
+
+The pins keep their edges and order and are placed by the same script. The 76 antenna inputs lie on the west edge on M4 between the delay SRAMs' halo and the notch line, from y = 45.23 to 57.52 um, an average pitch of 0.164 um, or 3.4 M4 tracks of 0.048 um (0.232 um and 4.8 tracks in the release L). Snapped to the tracks, they stand 3 or 4 tracks apart. The 27 outputs lie on the east edge on M4 from 12.78 to 47.96 um at a pitch of 1.35 um. ``clk`` stays at 0.42 W on the south edge (x = 79.84 um) with ``rst_n``, ``scan_en`` and the scan ports beside it.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers and pitches: M1 and M2 followpins, M5 and M6 straps at 5.4 um, and M7 straps at 10.8 um that are the block's supply pins. The compact L has 17 VDD and 18 VSS straps on M7 against 19 of each, and draws the same power over 85% of the area. The chip feeds every M7 strap and the pitches are kept, so the distance to a feed does not change, and the mean drop rises with the current density, by about 1/0.85. The worst drop is set by local current peaks and is read from the sign-off. The first trial gave 0.49% on VDD and 0.47% on VSS (0.51% in the release L), with a mean drop of 0.84 mV against 0.69 mV, well within 3%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in release 1.3. The SRAMs' clock pins are taken off the clock while the tree is built, and each delay SRAM then gets a buffer of its own on a leaf of its own, driven from the tree net above the leaf that clocks most of its registers. The lag-sum SRAM stays behind its clock gate. Each SRAM's clock pin must arrive within 12 ps of its own registers' mean arrival at SS. In the first trial the mean register arrival at SS was 191.6 ps in the sign-off, against 190.9 ps in the release L, and each delay SRAM's clock pin came within 7.6 ps of its own registers.
+
+Shift hold at FF is first timed at the ECO stage, which repairs it to 6 ps. In the first trial one SE pin, of a window register beside the ``scan_en`` pin, started at -16.5 ps, and the sign-off gave +6.8 ps at the scan enable's SE pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The block keeps 36 groups of 19 cells (684 cells with the ties, about 1.1% of the placed cells) and the reach of 50 um. The groups are placed by query from the placement, so the count within reach changes unit by unit. In the first trial every register lay within the reach, the farthest unit centre 22.7 um from a group, and each unit had at least three groups in reach. The lag correlator's dump and freeze control had six (seven in the release L), which still hold 90 gates and 12 flops. The groups stood on average 2.3 um from their sites and at most 29.3 um, and ``reports/4_spare_cells.rpt`` gives the distance of each. ``make check_spares`` holds every unit within the reach.
+
+Congestion
+~~~~~~~~~~
+
+Routing demand per track rises by less than the area ratio, since the wires shrink too. In the first trial global-route usage rose from 18.5% to 20.5% and routed wire fell from 275 mm to 253 mm. Demand is expected to be highest in three places:
+
+- Over the delay SRAMs on M6, where the read data of lanes 0 to 2 cross to their windows. The first trial's tightest global-route area (91%) lay over lane 3's SRAM.
+- In the lanes around the rotator and Farrow multipliers, and at the lag cells at the east end of the strip.
+- At the notch corner, where the arm's wiring turns into the strip. The release L's tightest global-route area lies there.
+
+The plan keeps the placer's routability mode, the global-route adjustment of 0.25 on M2 to M7 and the uniform density. A trial must end global routing with no overflow and detailed routing with no violations. If it does not, the tightest area that global routing reports and the wires-only congestion map (``make congestion_map``) locate the spot for a change before any further detailed routing: wider delay-SRAM channels, the lag-sum SRAM moved along the notch, or a placement blockage. A blockage in a channel mouth does not relieve wires that cross over the SRAMs.
