@@ -725,7 +725,7 @@ The block keeps 36 groups of 19 cells (684 cells with the ties, about 1.1% of th
 Congestion
 ~~~~~~~~~~
 
-Routing demand per track rises by less than the area ratio, since the wires shrink too. In the first trial global-route usage rose from 18.5% to 20.5% and routed wire fell from 275 mm to 253 mm. Demand is expected to be highest in three places:
+Routing demand per track rises by less than the area ratio, since the wires shrink too. In the first trial global-route usage rose from 18.5% to 20.5% and the sign-off's wire length fell from 277 mm to 253 mm. Demand is expected to be highest in three places:
 
 - Over the delay SRAMs on M6, where the read data of lanes 0 to 2 cross to their windows. The first trial's tightest global-route area (91%) lay over lane 3's SRAM.
 - In the lanes around the rotator and Farrow multipliers, and at the lag cells at the east end of the strip.
