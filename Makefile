@@ -160,9 +160,14 @@ check_grade_sdc:
 	python3 scripts/grade_sdc.py --period $(GRADE_PERIOD_1250) --out $(GRADE_SDC) --check
 
 # Both grades take the same place in the chip: their abstracts' pins and the pin
-# order of their routed layouts must be identical.
+# order of their routed layouts must be identical. The compact outline keeps the
+# edges and the order of the pins, at other places.
 check_grade_pins:
 	python3 scripts/check_grade_pins.py $(foreach grade,$(GRADES),build/$(DESIGN)$(if $(filter 1125,$(grade)),,_$(grade)))
+
+.PHONY: check_outline_pins
+check_outline_pins:
+	python3 scripts/check_grade_pins.py --order-only build/$(DESIGN) build/$(DESIGN)_compact
 
 # CI runs the quick checks first, then for each grade synthesis of the RTL with its proof,
 # the placed base of release 1.3 and the mapping of the patch on its spares, which must
@@ -192,7 +197,7 @@ GRADE_SIGNOFFS := $(addprefix signoff_,$(GRADES))
 .PHONY: $(GRADE_SIGNOFFS) signoff_compact
 
 signoff: $(GRADE_SIGNOFFS) signoff_compact
-	$(MAKE) check_grade_sdc check_grade_pins
+	$(MAKE) check_grade_sdc check_grade_pins check_outline_pins
 	$(MAKE) rtl_checks
 
 # The base source is unpacked once, before the grades run side by side.
@@ -274,6 +279,7 @@ handoff:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff_grade || exit 1; done
 	$(MAKE) check_grade_pins
 	$(MAKE) GRADE=1125 OUTLINE=compact handoff_grade
+	$(MAKE) check_outline_pins
 
 handoff_grade: route
 	rm -rf $(HANDOFF_DIR)

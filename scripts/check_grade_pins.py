@@ -7,6 +7,12 @@ order (final.def: edge, order, layer and position) must equal those of the first
 grade given. Exits 1 on any difference or on a file that can't be read.
 
     python3 scripts/check_grade_pins.py BUILD_DIR BUILD_DIR [...]
+
+With --order-only, for layouts of different outlines, only the pin order is
+compared: each pin's edge, place in the order, direction and layer, and each
+abstract pin's name, direction and use.
+
+    python3 scripts/check_grade_pins.py --order-only BUILD_DIR BUILD_DIR
 """
 import os
 import re
@@ -59,12 +65,18 @@ def def_order(path):
 
 def main():
     builds = sys.argv[1:]
+    order_only = "--order-only" in builds
+    builds = [build for build in builds if build != "--order-only"]
     if len(builds) < 2:
         fail("give two build folders or more")
     reference = None
     for build in builds:
         size, pins = lef_pins(os.path.join(build, "views", DESIGN + ".lef"))
         order = def_order(os.path.join(build, "final.def"))
+        if order_only:
+            size = None
+            pins = {name: pin[:2] for name, pin in pins.items()}
+            order = [entry[:4] for entry in order]
         print("check_grade_pins: %s has %d abstract pins, %d pins in the DEF, size %s"
               % (build, len(pins), len(order), " x ".join(size) if size else "unknown"))
         if reference is None:
@@ -86,7 +98,10 @@ def main():
             for line in differences[:20]:
                 print("check_grade_pins: %s: %s" % (build, line))
             fail("%s differs from %s in %d items" % (build, first, len(differences)))
-    print("check_grade_pins: the pins of %s are identical" % ", ".join(builds))
+    if order_only:
+        print("check_grade_pins: the pin order of %s is identical" % ", ".join(builds))
+    else:
+        print("check_grade_pins: the pins of %s are identical" % ", ".join(builds))
 
 
 if __name__ == "__main__":
