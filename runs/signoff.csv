@@ -29,3 +29,18 @@ gonzales_fsc_1250,setup_slack_ns,0.01535
 gonzales_fsc_1250,synth_cells,58014
 gonzales_fsc_1250,timed_endpoints,58175
 gonzales_fsc_1250,wire_length_um,276197
+gonzales_fsc_compact,bench_cycles,17800
+gonzales_fsc_compact,bench_latency_cycles,20
+gonzales_fsc_compact,bench_samples_per_cycle,1
+gonzales_fsc_compact,cell_area_um2,9745.8
+gonzales_fsc_compact,core_area_um2,21969.8
+gonzales_fsc_compact,die_area_um2,22632.6
+gonzales_fsc_compact,excepted_endpoints,0
+gonzales_fsc_compact,exceptions,1
+gonzales_fsc_compact,hold_slack_ns,0.006785
+gonzales_fsc_compact,period_ns,0.889
+gonzales_fsc_compact,power_mw,50.421
+gonzales_fsc_compact,setup_slack_ns,0.016902
+gonzales_fsc_compact,synth_cells,56449
+gonzales_fsc_compact,timed_endpoints,58226
+gonzales_fsc_compact,wire_length_um,253170
