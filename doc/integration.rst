@@ -26,7 +26,7 @@ The cell is ``gonzales_fsc`` in both grades, so LVS and the pins cannot tell the
 Views
 -----
 
-``make handoff`` rebuilds the layout of both grades from the sources and gathers each grade's views in its own folder. The files have the same names in both folders:
+``make handoff`` rebuilds the layout of both grades and of the compact L from the sources and gathers each configuration's views in its own folder. The files have the same names in every folder:
 
 =================================  =============================================  ==============================================================
 File                               Content                                        Built from
@@ -93,7 +93,7 @@ A chip that shifts at 100 MHz has over 9 ns of margin on each of these. The chip
 Outline and pins
 ----------------
 
-The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself.
+The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself. The compact L of release 1.4 is given under Compact outline (release 1.4) below.
 
 LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release runs of release 1.3 (commit 403cec2) and release 1.3.1 (commit 484c46b) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
@@ -148,6 +148,56 @@ Release 1.3.1 is made in metal alone on the base of release 1.3. Both grades kee
 Software reads bit 20 of word ``2+3a`` of each estimates packet as ``saturated``: at least one of antenna ``a``'s lag sums was clipped to 32 bits during the integration that the packet's header numbers, so its delay and phase estimates were interpolated on clipped sums. The usual remedy is a shorter integration length or a lower gain. Release 1.3 and earlier send the bit as 0. The lag readout does not change (interface note, Status packets).
 
 The 92 and 93 spare cells that the change uses are listed by grade in runs/patch_map.csv and runs/patch_map_1250.csv. Their 17 flops are outside the scan chains, so test patterns of release 1.3 still shift through every chain. They do not test the new logic, whose registers are not scanned (doc/release_1.3.1.rst, Limitations).
+
+Compact outline (release 1.4)
+-----------------------------
+
+Release 1.4 is the 1.125 GHz block in a smaller L, for a chip whose floorplan gives the block 85% of the area. It is a third configuration beside the two grades of release 1.3.1, not a change to them: a chip places either the release L (either grade) or the compact L. The compact block is a fresh layout of the same RTL, the RTL of release 1.3.1 with the saturation flag in bit 20, so software sees no difference.
+
+==================================  ======================================  ======================================
+Item                                Release L, 1.125 GHz (release 1.3.1)    Compact L (release 1.4)
+==================================  ======================================  ======================================
+die                                 206.064 x 129.6 um                      189.648 x 119.34 um
+notch (northeast, left free)        x above 104.112, y above 65.88 um       x above 95.904, y above 60.75 um
+bounding box                        26,706 um2                              22,632.6 um2
+antenna inputs, west edge, M4       y from 45.23 to 62.65 um                y from 45.23 to 57.52 um
+outputs, east edge, M4              y from 13.84 to 52.04 um                y from 12.78 to 47.96 um
+``clk`` on the south edge, M5       x = 86.70 um                            x = 79.84 um
+scan ports on the south edge, M5    eight pairs at (i + 0.5) W / 8          the same rule over the smaller W
+M7 supply straps                    19 VDD, 19 VSS at 10.8 um               17 VDD, 18 VSS at 10.8 um
+hand-off folder                     ``build/gonzales_fsc/handoff/``         ``build/gonzales_fsc_compact/handoff/``
+timing view libraries               ``gonzales_fsc_ss`` and so on           ``gonzales_fsc_compact_ss`` and so on
+clock insertion delay, SS and FF    184.9 ps and 117.3 ps                   181.3 ps and 114.6 ps
+register arrival spread at SS       52.6 ps                                 52.3 ps
+block power at TT, workload run     50.48 mW                                50.42 mW
+static IR drop, worst rail          0.51%                                   0.49%
+scan chains                         8 of 1,433 or 1,434 flops               8 of 1,435 or 1,436 flops
+==================================  ======================================  ======================================
+
+The compact L shares with release 1.3.1 the cell name ``gonzales_fsc``, the ports, the pin edges and the pin order (every pin on the same edge in the same order, on the same layer, checked by ``make check_outline_pins``), the port budgets (320 ps in, 490 ps on ``rst_n``, 445 ps out), the functional and shift constraints, the latency of 20 cycles, the scan shift at 100 MHz on eight chains, the supply straps' layer, width and pitch, and the interface. It does not share the pin positions, the outline, the abstract, the timing views, the scan chains (stitched by placement), the spare cells' places or the masks. A chip that moves from the release L to the compact L must take the compact folder's GDS, LEF, Liberty, netlist, SPEF, constraints, pin order and scan chains together, generate its test patterns again, and time the block from its own views. The cell name is the same in both outlines, so LVS and the pins cannot tell them apart, and the library names of the timing views and the abstract's size can.
+
+The compact L's timing views, from the release build of commit 9e3f647, give at the ports (the same conditions as the table under Views):
+
+================  ====================================  ===========  ===========
+Ports             Figure (ps)                           compact SS   compact FF
+================  ====================================  ===========  ===========
+antenna inputs    latest input, before the edge         137.9        67.7
+antenna inputs    earliest input, after the edge        144.8        98.5
+``rst_n``         latest input, before the edge         -33.3        -18.1
+``rst_n``         earliest input, after the edge        148.6        97.4
+``scan_in``       latest input, before the edge         -21.2        -14.1
+``scan_in``       earliest input, after the edge        148.3        97.4
+stream outputs    clock to output, late                 421.3        226.0
+stream outputs    clock to output, early                315.6        175.5
+``scan_out``      clock to output, late                 374.9        207.7
+``scan_out``      clock to output, early                286.9        165.5
+``scan_en``       in shift, latest input before edge    754.0        462.7
+``scan_en``       in shift, earliest input after edge   162.7        100.9
+================  ====================================  ===========  ===========
+
+``make check_views`` found every port figure of the compact views within 1.52 ps of flat timing in both modes. The outputs leave about 4 ps earlier and the antenna inputs need about 11 ps less setup than in the release L, since the wires to the pins are shorter. The scan enable's earliest input of 162.7 ps after the edge at SS is the hold figure that a chip must meet in shift.
+
+The compact abstract is drawn as that of the release L: the SIZE is the bounding box, the obstructions cover the L on M1 to M7 and the implant layers, the notch is free on every layer and M8 and M9 carry no obstruction. ``make check_abstract`` found so in the release run of release 1.4.
 
 Broadcast and enable trees
 --------------------------

@@ -99,7 +99,7 @@ Known limitations
 -----------------
 
 - The new logic is not scan-tested (Test coverage above).
-- The sign-off's frozen check does not hold M1, since it counts each new VIA12 as an M1 change. The project's ``make check_mask`` compares the M1 and V0 masks instead.
+- The sign-off's frozen check does not hold M1, since it counts each new VIA12 as an M1 change. The project's ``make check_mask`` compares the M1 and V0 masks instead. From release 1.4 the check names M1 again and stands open on it, with a 'tool:' row in signoff/pending (doc/release_1.4.rst).
 - The sign-off's equivalence check compares the routed netlist with the base's synthesized netlist and the patch spliced in, not with a fresh synthesis of the RTL, which it left undecided in the farrow filters. ``make equiv_eco`` proves the routed netlist against the RTL itself.
 - The antenna decode of the patch relies on ``LAGS`` = 12, where each antenna starts at a multiple of four cells. The RTL is written for any ``LAGS``, but a base with another ``LAGS`` would need another patch.
 - The saturation cases reach a limit by writing into the testbench's SRAM model, not by integrating for 10^8 positions.
