@@ -53,7 +53,7 @@ The frozen check of release 1.3.1 now names M1. Its four other items passed with
     gonzales_fsc        cells added 0, removed 0, resized 0, moved 0; nets rerouted 147
     gonzales_fsc_1250   cells added 0, removed 0, resized 0, moved 0; nets rerouted 152
 
-Before the rows were written, two trials of ``except`` on the 1.125 GHz layout showed what it can name. Listing the 92 used spares by instance name matched no change ("92 frozen.except names that match no change"), and a pattern over net names (``_*_``) took 22 changes out of the count. The check's ``except`` therefore names the changed nets, not the cells whose M1 pins take the vias, and the issue is a limit of the check. ``make check_mask`` found the merged M1 (19/0) and V0 (18/0) layers of both grades equal to the base's GDS.
+Before the rows were written, two trials of ``except`` on the 1.125 GHz layout showed what it can name. Listing the 92 used spares by instance name matched no change ("92 frozen.except names that match no change"), and a pattern over net names (``_*_``) took 22 changes out of the count. The check's ``except`` therefore names the changed nets, not the cells whose M1 pins take the vias, and the failure is a limit of the check. ``make check_mask`` found the merged M1 (19/0) and V0 (18/0) layers of both grades equal to the base's GDS.
 
 The goals::
 
