@@ -3,7 +3,7 @@ Gonzales-FSC release 1.4
 
 Release 1.4 is the 1.125 GHz block of release 1.3.1 in an L 15% smaller, for the chip's next floorplan. The die is 189.648 x 119.34 um (22,632.6 um2) against 206.064 x 129.6 um (26,706 um2), with the same aspect ratio of 1.6 and the same northeast-quarter notch. The RTL (commit 1fb057c, with the saturation flag of release 1.3.1), the clock, the modes, the port budgets, the memories, the pin edges and order, scan shift at 100 MHz and the latency of 20 cycles are unchanged. It is a fresh implementation from the RTL, with its own spare cells, built by the same flow with ``OUTLINE=compact`` and signed off by ``signoff/gonzales_fsc_compact.toml``. The figures below are from the release runs of commit 9e3f647 (runs/signoff_release_1_4.rst).
 
-Release 1.3.1 of both grades stays built and signed off beside it. Its frozen check now names M1 again, which the sign-off cannot judge for a metal-only change (Known limitations), so both grades of release 1.3.1 stand at SIGNOFF OPEN on that one item in the sign-off and at SIGNOFF FAIL on it alone in the release runs, which allow nothing open, with the project's mask comparison in its place.
+Release 1.3.1 of both grades stays built and signed off beside it. Its frozen check now names M1 again, which the sign-off's check counts as changed by every new VIA12 (Known limitations), so both grades of release 1.3.1 stand at SIGNOFF OPEN on that one item in the sign-off and at SIGNOFF FAIL on it alone in the release runs, which allow nothing open, with the project's mask comparison in its place.
 
 The change
 ----------
@@ -54,7 +54,7 @@ No second floorplan was tried. The review of the plan (design review, Compact ou
 Figures
 -------
 
-Release 1.3.1 is the release 1.3.1 of both grades as it stands beside release 1.4, signed off again at commit 9e3f647 on the same layouts.
+The release L column is the 1.125 GHz grade of release 1.3.1, signed off again at commit 9e3f647 on the same layout.
 
 =====================================  ======================  ======================
 Figure                                 Compact L, 1.125 GHz    Release L, 1.125 GHz
