@@ -732,3 +732,117 @@ Routing demand per track rises by less than the area ratio, since the wires shri
 - At the notch corner, where the arm's wiring turns into the strip. The release L's tightest global-route area lies there.
 
 The plan keeps the placer's routability mode, the global-route adjustment of 0.25 on M2 to M7 and the uniform density. A trial must end global routing with no overflow and detailed routing with no violations. If it does not, the tightest area that global routing reports and the wires-only congestion map (``make congestion_map``) locate the spot for a change before any further detailed routing: wider delay-SRAM channels, the lag-sum SRAM moved along the notch, or a placement blockage. A blockage in a channel mouth does not relieve wires that cross over the SRAMs.
+
+Long-baseline derivative
+------------------------
+
+The long-baseline derivative is the 1.125 GHz block with a delay buffer of 1,024 samples per antenna, so the programmed delay reaches 1,000 samples instead of 500. Each antenna's buffer is one ``fakeram_256x64`` holding four samples a word, in place of one ``fakeram7_256x32`` holding two. The clock, the ports and their budgets, the modes, the release L (206.064 x 129.6 um), the pin edges and order, the DELAY register's format and the latency of 20 cycles are those of release 1.3.1's 1.125 GHz grade, so the derivative drops into the same place in the chip. Only the delay clamp and the delay buffer change.
+
+One RTL serves both. The top ``gonzales_fsc`` takes the parameter ``DELAY_DEPTH``, the buffer's size in samples, which is 512 by default (the release) and 1024 in the derivative. The derivative's top ``gonzales_fsc_deep`` is a wrapper with the same ports that sets ``DELAY_DEPTH = 1024``, and its design description (``designs/gonzales_fsc_deep.json``) names it. The model takes the same parameter (``Block(depth=1024)``). At the default the release's lanes keep their instance names (``g_lane[0..3]``), so the release netlists do not change, and the derivative's lanes are ``g_deep_lane[0..3]``. ``DERIVATIVE=deep`` selects the derivative in the flow, and ``signoff/gonzales_fsc_deep.toml`` signs it off against its own limits, which add the delay reach of at least 1,000 samples.
+
+==================  =====================================  =====================================
+Item                Release                                Long-baseline derivative
+==================  =====================================  =====================================
+delay SRAM          ``fakeram7_256x32``, 8.36 x 42 um      ``fakeram_256x64``, 16.72 x 42 um
+samples a word      2                                      4
+samples held        512                                    1,024
+delay ``D``         0 to 500                               0 to 1,000
+SRAM schedule       write and read in alternate cycles     one write in four cycles, reads only when needed
+window              four 32-bit slots, 10-bit tags         four 64-bit slots, 10-bit tags
+SRAM clock          every cycle                            gated, only in cycles with an access
+==================  =====================================  =====================================
+
+Delay clamp
+~~~~~~~~~~~
+
+The delay generator is the release's with the bound of 500 samples replaced by 1,000 and ``D`` one bit wider, so the load path takes bits [25:0] of the DELAY value and ``D`` is bits [25:16] of both sums, against [24:0] and [24:16] in the release. A committed DELAY register sets ``P = min(delay, 1000 * 2^16) << 16``, which fits the 44-bit ``P`` (1000 x 2^32 is below 2^43). Every position then uses ``t16 = clamp((P >>> 16) + xd, 0, 1000 * 2^16)``, so the tracker's correction is added to the prediction before the clamp, and a correction that carries the sum past 1,000 samples gives ``D = 1000`` with ``f = 0``. The correction ``xd`` keeps its 26 bits (up to 512 samples either way).
+
+Write schedule
+~~~~~~~~~~~~~~
+
+Word ``w`` holds ``x[4w+k]`` in bits ``[16k+15:16k]`` for ``k = 0`` to 3, each sample as ``{I, Q}``, at SRAM address ``w mod 256``. Samples ``x[4w]`` to ``x[4w+2]`` wait in three 16-bit assembly registers, each loaded once in four cycles. The write register is loaded with the whole word at edge ``E0+4w+4``, in the cycle after ``x[4w+3]`` reached the port register, and holds it for four cycles. The SRAM writes it at edge ``E0+4w+5``.
+
+The SRAM port serves one access per cycle. Its cycles come in frames of four positions: in one the port writes, and the other three are free for reads. The write register, the assembly registers and the window are loaded only in the cycles that change them, and the SRAM sits behind the clock gate of its ``sram_256x64`` wrapper, which passes an edge only in a cycle with a write or a read.
+
+Window and fill schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window has four slots of 64 bits. Slot ``c mod 4`` holds word ``c`` with the tag ``c mod 1024`` and a valid bit, which reset clears. The stages of the release stay: the delay of position ``q`` is known at stage 3, a fill is chosen for it at stage 4, and its taps are selected at stage 8.
+
+In the cycle in which position ``q`` is at stage 3, with ``m = q - D_q``, three candidate words are considered in this order:
+
+1. ``floor((m - 1) / 4)``, the word of the oldest tap,
+2. ``floor((m + 2) / 4)``, the word of the newest tap,
+3. that word plus one, fetched ahead for the positions that follow.
+
+A candidate ``c`` is **held** if its slot holds the tag ``c mod 1024`` and is valid, or if ``c`` was chosen in one of the two cycles before, whose fills have not landed yet. A candidate is **available** if ``0 <= c <= B`` with ``B = floor((q + 1) / 4)``, and either ``c = B`` or ``q mod 4`` is not 0. The first candidate that is available and not held is chosen, and at most one word is chosen per position. Word ``B`` is the one in the write register during the fill, so it is taken from there and the SRAM stays idle (the bypass). An older word is read from the SRAM at edge ``E0+q+5``. In cycles with ``q mod 4 = 0`` the port writes word ``q/4``, so only the bypass can fill. Either way the fill lands at edge ``E0+q+6``, with its tag and valid bit. If no candidate qualifies, nothing is fetched.
+
+Position ``q`` sees the window as it stands after edge ``E0+q+7``, which holds every fill chosen up to position ``q+1``. Its four taps ``s = m-1, m, m+1, m+2`` come from at most two words. A tap is good when ``s >= 0`` (taken since reset), slot ``floor(s/4) mod 4`` holds the tag ``floor(s/4) mod 1024`` and is valid, and the sample is not the blank marker. A position with any tap not good is blanked, as in the release. A word older than ``B - 255`` would already be overwritten, but with ``D <= 1000`` the oldest candidate is at most 251 words behind ``B``. The clamp is what protects the reads: from ``D = 1021`` on, a step up could read an overwritten word under a good tag.
+
+The position count has 12 bits, so word numbers and tags run modulo 1,024, and ``c <= B`` is tested on the difference modulo 1,024. Reset clears the slots' valid bits, the two fills in flight and the SRAM enable, so no word chosen before reset lands after it. In reset and before word 0 is written the SRAM has no access. After reset a constant delay blanks exactly positions 0 to ``D``, where the release blanks up to ``D + 3``.
+
+Reads catch up
+~~~~~~~~~~~~~~
+
+The release reads one word per two positions, exactly what a constant delay uses, so after a step down the skipped words are never read and a few outputs are blanked. Here a constant delay uses one word in four positions, and three cycles in four can read. After a step the words of the new taps are fetched in the following cycles, oldest first, one per position, and a write cycle can hold an SRAM read back by one position. A word whose slot an in-flight fill is about to overwrite still counts as held, so a position that needs it right after that fill lands is blanked, and the next position fetches it again. The fill chosen for the first position at the new delay can also evict a word that the last position at the old delay needs, so a step blanks at most the positions from one before it to two after it.
+
+The table gives the positions blanked by a single step of ``k`` samples from a constant delay ``D`` of 100 to 103, by ``p mod 4`` of the first position ``p`` that uses the new delay, counted from ``p - 8`` on (``python3 model/step_blanking.py --depth 1024``). Steps of up to six samples either way blank nothing.
+
++--------------+-----------------------+-----------------------+-----------------------+-----------------------+
+| Step ``k``   | ``D`` = 100           | ``D`` = 101           | ``D`` = 102           | ``D`` = 103           |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| ``p mod 4``  | 0   | 1   | 2   | 3   | 0   | 1   | 2   | 3   | 0   | 1   | 2   | 3   | 0   | 1   | 2   | 3   |
++==============+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+=====+
+| -8           | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 1   | 1   | 0   | 0   | 0   | 0   | 0   | 0   | 0   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| -7 to +6     | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| +7           | 0   | 0   | 0   | 1   | 1   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 0   | 1   | 0   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| +8           | 1   | 0   | 0   | 2   | 2   | 1   | 0   | 0   | 0   | 0   | 1   | 0   | 0   | 0   | 2   | 1   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| -100         | 1   | 0   | 0   | 1   | 0   | 1   | 0   | 0   | 0   | 1   | 1   | 0   | 0   | 0   | 1   | 2   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| -17          | 0   | 1   | 1   | 2   | 1   | 1   | 1   | 2   | 1   | 1   | 1   | 2   | 1   | 1   | 1   | 1   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| +17          | 1   | 1   | 1   | 2   | 1   | 1   | 1   | 1   | 0   | 1   | 1   | 2   | 1   | 1   | 1   | 2   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| +600         | 1   | 0   | 0   | 1   | 1   | 0   | 0   | 1   | 1   | 0   | 0   | 0   | 0   | 0   | 0   | 1   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+| +900         | 1   | 1   | 0   | 1   | 1   | 1   | 1   | 1   | 1   | 1   | 1   | 2   | 1   | 1   | 1   | 2   |
++--------------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----+
+
+The same script steps across word boundaries at small and large delays. Every step between 0 and 1, 3 and 4, 4 and 5, 7 and 8, 8 and 9, 12 and 13, 996 and 1,000, and 999 and 1,000, in either direction, blanks nothing. A step from 0 to 9 blanks one position when ``p mod 4 = 3``, from 0 to 17 one position, and from 17 to 0 one or two.
+
+Small delays
+~~~~~~~~~~~~
+
+At ``D = 0`` the newest tap of position ``q`` is ``x[q+2]``, and its word ``floor((q+2)/4)`` is complete only after ``x[4 floor((q+2)/4) + 3]`` arrives, up to three positions later. The SRAM could return that word three edges after the write register holds it, too late for stage 8. The bypass serves it instead. For position ``q = 4w - 2`` at ``D = 0``:
+
+==================  ===================================================
+Edge                Event
+==================  ===================================================
+``E0+4w+3``         ``x[4w+3]`` in the port register
+``E0+4w+4``         word ``w`` in the write register
+``E0+4w+5``         fill of word ``w`` from the write register (chosen at position ``4w-1``), SRAM write
+``E0+4w+6``         taps of position ``4w-2`` selected, stage 8
+==================  ===================================================
+
+So the latency stays 20 cycles with no slack at ``D = 0``. For ``D`` up to 8 the newest word is first chosen while it is still in the write register, and from ``D = 9`` on it is read from the SRAM, one position in four.
+
+SRAM activity and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a constant delay each word is written once and, for ``D`` of 9 or more, read once, so the SRAM has an access in half of its cycles, and in a quarter of them for ``D`` up to 8. The release's ``fakeram7_256x32`` is enabled in every cycle. The kit's Liberty model charges the ``fakeram_256x64`` the same clock-pin energy per edge as the ``fakeram7_256x32``, so gating the idle cycles saves that share of the delay SRAMs' clock power. The model's fill schedule gives the four delay SRAMs an access in 43.6% of the cycles of the workload case (25.0% on ``ant0``, whose delay stays near one sample, and 49.6% to 49.8% on the others) and in 47.8% of the sustained run's. A ``fakeram_256x64`` clocked in every cycle draws 3.05 mW on its clock pin at TT (the lag-sum SRAM in the power check of release 1.0), so the gates are expected to save about 4 x 3.05 x 0.564 = 6.9 mW on the workload run. This is an estimate from the typical-only SRAM model.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the regions and the pins are the release L's. The four 16.72 um wide delay SRAMs stand in a row along the south edge from the west corner, flipped so that their pins face east, with channels of the release's width between them, so the row takes about 0.45 W instead of 0.29 W. The antenna inputs stay on the west edge above the row, each lane's write register and window stand at its SRAM's pin edge, and the 64-bit read data and the bypass from the write register both enter the window there. The lanes region starts east of the row. The lag-sum SRAM keeps its place at the inside corner.
+
+Budgets
+~~~~~~~
+
+The derivative adds 1,405 um2 of SRAM (4 x 351.1 um2) to the release's 2,106.7 um2, which brings the synthesized cells and SRAMs to about 60% of the L, between the release L (52.8%) and the compact L (62.5%). The buffer's logic changes little in size: the window doubles to 256 bits per lane but is gated, the write register holds 64 bits loaded once in four cycles, and the fill choice adds three tag comparisons and a priority per lane. The power goal is that of the release, at most 51.0 mW at TT on the workload run, and the SRAM clock gating is expected to pay for the wider window. Spare cells follow the release's rules, about 1% of the placed cells in groups of 19 within 50 um of every unit.
+
+The cases of the design review's section Long-baseline derivative review work the plan through small delays, word boundaries, the clamp and reset.
