@@ -1,11 +1,14 @@
 from model.config import COMMIT_OFFSET, CONTROL, DELAY, PHASE, Parser, Registers
 from model.correlator import Correlator, LagSums, requantize
-from model.lane import Lane, clamp, input_sample
+from model.lane import DEPTHS, Lane, clamp, input_sample
 from model.status import Readout, StatusGenerator, estimates_packet
 from model.tracker import measure, update
 
 LATENCY = 20
 LOOKAHEAD = 3                                   # position p is formed once x[p+3] is in
+# In the derivative the fill chosen for position q+1 may be the word of x[q+5], taken from
+# the write register, so position q is formed once x[q+5] is in.
+DEEP_LOOKAHEAD = 5
 APPLY_DELAY = 1024
 ABORT_WAIT = 8192
 
@@ -27,15 +30,24 @@ class Block:
     ``blank_count``     blanked output slots seen at the port
     ``tap_blanked``     per antenna, the positions blanked by the tap check
     ``epoch``           number of resets seen, also stored in each record
+    ``depth``           delay buffer size in samples: 512 (the release) or 1024 (the
+                        long-baseline derivative, with the delay clamp at 1,000 samples
+                        and the quad-word buffer)
+
+    ``sram_activity()`` gives, per antenna over all resets, the delay SRAM's accesses and
+    the positions modelled (depth 1024 only).
 
     ``inject(position, cell, re, im)`` writes a lag sum of the integrating bank
     at a position, as a test does in the SRAM, keeping a part given as None.
     ``injections`` lists the writes made.
     """
 
-    def __init__(self, lags=16, trace=None):
+    def __init__(self, lags=16, trace=None, depth=512):
         if lags % 2 or not 12 <= lags <= 24:
             raise ValueError("LAGS must be even, 12 to 24")
+        if depth not in DEPTHS:
+            raise ValueError("the delay depth must be one of %s" % (DEPTHS,))
+        self.depth = depth
         self.lags = lags
         self.half = lags // 2
         self.sweep = 16 * lags
@@ -53,13 +65,19 @@ class Block:
         self.blank_count = 0
         self.tap_blanked = [[] for _ in range(4)]
         self.injections = []
+        self.sram_totals = [dict(positions=0, writes=0, reads=0, bypasses=0, idle=0) for _ in range(4)]
+        self.lanes = []
         self.clear()
 
     # RESET
 
     def clear(self):
         self.next_position = 0
-        self.lanes = [Lane() for _ in range(4)]
+        if self.depth != 512:
+            for totals, lane in zip(self.sram_totals, self.lanes):
+                for key in totals:
+                    totals[key] += getattr(lane.buffer, key)
+        self.lanes = [Lane(self.depth) for _ in range(4)]
         self.parser = Parser()
         self.registers = Registers()
         self.commits = {}
@@ -118,8 +136,11 @@ class Block:
         if packet is not None:
             self.commits[position + COMMIT_OFFSET] = packet
 
-        if position % 2 == 1 and position >= LOOKAHEAD:
-            self.pair(position - LOOKAHEAD)
+        if self.depth == 512:
+            if position % 2 == 1 and position >= LOOKAHEAD:
+                self.pair(position - LOOKAHEAD)
+        elif position >= DEEP_LOOKAHEAD:
+            self.quad_position(position - DEEP_LOOKAHEAD)
 
         if position >= LATENCY - 1:
             self.out = self.outputs.pop(position - LATENCY + 1)
@@ -187,6 +208,29 @@ class Block:
             lane.buffer.read_pair(p, next_delay[antenna][0])
         self.position_step(p)
         self.position_step(p + 1)
+
+    def quad_position(self, q):
+        """Derivative: choose the fills up to position q+1, then form position q."""
+        for n in (q, q + 1):
+            if n not in self.generated:
+                self.generate(n)
+        for antenna, lane in enumerate(self.lanes):
+            buffer = lane.buffer
+            while buffer.next_choice <= q + 1:
+                n = buffer.next_choice
+                buffer.choose(n, self.generated[n][antenna][0])
+        self.position_step(q)
+
+    def sram_activity(self):
+        """Per antenna over all resets: positions, writes, reads, bypasses, idle and accesses."""
+        if self.depth == 512:
+            raise ValueError("the release's delay SRAM is enabled in every cycle")
+        result = []
+        for totals, lane in zip(self.sram_totals, self.lanes):
+            row = {key: value + getattr(lane.buffer, key) for key, value in totals.items()}
+            row["accesses"] = row["writes"] + row["reads"]
+            result.append(row)
+        return result
 
     def position_step(self, n):
         generated = self.generated.pop(n)

@@ -5,6 +5,12 @@ MARKER = (-128, 0)
 MASK32 = (1 << 32) - 1
 MAX_T16 = 500 << 16
 
+# DELAY DEPTH
+# The buffer's size in samples per antenna selects the delay clamp and the buffer:
+# 512 is the release, 1024 the long-baseline derivative.
+DEPTHS = (512, 1024)
+REACH = {512: 500, 1024: 1000}
+
 
 def clamp(value, low, high):
     return low if value < low else high if value > high else value
@@ -57,7 +63,8 @@ def rotate(y_i, y_q, phi):
 class DelayGenerator:
     """Prediction plus tracker correction, giving D, f and phi per position."""
 
-    def __init__(self):
+    def __init__(self, max_t16=MAX_T16):
+        self.max_t16 = max_t16
         self.P = 0
         self.rate = 0
         self.F = 0
@@ -69,8 +76,9 @@ class DelayGenerator:
 
     def load_delay(self, delay, rate):
         # P is 44 bits wide and cannot hold every 32-bit register value shifted
-        # by 16, so the delay is clamped to 500 samples before it is loaded.
-        self.P = min(delay, MAX_T16) << 16
+        # by 16, so the delay is clamped to the reach (500 or 1,000 samples)
+        # before it is loaded.
+        self.P = min(delay, self.max_t16) << 16
         self.rate = rate
         self.xd = 0
         self.vd = 0
@@ -83,7 +91,7 @@ class DelayGenerator:
 
     def advance(self):
         """Return (D, f, phi, t10) for this position, then update P and F."""
-        t16 = clamp((self.P >> 16) + self.xd, 0, MAX_T16)
+        t16 = clamp((self.P >> 16) + self.xd, 0, self.max_t16)
         t10 = (t16 + 32) >> 6
         delay = (t10 + 1023) >> 10
         fraction = delay * 1024 - t10
@@ -138,12 +146,148 @@ class DelayBuffer:
         return values
 
 
+class QuadBuffer:
+    """Quad-word sample store of the long-baseline derivative, cycle by cycle in position time.
+
+    Word ``w`` holds ``x[4w]`` to ``x[4w+3]``. The SRAM writes word ``w`` in the cycle of
+    position ``4w`` (edge E0+4w+5) and can read in the other three cycles of a frame. For
+    the step of position ``q`` a fill is chosen (``choose``), read at edge E0+q+5 from the
+    SRAM or taken from the write register (the bypass), and lands at edge E0+q+6. The taps of
+    position ``q`` see every fill chosen up to position ``q+1`` (``taps``), so the caller
+    chooses the fill of ``q+1`` before it checks the taps of ``q``.
+
+    Counters, from reset on: ``positions`` steps modelled, ``writes`` and ``reads`` SRAM
+    accesses, ``bypasses`` fills from the write register, ``idle`` steps that chose nothing.
+    A write is counted for each word from word 0 on, in the cycle of position ``4w``;
+    reset cycles and the cycles before that of position 0 have no access.
+    """
+
+    SLOTS = 4
+    TAG_MASK = 1023
+    ADDRESSES = 256
+
+    def __init__(self):
+        self.samples = []                      # x[p] since reset
+        # Reset clears the valid bits and the fills in flight.
+        self.slot_valid = [False] * self.SLOTS
+        self.slot_tag = [0] * self.SLOTS
+        self.slot_data = [None] * self.SLOTS
+        self.pending = []                      # fills not yet landed: (position, word, data), in order
+        self.next_choice = 0
+        self.positions = 0
+        self.writes = 0
+        self.reads = 0
+        self.bypasses = 0
+        self.idle = 0
+        self.chosen = {}                       # position -> word chosen, kept for tests and traces
+
+    def write(self, sample):
+        self.samples.append(sample)
+
+    @property
+    def accesses(self):
+        return self.writes + self.reads
+
+    def word_data(self, word):
+        return tuple(self.samples[4 * word:4 * word + 4])
+
+    def land(self, upto):
+        """Land the fills chosen at positions up to `upto`."""
+        while self.pending and self.pending[0][0] <= upto:
+            _, word, data = self.pending.pop(0)
+            slot = word % self.SLOTS
+            self.slot_valid[slot] = True
+            self.slot_tag[slot] = word & self.TAG_MASK
+            self.slot_data[slot] = data
+
+    def held(self, q, word):
+        slot = word % self.SLOTS
+        if self.slot_valid[slot] and self.slot_tag[slot] == word & self.TAG_MASK:
+            return True
+        return any(position >= q - 2 and chosen == word for position, chosen, _ in self.pending)
+
+    def choose(self, q, delay):
+        """Fill choice of position q, whose delay is `delay`; return the word chosen or None."""
+        if q != self.next_choice:
+            raise AssertionError("fill of position %d chosen out of order (next is %d)" % (q, self.next_choice))
+        self.next_choice += 1
+        self.positions += 1
+        # The slots hold the fills chosen up to q-3; those of q-2 and q-1 are in flight.
+        self.land(q - 3)
+        frame = q % 4
+        if frame == 0:
+            self.writes += 1                   # word q/4 is written at edge E0+q+5
+        m = q - delay
+        newest = (m + 2) // 4
+        newest_written = (q + 1) // 4          # word B, in the write register during the fill
+        for word in ((m - 1) // 4, newest, newest + 1):
+            if not 0 <= word <= newest_written or (word != newest_written and frame == 0):
+                continue
+            if self.held(q, word):
+                continue
+            if word == newest_written:
+                self.bypasses += 1
+                if 4 * word + 3 > q + 4 or 4 * word + 3 >= len(self.samples):
+                    raise AssertionError("bypass of word %d at position %d before it is complete" % (word, q))
+            else:
+                # The SRAM holds the words written at edges before E0+q+5.
+                last = (q - 1) // 4
+                if not last - (self.ADDRESSES - 1) <= word <= last:
+                    raise AssertionError("SRAM read of word %d at position %d, words %d to %d held" % (
+                        word, q, last - self.ADDRESSES + 1, last))
+                if word < newest_written - (self.ADDRESSES - 1):
+                    raise AssertionError("SRAM read of word %d at position %d, older than B - 255" % (word, q))
+                self.reads += 1
+            self.pending.append((q, word, self.word_data(word)))
+            self.chosen[q] = word
+            return word
+        self.idle += 1
+        return None
+
+    def window(self, upto):
+        """Slots (valid, tag, data) as they stand once the fills chosen up to `upto` have landed."""
+        valid = list(self.slot_valid)
+        tag = list(self.slot_tag)
+        data = list(self.slot_data)
+        for position, word, words_data in self.pending:
+            if position > upto:
+                break
+            slot = word % self.SLOTS
+            valid[slot] = True
+            tag[slot] = word & self.TAG_MASK
+            data[slot] = words_data
+        return valid, tag, data
+
+    def taps(self, q, delay):
+        """The four taps of position q, or None when any tap is not good."""
+        if self.next_choice <= q + 1:
+            raise AssertionError("taps of position %d checked before the fill of %d was chosen" % (q, q + 1))
+        valid, tag, data = self.window(q + 1)
+        m = q - delay
+        values = []
+        for s in (m - 1, m, m + 1, m + 2):
+            if s < 0:
+                return None
+            word = s // 4
+            slot = word % self.SLOTS
+            if not valid[slot] or tag[slot] != word & self.TAG_MASK:
+                return None
+            sample = data[slot][s % 4]
+            if sample == MARKER:
+                return None
+            values.append(sample)
+        return values
+
+
 class Lane:
     """One antenna: delay generator, delay buffer, Farrow filter and rotator."""
 
-    def __init__(self):
-        self.generator = DelayGenerator()
-        self.buffer = DelayBuffer()
+    def __init__(self, depth=512):
+        if depth not in DEPTHS:
+            raise ValueError("the delay depth must be one of %s" % (DEPTHS,))
+        self.depth = depth
+        self.generator = DelayGenerator(REACH[depth] << 16)
+        self.buffer = DelayBuffer() if depth == 512 else QuadBuffer()
 
     def position(self, p, delay, fraction, phi):
         """Return (taps, y, z) of position p; taps and y are None when blanked."""

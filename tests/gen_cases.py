@@ -13,6 +13,18 @@ sys.path.insert(0, ROOT)
 from model import lane  # noqa: E402
 from model.gonzales_fsc_model import Block  # noqa: E402
 
+# DELAY DEPTH
+# The buffer size in samples of the block the cases are made for: 512 is the release, whose
+# cases are tests/cases, and 1024 the long-baseline derivative, whose cases are
+# tests/cases_deep. main() sets it from --depth, and gen_sustained.py and gen_latency.py
+# set it alike, before any case is built. The derivative's delay reaches 1,000 samples.
+DEPTH = 512
+
+
+def reach():
+    """The largest integer delay of the block the cases are made for, in samples."""
+    return lane.REACH[DEPTH]
+
 LAGS = 12
 SWEEP = 16 * LAGS
 RESET_LENGTH = 8192
@@ -141,7 +153,8 @@ class Case:
         self.impulse = 0
         self.window = (0, 0)
         self.e0 = None
-        self.model = Block(lags=LAGS)
+        self.model = Block(lags=LAGS, depth=DEPTH)
+        self.header_rows = []       # (value, label) rows after the seven of every case
         self.done = 0
         self.outputs = []
         self.status = []
@@ -355,7 +368,7 @@ class Case:
             (self.impulse, "impulse edge, or 0"),
             (self.window[0], "first cycle of the throughput window"),
             (self.window[1], "end of the throughput window"),
-        ]
+        ] + self.header_rows
         with open(base + ".hdr", "w") as handle:
             handle.write(banner + "\n")
             handle.write("// %s\n" % self.note)
@@ -439,6 +452,23 @@ def estimates(case):
 
 def readouts(case):
     return [packet for packet in case.packets if packet["kind"] == "readout"]
+
+
+def sram_report(case):
+    """Lines on the delay SRAMs' activity in a derivative case, per antenna."""
+    lines = []
+    rows = case.model.sram_activity()
+    for antenna, row in enumerate(rows):
+        lines.append("ant%d delay SRAM: %d writes, %d reads, %d bypass fills in %d positions: active in %.1f%% of "
+                     "the positions, %.1f%% of the %d cycles" % (
+                         antenna, row["writes"], row["reads"], row["bypasses"], row["positions"],
+                         100 * row["accesses"] / max(row["positions"], 1), 100 * row["accesses"] / case.cycles,
+                         case.cycles))
+    accesses = sum(row["accesses"] for row in rows)
+    positions = sum(row["positions"] for row in rows)
+    lines.append("all delay SRAMs: active in %.1f%% of the positions, %.1f%% of the cycles" % (
+        100 * accesses / max(positions, 1), 100 * accesses / (4 * case.cycles)))
+    return lines
 
 
 def require(case, condition, text):
@@ -585,11 +615,15 @@ def reset_case():
 
 
 def delays():
-    case = Case("delays", 12500, 13, "delays 0 and 500, ramps down and up, tracker steps each way, bursts of 1 to 16 samples")
+    top = reach()
+    case = Case("delays", 12500, 13, "delays 0 and %d, ramps down and up, tracker steps each way, bursts of 1 to 16 "
+                "samples" % top)
     e0 = start(case)
     edge = case.send(case.at(20), integration(1100), gains(224, 0, 160, 0), tracker(2, 2000))
-    # ant2 asks for 520 samples, which is clamped to 500; ant3 ramps down into the clamp at 0.
-    edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (520.0, 0.0, 4.2, 500.0), (2.0, -0.0005, 0.0)],
+    # ant2 asks for 20 samples more than the reach (500 or 1,000), which is clamped to the reach;
+    # ant3 ramps down into the clamp at 0.
+    edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (top + 20.0, 0.0, 4.2, float(top)),
+                               (2.0, -0.0005, 0.0)],
                         [(0.0, 0.0007071, 0.0), (0.25, 0.0021, 0.01), (0.5, 0.0, -0.02), (0.75, -0.0013, 0.0)])
     case.bursts(case.at(100), case.at(9990), 0.08, short=(1, 16))
     case.program_delay(case.at(4000), 1, 133.0, 0.015, 0.0)
@@ -826,11 +860,13 @@ def readout():
 def unwritten():
     case = Case("unwritten", 11400, 17, "large delays at E0 after power-up and after a reset in mid-traffic")
     e0 = start(case)
-    case.program(e0, [(400.0, 0.0, 0.0), (450.0, 0.0, 0.0), (500.0, 0.0, 0.0), (37.0, 0.0, 0.0)])
+    # The largest delays lie 100, 50 and 0 samples below the reach (500 or 1,000).
+    top = reach()
+    case.program(e0, [(top - 100.0, 0.0, 0.0), (top - 50.0, 0.0, 0.0), (float(top), 0.0, 0.0), (37.0, 0.0, 0.0)])
     case.bursts(case.at(600), case.at(1480), 0.10, short=(2, 40))
 
     e0 = case.reset(case.at(1500), 3)
-    edge = case.program(e0, [(400.0, 0.0, 0.3), (400.5, 0.0, -0.4), (250.0, 0.0, 0.2), (0.0, 0.0, 0.0)])
+    edge = case.program(e0, [(top - 100.0, 0.0, 0.3), (top - 99.5, 0.0, -0.4), (top / 2, 0.0, 0.2), (0.0, 0.0, 0.0)])
     case.send(edge, gains(128, 16, 128, 16), tracker(2, 1000), control())
     case.bursts(case.at(600), case.at(FIRST_SWAP), 0.10, short=(2, 40))
     case.bursts(case.at(FIRST_SWAP + 20), case.cycles - 60, 0.30, short=(2, 24))
@@ -1077,6 +1113,151 @@ def reset_gating():
     return case
 
 
+# DELAY REACH (depth 1024 only)
+# The derivative's delay clamp, each integer delay of the reach list followed by impulses, and
+# steps across word boundaries. Three sections:
+#
+# 1. Clamp without the tracker: ant0 ramps up from 995 samples into the clamp at 1,000, ant1
+#    ramps up from 1,000, ant2 ramps down from 3 into the clamp at 0, and ant3 asks for
+#    1,000.5 samples, which the load clamps. Once all are clamped, one impulse per antenna. The
+#    ramps start late enough for every antenna's taps at 1,000 samples to have been written.
+# 2. Reach: every antenna is committed to each value of REACH_LIST in turn, all four together,
+#    and after the delay has settled one impulse goes in on each antenna, 8 edges apart. The
+#    values fall from round to round, so no impulse comes out a second time: an impulse at
+#    input position i has left at i + D before the next commit, and i + D' < i + D.
+# 3. Steps across word boundaries in both directions on noise, at small delays (the bypass),
+#    around 100 samples and at the clamp, one antenna after the other. The configuration
+#    words on ant0 are blanked samples, so ant0 stays at delays of 5 samples or less, where
+#    the outputs that they blank end before the commit, and no step is hidden by them.
+#
+# The .hdr of this case has rows after the seven of every case:
+#
+#   row 7       K, the number of impulse rows
+#   row 8       the end of the impulse window: an edge
+#   rows 9..    one row per impulse, {antenna[1:0], D[9:0], edge[19:0]}: the impulse enters on
+#               the antenna's port at that edge, with the integer delay D in force (after the
+#               clamp), so it must leave at edge + 20 + D, with f = 0 and zero phase
+#
+# The rows are in the order of their output edges, which strictly increase. From the edge of
+# the first impulse up to the end of the window, the output slots that are not blanked and
+# carry a nonzero word are exactly those K, one per row in that order, so the k-th such slot
+# gives the k-th impulse's output edge. Row 4 holds the edge of the first impulse at a
+# committed delay of 0, whose first nonzero output is its own, 20 edges later. A bench
+# that reads HEADER_ROWS rows needs at least 9 + K of them.
+REACH_LIST = [0xFFFFFFFF, 1001 << 16, 1000 << 16, 999 << 16, 500 << 16, 17 << 16, 5 << 16, 4 << 16, 3 << 16,
+              1 << 16, 0]                     # DELAY register values, in 2^-16 sample
+REACH_SETTLE = 24                             # positions from the last commit to the first impulse
+REACH_SPACING = 8                             # edges between the impulses of one round
+REACH_STEPS = [                               # section 3, samples per antenna and round
+    (3.0, 100.0, 1000.0, 17.0),
+    (4.0, 101.0, 996.0, 0.0),
+    (3.0, 104.0, 1000.0, 17.0),
+    (0.0, 103.0, 999.0, 4.0),
+    (5.0, 99.0, 995.0, 0.0),
+    (4.0, 96.0, 1003.0, 500.0),
+    (0.5, 108.0, 998.5, 17.0),
+    (5.0, 100.75, 1000.0, 520.25),
+    (1.0, 8.0, 1000.5, 9.0),
+    (4.25, 9.0, 997.0, 8.0),
+    (3.0, 8.0, 1000.0, 12.0),
+]
+REACH_PACKETS = 24                            # edges from one packet of section 3 to the next
+
+
+def clamped_delay(value):
+    """Integer delay D of a DELAY register value with no correction and no rate."""
+    t16 = min(value, reach() << 16)
+    return (((t16 + 32) >> 6) + 1023) >> 10
+
+
+def delay_raw(antenna, value, rate=0.0):
+    return DELAY + antenna, words32(value) + words32(round(rate * 2**32))
+
+
+def reach_case():
+    if DEPTH != 1024:
+        raise SystemExit("reach: the case is made for depth 1024")
+    case = Case("reach", 12000, 23, "delay clamp without the tracker, delays 0 to 1,000 and above, each followed by "
+                "an impulse, steps across word boundaries")
+    start(case)
+    # Every sample is zero up to the noise of section 3.
+    case.constant(0, case.cycles, range(4), 0, 0)
+    impulses = []                             # (edge, antenna, D, register value)
+
+    def commit_round(edge, settings):
+        """Commit (value, rate) per antenna from `edge`; return the first position with every new delay."""
+        last = edge
+        for antenna, (value, rate) in enumerate(settings):
+            last = case.packet(edge, *delay_raw(antenna, value, rate))
+            edge = last + 2
+        return last + COMMIT_OFFSET - case.e0
+
+    def impulse_round(first, delays, settings):
+        """One impulse per antenna from edge `first`, smaller delays first; return the last output edge."""
+        order = sorted(range(4), key=lambda antenna: delays[antenna])
+        for index, antenna in enumerate(order):
+            edge = first + REACH_SPACING * index
+            case.constant(edge, 1, (antenna,), 64, 0)
+            impulses.append((edge, antenna, delays[antenna], settings[antenna]))
+        return max(edge + LATENCY + delay for edge, _, delay, _ in impulses[-4:])
+
+    # 1. Clamp without the tracker. A combined position is blanked while any antenna's taps
+    # reach before position 0, so the ramps end after position 1,001.
+    clamp_start = case.at(880)
+    settings = [(995 << 16, 0.05), (1000 << 16, 0.02), (3 << 16, -0.05), (round(1000.5 * 65536), 0.0)]
+    committed = commit_round(clamp_start, settings)
+    # ant0 reaches 1,000 samples 100 positions after its commit and ant2 reaches 0 after 60.
+    first = case.at(committed + 100 + REACH_SETTLE)
+    last_out = impulse_round(first, [1000, 1000, 0, 1000], settings)
+
+    # 2. Reach, every antenna at each value in turn
+    for value in REACH_LIST:
+        committed = commit_round(last_out - LATENCY + 4, [(value, 0.0)] * 4)
+        first = case.at(committed + REACH_SETTLE)
+        last_out = impulse_round(first, [clamped_delay(value)] * 4, [(value, 0.0)] * 4)
+    zero_delay = [edge for edge, _, _, setting in impulses if setting == (0, 0.0)][0]
+
+    # 3. Steps across word boundaries on noise
+    noise = last_out - LATENCY + 4
+    for antenna in range(4):
+        case.data[antenna][noise:] = [None] * (case.cycles - noise)
+    window_end = noise + LATENCY - 2            # the first output whose newest tap can be noise
+    edge = noise
+    steps = []                                  # (antenna, first position at the new delay)
+    for row in REACH_STEPS:
+        for antenna, samples in enumerate(row):
+            steps.append((antenna, case.program_delay(edge, antenna, samples) - 2 + COMMIT_OFFSET - case.e0))
+            edge += REACH_PACKETS
+    case.finish(edge + 200)
+
+    impulses.sort(key=lambda row: row[0] + row[2])
+    expected = [edge + LATENCY + delay for edge, _, delay, _ in impulses]
+    require(case, all(a < b for a, b in zip(expected, expected[1:])), "impulse outputs in order")
+    require(case, expected[-1] < window_end, "impulse outputs before the noise")
+    seen = [edge for edge, (valid, user, data) in enumerate(case.outputs)
+            if impulses[0][0] <= edge < window_end and valid and user == 0 and data]
+    require(case, seen == expected, "the impulses alone at their edges (%s, expected %s)" % (
+        [b - a for a, b in zip(expected, seen)][:8], expected[:8]))
+    require(case, not any(data for valid, user, data in case.outputs[:impulses[0][0]]), "no output before the impulses")
+    require(case, not case.status, "no status word")
+    # Around each step of section 3 only the stepping antenna can blank, so the port shows it.
+    for antenna, first in steps:
+        others = [p for other in range(4) if other != antenna for p in case.model.tap_blanked[other]
+                  if first - 1 <= p <= first + 3]
+        require(case, not others, "ant%d's step at position %d seen at the port (%s)" % (antenna, first, others))
+
+    case.impulse = zero_delay
+    after = [edge for edge, (valid, user, data) in enumerate(case.outputs)
+             if edge > zero_delay and valid and user == 0 and data]
+    require(case, after[0] == zero_delay + LATENCY, "the first output after row 4's impulse is its own")
+    case.header_rows = [(len(impulses), "impulse rows"), (window_end, "end of the impulse window")]
+    for edge, antenna, delay, (value, rate) in impulses:
+        case.header_rows.append((antenna << 30 | delay << 20 | edge,
+                                 "ant%d impulse at edge %d, DELAY %08x rate %+g, D %d, out at edge %d" % (
+                                     antenna, edge, value, rate, delay, edge + LATENCY + delay)))
+    return case
+
+
 SCENARIOS = {
     "workload": workload,
     "reset": reset_case,
@@ -1091,19 +1272,34 @@ SCENARIOS = {
     "commit_freeze": commit_freeze,
     "reset_gating": reset_gating,
 }
+DEEP_SCENARIOS = {
+    "reach": reach_case,
+}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Build the bench scenarios and their expected outputs from the reference model.")
-    parser.add_argument("names", nargs="*", choices=[[]] + list(SCENARIOS), help="scenarios to build, all by default")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder for the case files")
+    parser.add_argument("names", nargs="*", choices=[[]] + list(SCENARIOS) + list(DEEP_SCENARIOS),
+                        help="scenarios to build, all by default")
+    parser.add_argument("--out", help="folder for the case files, tests/cases or at depth 1024 tests/cases_deep")
+    parser.add_argument("--depth", type=int, choices=sorted(lane.REACH), default=512,
+                        help="delay buffer size: 512 (the release) or 1024 (the long-baseline derivative)")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
-    for name in args.names or SCENARIOS:
-        case = SCENARIOS[name]()
-        case.write(args.out)
+    global DEPTH
+    DEPTH = args.depth
+    scenarios = dict(SCENARIOS, **(DEEP_SCENARIOS if DEPTH == 1024 else {}))
+    if any(name not in scenarios for name in args.names):
+        parser.error("scenarios %s are made for depth 1024" % ", ".join(sorted(DEEP_SCENARIOS)))
+    out = args.out or os.path.join(ROOT, "tests", "cases" if DEPTH == 512 else "cases_deep")
+    os.makedirs(out, exist_ok=True)
+    for name in args.names or scenarios:
+        case = scenarios[name]()
+        case.write(out)
         print("%-12s %6d cycles %5d status words %2d estimates %2d readouts" % (
             name, case.cycles, len(case.status), len(estimates(case)), len(readouts(case))))
+        if DEPTH == 1024:
+            for line in sram_report(case):
+                print("%-12s %s" % (name, line))
 
 
 if __name__ == "__main__":
