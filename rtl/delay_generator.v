@@ -1,5 +1,8 @@
 // Integer delay, fraction and phase of one antenna for every position.
-module delay_generator (
+module delay_generator #(
+  parameter integer MAX_DELAY = 500,       // samples, the clamp of D
+  parameter integer DELAY_BITS = 9         // the width of D, which holds MAX_DELAY
+) (
   input  wire        clk,
   input  wire        rst,
   input  wire        scan_en,
@@ -14,14 +17,17 @@ module delay_generator (
   input  wire        apply_valid,
   input  wire [25:0] apply_xd,
   input  wire [15:0] apply_xp,
-  output reg  [8:0]  delay,                 // stage 3
+  output reg  [DELAY_BITS-1:0] delay,      // stage 3
   output reg  [9:0]  fraction,
   output reg  [9:0]  phase,
   output reg         discarded_delay,       // from the cycle after the apply pulse
   output reg         discarded_phase
 );
 
-  localparam [31:0] MAX_T16 = 32'd32768000;  // 500 samples in 2^-16
+  localparam [31:0] MAX_T16 = MAX_DELAY * 65536;  // MAX_DELAY samples in 2^-16
+  localparam [DELAY_BITS-1:0] MAX_D = MAX_DELAY[DELAY_BITS-1:0];
+  localparam T16_BITS = DELAY_BITS + 16;    // t16 up to MAX_T16
+  localparam [T16_BITS:0] ROUND_UP = 65504;
 
   // STATE
   // These registers hold the state of position p at stage 2, so an event for p,
@@ -54,9 +60,9 @@ module delay_generator (
   // to D = (t16 + 65504) >> 16 and f = ((31 - t16) >> 6) mod 1024.
   wire load_above = delay_value > MAX_T16;
   wire [31:0] load_t16 = load_above ? MAX_T16 : delay_value;
-  wire [25:0] load_delay_sum = {1'b0, delay_value[24:0]} + 26'd65504;
+  wire [T16_BITS:0] load_delay_sum = {1'b0, delay_value[T16_BITS-1:0]} + ROUND_UP;
   wire [15:0] load_fraction_sum = 16'd31 - delay_value[15:0];
-  wire [8:0]  load_delay = load_above ? 9'd500 : load_delay_sum[24:16];
+  wire [DELAY_BITS-1:0] load_delay = load_above ? MAX_D : load_delay_sum[T16_BITS-1:16];
   wire [9:0]  load_fraction = load_above ? 10'd0 : load_fraction_sum[15:6];
 
   // DELAY FROM THE STATE
@@ -69,7 +75,7 @@ module delay_generator (
   wire [15:0] fraction_sum = 16'd31 - whole[15:0] - correction_wide[15:0];
   wire below = corrected[28];
   wire above = !excess[28];
-  wire [8:0] run_delay = below ? 9'd0 : above ? 9'd500 : delay_sum[24:16];
+  wire [DELAY_BITS-1:0] run_delay = below ? {DELAY_BITS{1'b0}} : above ? MAX_D : delay_sum[T16_BITS-1:16];
   wire [9:0] run_fraction = (below || above) ? 10'd0 : fraction_sum[15:6];
 
   // PHASE
@@ -174,7 +180,7 @@ module delay_generator (
   // STAGE 3
   always @(posedge clk) begin
     if (rst) begin
-      delay <= 9'd0;
+      delay <= {DELAY_BITS{1'b0}};
       fraction <= 10'd0;
       phase <= 10'd0;
     end else begin

@@ -1,6 +1,7 @@
 // Four-antenna delay-tracking combiner with lag correlator, tracker and in-band status.
 module gonzales_fsc #(
-  parameter LAGS = 12
+  parameter LAGS = 12,
+  parameter integer DELAY_DEPTH = 512      // delay buffer samples: 512, or 1024 in the long-baseline derivative
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -109,15 +110,22 @@ module gonzales_fsc #(
   wire [43:0]  lane_q;
   wire [3:0]   lane_blank;
 
+  // The release's lanes are g_lane and the long-baseline derivative's g_deep_lane, with the
+  // same body but for the delay generator's clamp and the delay buffer. Any other depth has
+  // no lanes, and its instance of a module that does not exist stops elaboration.
+  localparam LANES = (DELAY_DEPTH == 512) ? 4 : 0;
+  localparam DEEP_LANES = (DELAY_DEPTH == 1024) ? 4 : 0;
+  localparam DELAY_BITS = (DELAY_DEPTH == 1024) ? 10 : 9;
+
   genvar a;
   generate
-    for (a = 0; a < 4; a = a + 1) begin : g_lane
+    for (a = 0; a < LANES; a = a + 1) begin : g_lane
       wire [7:0]  sample_i;                // stage 0
       wire [7:0]  sample_q;
       wire        lane_config_valid;
       wire        lane_config_separator;
       wire [15:0] lane_config_data;
-      wire [8:0]  delay;                   // stage 3
+      wire [DELAY_BITS-1:0] delay;         // stage 3
       wire [9:0]  fraction;
       wire [9:0]  phase;
       wire [63:0] taps;                    // stage 8
@@ -208,6 +216,112 @@ module gonzales_fsc #(
         assign config_separator = lane_config_separator;
         assign config_data = lane_config_data;
       end
+    end
+
+    for (a = 0; a < DEEP_LANES; a = a + 1) begin : g_deep_lane
+      wire [7:0]  sample_i;                // stage 0
+      wire [7:0]  sample_q;
+      wire        lane_config_valid;
+      wire        lane_config_separator;
+      wire [15:0] lane_config_data;
+      wire [DELAY_BITS-1:0] delay;         // stage 3
+      wire [9:0]  fraction;
+      wire [9:0]  phase;
+      wire [63:0] taps;                    // stage 8
+      wire        taps_blank;
+      wire [9:0]  taps_fraction;
+      wire [9:0]  taps_phase;
+      wire [9:0]  y_i;                     // stage 13
+      wire [9:0]  y_q;
+      wire        y_blank;
+
+      input_port #(
+        .ANT (a)
+      ) u_input_port (
+        .clk              (clk),
+        .rst              (rst[RESET_INPUTS]),
+        .tvalid           (ant_tvalid[a]),
+        .tdata            (ant_tdata[16*a +: 16]),
+        .tuser            (ant_tuser[2*a +: 2]),
+        .sample_i         (sample_i),
+        .sample_q         (sample_q),
+        .config_valid     (lane_config_valid),
+        .config_separator (lane_config_separator),
+        .config_data      (lane_config_data)
+      );
+
+      delay_generator #(
+        .MAX_DELAY  (1000),
+        .DELAY_BITS (DELAY_BITS)
+      ) u_delay_generator (
+        .clk             (clk),
+        .rst             (rst[a]),
+        .scan_en         (scan_en),
+        .delay_load      (delay_load[a]),
+        .delay_value     (delay_value),
+        .delay_rate      (delay_rate),
+        .phase_load      (phase_load[a]),
+        .phase_value     (phase_value),
+        .phase_rate      (phase_rate),
+        .swap            (generator_swap),
+        .apply           (apply),
+        .apply_valid     (apply_valid[a]),
+        .apply_xd        (apply_xd[26*a +: 26]),
+        .apply_xp        (apply_xp[16*a +: 16]),
+        .delay           (delay),
+        .fraction        (fraction),
+        .phase           (phase),
+        .discarded_delay (discarded_delay[a]),
+        .discarded_phase (discarded_phase[a])
+      );
+
+      delay_buffer_deep u_delay_buffer (
+        .clk           (clk),
+        .rst           (rst[a]),
+        .scan_en       (scan_en),
+        .sample_i      (sample_i),
+        .sample_q      (sample_q),
+        .delay         (delay),
+        .fraction      (fraction),
+        .phase         (phase),
+        .taps          (taps),
+        .taps_blank    (taps_blank),
+        .taps_fraction (taps_fraction),
+        .taps_phase    (taps_phase)
+      );
+
+      farrow_filter u_farrow_filter (
+        .clk        (clk),
+        .rst        (rst[a]),
+        .taps       (taps),
+        .taps_blank (taps_blank),
+        .fraction   (taps_fraction),
+        .y_i        (y_i),
+        .y_q        (y_q),
+        .blank      (y_blank)
+      );
+
+      phase_rotator u_phase_rotator (
+        .clk     (clk),
+        .rst     (rst[a]),
+        .y_i     (y_i),
+        .y_q     (y_q),
+        .y_blank (y_blank),
+        .phase   (taps_phase),
+        .z_i     (lane_i[11*a +: 11]),
+        .z_q     (lane_q[11*a +: 11]),
+        .blank   (lane_blank[a])
+      );
+
+      if (a == 0) begin : g_config
+        assign config_valid = lane_config_valid;
+        assign config_separator = lane_config_separator;
+        assign config_data = lane_config_data;
+      end
+    end
+
+    if (LANES + DEEP_LANES == 0) begin : g_depth_check
+      delay_depth_must_be_512_or_1024 u_depth_check ();
     end
   endgenerate
 
