@@ -126,8 +126,8 @@ module delay_buffer_deep (
   wire held_1 = (|slot_held_1) || (request && (request_tag == near_1)) || (fetch && (fetch_tag == near_1));
   wire held_2 = (|slot_held_2) || (request && (request_tag == near_2)) || (fetch && (fetch_tag == near_2));
 
-  // Word B = floor((q+1)/4) is in the write register during the fill. With r = (q+1) mod 4,
-  // current_offset, B holds samples q+1-r to q+4-r, so a candidate whose tap sample is
+  // Word B = floor((q+1)/4) is in the write register during the fill. With r = (q+1) mod 4
+  // (current_offset), B holds samples q+1-r to q+4-r, so a candidate whose tap sample is
   // q - D + d (d = -1, 2 and 6) is at most B when D + 4 >= d + r and is B when also
   // D + 1 <= d + r. It was taken since reset when q - D + d >= 0, which is age >= D + 4 - d.
   wire [10:0] delay_wide = {1'b0, delay};
