@@ -36,12 +36,17 @@ set_keep_registers
 set_reset_inputs rst_n
 
 # RTL
+# TOP names the top module, gonzales_fsc unless a derivative's top is given.
+set top gonzales_fsc
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top $::env(TOP)
+}
 set parameters {}
 if {[info exists ::env(LAGS)] && $::env(LAGS) ne ""} {
   set parameters [list -parameter LAGS=$::env(LAGS)]
 }
-read_rtl -top gonzales_fsc {*}$parameters {*}$::env(RTL_FILES)
-link_design gonzales_fsc
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+link_design $top
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # BUILD

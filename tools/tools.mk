@@ -1,4 +1,4 @@
-# Set by the Makefile: DESIGN, BUILD_DIR, RTL_FILES, NETLIST, SDC_FUNC, SDC_SHIFT, LAGS.
+# Set by the Makefile: DESIGN (the top), BUILD_DIR, RTL_FILES, NETLIST, SDC_FUNC, SDC_SHIFT, LAGS.
 # Exported to the layout stages: NETLIST, SDC_FUNC, SDC_SHIFT, BUILD_DIR, and IN_DB and OUT_DB for each stage.
 
 THREADS := 4
@@ -25,7 +25,7 @@ define run_synthesis
 	mkdir -p $(dir $@) $(BUILD_DIR)/logs
 	rm -rf $(BUILD_DIR)/stages
 	RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) NETLIST=$@ STAGES_DIR=$(BUILD_DIR)/stages \
-	  REPORT_DIR=$(BUILD_DIR)/reports THREADS=$(THREADS) LAGS=$(LAGS) \
+	  REPORT_DIR=$(BUILD_DIR)/reports THREADS=$(THREADS) LAGS=$(LAGS) TOP=$(DESIGN) \
 	  $(SYNTH) tools/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/synth.log; rm -f $@; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD_DIR)/logs/synth.log
@@ -71,7 +71,7 @@ define check_equivalence
 	  --findings $(EQUIV_DIR)/equiv/ref.findings -o $(EQUIV_DIR)/equiv/ref.v $(RTL_FILES) \
 	  > $(EQUIV_DIR)/equiv/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/equiv/ref.log; exit 1; }
 	tclsh tools/remove_port.tcl $(1) $(EQUIV_DIR)/equiv/net.v scan_out
-	sed -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_EQUIV),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_EQUIV),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(DESIGN)|" \
 	  tools/equiv.yaml > $(EQUIV_DIR)/equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1; \
 	  status=$$?; grep "Verdict\|PASS\|FAIL" equiv/run.log | tail -3; \
