@@ -50,10 +50,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset",
+      "+test=reset +also=small",
       "+test=delays +also=reach",
       "+test=saturation",
-      "+test=config",
+      "+test=config +also=reach2",
       "+test=readout",
       "+test=unwritten",
       "+test=commit_race",
