@@ -473,3 +473,83 @@ The cases below were worked through the plan of section Compact outline of the s
      - medium
      - Plan change. A trial must end global routing with no overflow and detailed routing with no violations, and global routing's tightest area and the wires-only map locate the spot for a change. The list of hot places gains the lanes' multipliers and the SRAM row's M6 (CO3), and the lag cells move from the arm to the output end (CO1).
      - compact trial 1 global route: overflow and tightest area; ``make congestion_map``, both maps; its detailed route: violations.
+
+Long-baseline derivative review
+-------------------------------
+
+The cases below were worked through the plan of section Long-baseline derivative of the specification as first written, before any RTL or model of the derivative existed, against the interface note and the release's delay buffer and delay generator for the conventions: a choice for position ``q`` is made in the cycle after ``E0+q+3``, the SRAM reads at ``E0+q+5``, the fill lands at ``E0+q+6`` and position ``q`` takes its taps from the window after ``E0+q+7``. The timing was followed edge by edge by hand, and the fill rule, taken literally, was stepped through a cycle-level sketch outside the project (constant delays from 0 to 1,024, single steps at every ``p mod 4``, 4,000 random steps, random step sequences, blanked samples and resets). The counts in the Failing case and Fix columns come from that sketch. The plan was then corrected as each Fix says, and the model, the RTL and the derivative's cases followed the corrected plan. The model's step table (``python3 model/step_blanking.py --depth 1024``) gives exactly the 12 non-zero cells listed under DR4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At ``D = 0`` the newest tap of position ``q`` is ``x[q+2]``, in word ``w = floor((q+2)/4)``, which is whole in the write register only from edge ``E0+4w+4``. If the bypass of ``w`` were chosen later than position ``4w-1``, or landed one edge later, position ``4w-2`` would be blanked, one position in four, and the output at ``D = 0`` would lose its latency of 20 cycles.
+     - medium
+     - None for the rule. At ``D = 0`` the only fill is the bypass of word ``a+1`` chosen at ``q = 4a+3`` (``B = a+1``, with ``a`` already held), landing at ``E0+4a+9``. Positions ``4a`` to ``4a+2`` choose nothing: ``4a`` may only take ``B = a``, which is held, and at ``4a+2`` word ``a+1`` is above ``B``. The newest word of ``q`` lands at ``E0+q+5``, ``q+4``, ``q+7`` and ``q+6`` for ``q mod 4`` = 0, 1, 2 and 3, so the slack against ``E0+q+7`` is 2, 3, 0 and 1 edges. The plan's table for ``q = 4w-2`` is right and the SRAM is never read. After reset only position 0 is blanked (tap ``x[-1]``): word 0 is in the write register from ``E0+4`` and lands at ``E0+5`` or ``E0+6`` (chosen at position -1 or 0), before position 1 is checked after ``E0+8``. Plan change: give the slack by ``q mod 4``, and state that after reset a constant delay blanks exactly positions 0 to ``D`` (``D+1`` positions, where the release blanks up to ``D+3``). The model and the derivative's interface text must say the same.
+     - the derivative's latency runs (``tests/gen_latency.py --depth 1024``, ``D`` = 0, 1, 3, 4, 5, 17, 500, 999 and 1,000); case ``small`` (impulses at ``D = 0`` on positions 40 to 43, one for each ``p mod 4``, and position 0 alone blanked after three resets at ``D = 0``), played after ``reset`` in tb/gonzales_fsc_deep_tb.sv. The plan, the interface note and the model state positions 0 to ``D``.
+   * - DR2
+     - For ``D`` = 1, 3, 4 and 7 the newest word must come from the write register while the SRAM cannot yet return it. At the change from bypass to SRAM read (``D`` = 8 to 9) a word could be left unfetched, or be fetched twice and break the SRAM activity that the plan claims.
+     - low
+     - None. Word ``w`` is first needed by position ``4w+D-2``. It is chosen at ``D = 1`` as the newest word, by bypass at ``4w-1`` with 1 edge of slack, and otherwise as the look-ahead: at ``D`` = 3 and 4 by bypass at ``4w-1`` (3 and 4 edges), at ``D = 7`` by bypass at ``4w+1`` and at ``D = 8`` at ``4w+2`` (5 edges each), at ``D = 9`` by an SRAM read at ``4w+3`` (5 edges), and at ``D = 10`` by an SRAM read at ``4w+5``, which passes over the write cycle ``4w+4`` (4 edges). Each word is fetched once, so the SRAM is accessed in a quarter of its cycles up to ``D = 8`` and in half of them from ``D = 9``, as the plan says. No position after ``D`` is blanked.
+     - case ``small``: each constant delay from 0 to 10, held for 96 positions, a staircase from 0 to 10 in steps of one sample and a ramp from 0 to 10 and back; the model's SRAM activity on the workload and sustained cases (a quarter of the cycles up to ``D = 8``, half from ``D = 9``).
+   * - DR3
+     - An SRAM read of a word not yet written, or written before the reset, would give a wrong sample under a good tag. A write cycle could also block the only position that could read a word, so that a constant delay is blanked.
+     - low
+     - None. A read is of a word ``c`` with ``0 <= c <= B-1``, at ``E0+q+5`` with ``q mod 4`` not 0. Word ``B-1`` was written at ``E0+4B+1``, which is 3, 5 or 6 edges before the read at ``q mod 4`` = 3, 1 or 2, and ``c >= 0`` keeps out words that have not been written since reset. Writes fall on edges ``E0+4w+5`` and reads never do. At a constant delay of 9 or more each word is read by the look-ahead in one of the four positions ``4w+D-6`` to ``4w+D-3``, three of which can read, and it lands 4 or 5 edges before its first use. So a write cycle delays a read by at most one position and never drops it.
+     - ``delays`` and ``unwritten`` at depth 1024 (every output compared with the model); the simulation model of the 256 x 64 macro returns X for a word never written since power-up.
+   * - DR4
+     - A step of the delay across a word boundary moves the taps into words that are not in the window. With one word chosen per position and one write cycle in four, the new words could arrive too late and blank more positions than the plan's table shows, or a position before the step could lose a word.
+     - low
+     - None for the bound (see DR10 for the rule). From ``D = 100``, steps to 99 and to 101 blank nothing at any ``p mod 4``. A step of one sample either way never blanks, which was checked from ``D`` = 0 to 1,000. The step 100 → 108 at ``p mod 4 = 3`` blanks ``p`` and ``p+1`` (DR10), and 100 → 92 blanks nothing. For steps of -8 to +8 from ``D`` = 100 to 103, 12 of the 272 cells are not zero, all at ``p`` or ``p+1``. Given as ``D``, step and ``p mod 4``, with the count of positions blanked: 100, +7, 3: 1; 100, +8, 0: 1; 100, +8, 3: 2; 101, -8, 3: 1; 101, +7, 0: 1; 101, +8, 0: 2; 101, +8, 1: 1; 102, -8, 0: 1; 102, +8, 2: 1; 103, +7, 2: 1; 103, +8, 2: 2; 103, +8, 3: 1. From these four delays no step of -7 to +6 blanks anything.
+     - ``python3 model/step_blanking.py --depth 1024``, which must count by ``p mod 4`` (four columns for each ``D``) rather than by parity, checked against the cells given here; ``delays`` at depth 1024.
+   * - DR5
+     - The oldest tap at ``D = 1000`` lies 1,001 samples back. If its word's address had already been rewritten with word ``c+256`` before the read, the fill would carry the tag of ``c`` with the newer data: a wrong sample that passes the tap check.
+     - low
+     - Plan correction. Word ``c+256`` is written at ``E0+4c+1029``. A read at ``E0+q+5`` finds every word from ``B-255`` on at ``q mod 4`` = 1 or 2, and from ``B-256`` on at ``q mod 4 = 3``, where the address is rewritten one edge after the read. No read happens at ``q mod 4 = 0``. At ``D = 1000`` the oldest candidate ``floor((q-1001)/4)`` is ``B-251`` at ``q mod 4`` = 0 and 3, and ``B-250`` at 1 and 2, not 252. This leaves 5 words spare: up to ``D = 1020`` every read is served. At 1,021, reached by a step up, the read of word ``B-256`` at ``q mod 4 = 1`` returns word ``B`` and the tap is wrong. A constant delay up to 1,024 stays inside, because the look-ahead reads each word earlier. The clamp at 1,000 is what keeps the reads inside. Replace "at most 252 words behind ``B``" by "at most 251 words behind ``B`` (250 at ``q mod 4`` = 1 and 2), and a read finds every word from ``B - 255`` on (``B - 256`` at ``q mod 4 = 3``)".
+     - case ``reach2``, played after ``config``: ``D = 1000`` held from position 1,001 to 5,299 with five impulses seen unblanked through all four taps, the 1,001-sample tap included, and steps 1000 → 0 → 1000 → 500 → 1000 at each ``p mod 4``. The plan now gives 251 words.
+   * - DR6
+     - A DELAY commit above 1,000 samples must give ``D = 1000``, ``f = 0``. The plan says only that the bound of 500 is replaced by 1,000 and that ``D`` is one bit wider. The release's delay generator takes bits [24:0] of the DELAY value in its load path and ``D`` from bits [24:16] of both sums. That holds only because 500 x 2^16 + 65,504 is below 2^25. With just the bound and the output width changed, a commit of 600 samples gives ``D = 88``, and any delay from 512 to 1,000 comes out 512 samples short, both at the commit and from the running state.
+     - medium
+     - Plan change: the load path takes bits [25:0] of the DELAY value, and ``D`` is bits [25:16] of both sums (1,000 x 2^16 + 65,504 is below 2^26). The delay buffer's delay input, its tap arithmetic and its age test take the 10-bit ``D``. A 10-bit age that saturates at 1,023 still covers ``D + 5 <= 1005``. The clamp itself is right: ``P = min(delay, 1000 x 2^16) << 16`` fits the 44-bit ``P``, and a commit above 1,000 gives ``D = 1000``, ``f = 0``.
+     - case ``reach``, played after ``delays``: commits of 0 to 1,000 (0, 1, 3, 4, 5, 17, 500, 511, 512, 513, 600, 999 and 1,000 samples), 1,000 + 2^-16, 1,001 and the largest register value, each with an impulse on every antenna, and ``FIGURE delay_reach_samples``; case ``reach2``: a ramp from 508 to 516 samples. The plan now names the bits.
+   * - DR7
+     - A tracker correction carries the delay past 1,000 samples: ``t16 = clamp((P >>> 16) + xd, 0, 1000 x 2^16)`` must give ``D = 1000``, ``f = 0``, and the step at the apply position must not leave the buffer's reach.
+     - low
+     - None. ``(P >>> 16) + xd - (1000 x 2^16 + 1)`` lies between about -2.33 x 10^8 and +1.02 x 10^8, inside the release's 29 bits, so the test against the bound is exact. Past the bound it gives ``D = 1000`` with ``f = 0``, and below 0 it gives ``D = 0``. The correction steps the delay by at most 512 samples at the apply position, and such a step blanks at most positions ``p-1`` to ``p+2`` (DR11) with its oldest read inside the SRAM (DR5).
+     - case ``reach2``: tracker results applied at position 10,816 carry ``ant2`` from a prediction of 996 samples past 1,000 (+5.98 samples) and ``ant3`` from 2 samples below 0 (-4.98 samples). One result moves the delay by at most about 6 samples at the largest gain, so a prediction of 990 cannot reach 1,000.
+   * - DR8
+     - A blanked input in a partly written word: the marker sits in one of the four samples. A partly assembled word could reach the window from the write register before it is whole, and the wrong positions could be blanked.
+     - low
+     - None. The input port stores the marker at stage 0, so the assembly registers and the word carry it. A blank at ``x[s]`` blanks exactly positions ``s+D-2`` to ``s+D+1`` for every ``s mod 4``, as in the release (worked for ``D`` = 0, 1, 3, 7, 9, 100 and 1,000). A partly assembled word never reaches the window. Every candidate is at most ``B``, and ``B`` is the word in the write register, which is loaded only whole, at ``E0+4B+4``. The assembly registers have no path to the window. At ``D = 0`` the partly assembled word ``B+1`` is a candidate of ``q mod 4 = 2`` but is not available there, and the next position takes it by bypass.
+     - ``delays`` at depth 1024 (bursts of 1 to 16 blanked samples); case ``small``: single blanked samples at ``x[4w+k]``, ``k`` = 0 to 3, on each antenna at ``D`` = 0 and 1.
+   * - DR9
+     - A reset in the middle of a word: samples from before the reset in the assembly registers and the write register, old words in the SRAM and fills in flight could reach the window after the reset. The plan says only that reset clears the slots' valid bits. A fill chosen before the last reset edge that lands after it would put a valid old word into its slot, under a tag that a position after the reset can match. Its word is then held, never fetched, and taken as good: in the sketch, an old word with tag 0 left in slot 0 gave wrong, unblanked outputs at positions 501 to 504 at ``D = 500``.
+     - low
+     - Plan change: reset also clears the two fills in flight (the chosen-fill flags of stages 4 and 5) and the SRAM enable, as the release clears its ``fetch`` and ``sram_enable``, so no fill lands after the last reset edge. With that, no old word is used. The count and the write phase restart at ``E0``. The assembly registers are loaded at ``E0+1`` to ``E0+3`` and the write register at ``E0+4``, before its first use by the fill that lands at ``E0+5`` or ``E0+6`` and by the write at ``E0+5``, so they need no reset. Reads take only ``0 <= c <= B-1``, and each such word has been written since the reset (DR3). An old word in the SRAM, or one written during the reset, is therefore never read. After resets at all four phases of a word, with old delays of 0, 7 and 1,000 and new delays of 0 to 1,000, only positions 0 to ``D`` were blanked and no tap was wrong.
+     - ``reset`` and ``unwritten`` at depth 1024; case ``reach2``: five one-edge resets, each while a fill of word 0 to 3 is in flight (bypass and SRAM read, at the read and at the landing edge, every ``p mod 4``), each followed by delays of 500 and 7. A copy of the RTL that does not clear the fills in flight fails ``reach2`` at its cycle 44. Words 0 to 3 come from the write register after each reset, since the earliest commit takes effect at position 12.
+   * - DR10
+     - The held rule with two fills in flight: a chosen fill could be evicted before it is used and then not fetched again, and leave a constant-delay position blanked for good.
+     - low
+     - Not permanent, but the rule misses reads. A candidate whose slot holds it now counts as held even when a fill in flight, chosen by ``q-1`` or ``q-2``, will overwrite that slot before ``q`` takes its taps. Example, 100 → 108 at ``p = 4003`` (``p mod 4 = 3``): ``p`` needs words 973 and 974. ``p-1``, still at ``D = 100``, chose its look-ahead 977, which goes to the same slot as 973 and lands at ``E0+p+5``. At ``p``'s choice the slot still holds 973, so 973, 974 and 975 all count as held and nothing is chosen. Then 977 evicts 973, and ``p+1`` is a write cycle, so ``p`` and ``p+1`` are blanked although ``p`` could have read 973. Such a word is chosen again at most two positions later, once the evicting fill has landed. At a constant delay the words of one position, its look-ahead and its neighbours' words are four consecutive words in four distinct slots, so nothing needed is evicted. In 3,000 random runs of 1 to 30 delay changes, no position was blanked more than 2 positions after the last change. Plan change: a candidate is held if it is in flight, or if its slot holds its tag, valid, and no fill in flight goes to that slot. This costs two 2-bit comparisons per candidate. With it the non-zero cells of DR4 fall from 12 (up to 2 positions) to 4 (1 position each), and nothing is blanked after the last change. If the rule is kept instead, the sentence "the two words of the new taps are fetched in the next cycles that can" must go. The rule is kept as written, so the plan's sentence on fetching in the next cycles that can was replaced by one on the held word that a fill in flight evicts. The model and the RTL follow the same rule.
+     - ``python3 model/step_blanking.py --depth 1024`` (the cells of DR4 for the rule as written: 100 → 107 and 108 at ``p mod 4 = 3`` show it); ``delays`` at depth 1024.
+   * - DR11
+     - Catch-up after large steps down and up: several new words are needed at once, one word is chosen per position, and the write cycle or a position before the step could be left without its words.
+     - low
+     - The claim holds, with a bound to state. 1000 → 0 at ``p mod 4 = 0``: ``p`` needs words ``B-1`` and ``B``, but in a write cycle only the bypass of ``B`` can be chosen, so only ``p`` is blanked. At ``p mod 4 = 2``, ``p`` and ``p+1`` bypass ``B`` and ``B+1`` and nothing is blanked. 0 → 1000 at ``p mod 4 = 3``: ``p-1``, still at ``D = 0``, needs the bypass that ``p`` would have made, and ``p`` reads its own oldest word instead. ``p+1`` is a write cycle, so ``p-1`` and ``p`` are blanked. Over 4,000 random single steps (any delay to any delay, and steps of 1 to 20, at each ``p mod 4``), 0, 1, 2 and 3 positions were blanked in 1,833, 1,763, 379 and 25 runs, only among ``p-1`` to ``p+2``, and no tap was wrong. ``p-1`` is blanked when the fill of ``p`` evicts a word that ``p-1`` still uses, or takes the place of the bypass that ``p-1`` needs at ``D = 0``. Plan change: a single step blanks at most positions ``p-1`` to ``p+2`` (``p-1`` and ``p`` with the DR10 rule), and ``p-1`` can be among them.
+     - the step-blanking table at depth 1024 (steps of -100, ±17, +600 and +900 besides -8 to +8); case ``reach2``: 1000 → 0 and 0 → 1000 at each ``p mod 4``. The plan and the interface note give the bound.
+   * - DR12
+     - 10-bit tags: a slot left unfilled for a long time could hold a word 1,024 words older than the needed one under the same tag, and pass a wrong sample.
+     - low
+     - None for the width. Positions advance every cycle, idle and blanked slots included, so the window does not idle. Every fill is of a word from ``B-251`` to ``B``, and with ``|rate| < 0.5`` the taps pass every word between steps, so each slot is refilled within a few words. Only a contrived sequence of about 256 DELAY steps, each skipping the same slot, could leave a slot unfilled for 1,024 words, as in the release. In 400 runs with DELAY steps every 6 to 40 positions over 7,500 positions, 9- and 10-bit tags never matched a wrong word, while 8-bit tags did (38 wrong taps). Plan change: the position count is 12 bits (the release's 11 bits give word numbers modulo 512 with four-sample words). ``c <= B`` is tested modulo 1,024 (candidates lie from ``B-251`` to ``B+2``, so it is ``(B - c) mod 1024 < 512``), and ``c >= 0`` comes from the saturating age, as in the release.
+     - the RTL's 12-bit count; case ``reach2`` (positions past 4,096 at ``D = 1000``); the derivative's sustained run; ``delays`` at depth 1024.
+   * - DR13
+     - The derivative's bench is written from the specification and the interface note. The interface note still gives ``D`` from 0 to 500, the clamp to 500 (Delay, fraction and phase; Configuration), pair words with one read per pair, at most ``D+3`` positions blanked after reset and a step table by parity (Delay buffer and tap check).
+     - low
+     - Plan change: the interface note gains the derivative's values. These are ``D`` from 0 to 1,000 and the clamp to 1,000; four-sample words with the fill rule of the specification and the tap check on ``floor(s/4)``; positions 0 to ``D`` blanked after reset (DR1); the step table by ``p mod 4``; and the bound of DR11.
+     - the interface note's section Long-baseline derivative; the derivative's testbench, written from the specification and the interface note.

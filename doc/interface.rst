@@ -298,3 +298,14 @@ An integration with a saturation, then one without (1.3.1)  ``saturated`` set in
 Estimates packet replaced before it starts (1.3.1)          the replacing packet sends its own integration's ``saturated`` bits
 Reset after a saturation (1.3.1)                            no later packet reports a dump from before the reset
 ==========================================================  =====================================================================
+
+Long-baseline derivative
+------------------------
+
+The derivative ``gonzales_fsc_deep`` has the ports, reset, configuration, status and latency of the block. Its delay reaches 1,000 samples, and its delay buffer holds four samples a word. Everything above holds for it with these differences.
+
+**Delay.** ``D_p`` runs from 0 to 1,000. A committed DELAY register sets ``P = min(delay, 1000 * 2^16) << 16``, and every position uses ``t16 = clamp((P >>> 16) + xd, 0, 1000 * 2^16)``. A delay above 1,000 samples, with or without the tracker's correction, is clamped to 1,000.
+
+**Delay buffer.** Word ``w`` holds ``x[4w+k]`` in bits ``[16k+15:16k]``, ``k`` = 0 to 3, at SRAM address ``w mod 256``. Reset empties the window and cancels the fills in flight. For each position ``q``, with ``m = q - D_q`` and ``B = floor((q+1)/4)``, the candidates are ``floor((m-1)/4)``, ``floor((m+2)/4)`` and that word plus one, in this order. A candidate ``c`` is held if slot ``c mod 4`` holds the tag ``c mod 1024`` and is valid, or if ``c`` was chosen at ``q-1`` or ``q-2``. It is available if ``0 <= c <= B``, and ``c = B`` or ``q mod 4`` is not 0. The first candidate that is available and not held is chosen, and its slot gets the word and the tag. Position ``q`` sees the window with every word chosen up to position ``q+1``.
+
+Position ``p`` uses the taps ``s = m-1`` to ``m+2``. A tap is good when ``s >= 0``, slot ``floor(s/4) mod 4`` holds the tag ``floor(s/4) mod 1024`` and is valid, and the sample is not the blank marker. A position with any tap not good is blanked. With a constant delay ``D`` only blanked inputs and positions 0 to ``D`` after reset are blanked. A single step of the delay blanks at most the positions from one before the first position at the new delay to two after it. The specification's section Long-baseline derivative gives the table of steps by ``p mod 4``.

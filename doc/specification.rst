@@ -779,7 +779,7 @@ A candidate ``c`` is **held** if its slot holds the tag ``c mod 1024`` and is va
 
 Position ``q`` sees the window as it stands after edge ``E0+q+7``, which holds every fill chosen up to position ``q+1``. Its four taps ``s = m-1, m, m+1, m+2`` come from at most two words. A tap is good when ``s >= 0`` (taken since reset), slot ``floor(s/4) mod 4`` holds the tag ``floor(s/4) mod 1024`` and is valid, and the sample is not the blank marker. A position with any tap not good is blanked, as in the release. A word older than ``B - 255`` would already be overwritten, but with ``D <= 1000`` the oldest candidate is at most 251 words behind ``B``. The clamp is what protects the reads: from ``D = 1021`` on, a step up could read an overwritten word under a good tag.
 
-The position count has 12 bits, so word numbers and tags run modulo 1,024, and ``c <= B`` is tested on the difference modulo 1,024. Reset clears the slots' valid bits, the two fills in flight and the SRAM enable, so no word chosen before reset lands after it. In reset and before word 0 is written the SRAM has no access. After reset a constant delay blanks exactly positions 0 to ``D``, where the release blanks up to ``D + 3``.
+The position count has 12 bits, so word numbers and tags run modulo 1,024, and ``c <= B`` is tested on the difference modulo 1,024. Reset clears the slots' valid bits, the two fills in flight and the SRAM enable, so no word chosen before reset lands after it. In reset and before word 0 is written the SRAM has no access. The fill choice already runs for position -1, whose delay is 0 since no commit can take effect that early, and it takes word 0 from the write register one position before position 0 would. After reset a constant delay blanks exactly positions 0 to ``D``, where the release blanks up to ``D + 3``.
 
 Reads catch up
 ~~~~~~~~~~~~~~
@@ -843,6 +843,6 @@ The outline, the regions and the pins are the release L's. The four 16.72 um wid
 Budgets
 ~~~~~~~
 
-The derivative adds 1,405 um2 of SRAM (4 x 351.1 um2) to the release's 2,106.7 um2, which brings the synthesized cells and SRAMs to about 60% of the L, between the release L (52.8%) and the compact L (62.5%). The buffer's logic changes little in size: the window doubles to 256 bits per lane but is gated, the write register holds 64 bits loaded once in four cycles, and the fill choice adds three tag comparisons and a priority per lane. The power goal is that of the release, at most 51.0 mW at TT on the workload run, and the SRAM clock gating is expected to pay for the wider window. Spare cells follow the release's rules, about 1% of the placed cells in groups of 19 within 50 um of every unit.
+The derivative adds 1,404.4 um2 of SRAM (4 x 351.1 um2) to the release's 2,106.7 um2. The first synthesis of the derivative's RTL (commit 190c098, the release's script and rules) gave 62,058 cells with 12,243 registers and 8,908.8 um2 of standard cells, against 56,454 cells and 8,197.6 um2 for the release. Each lane's buffer takes 424.8 um2 against 256.3 um2: the window doubles to 256 bits, the write register holds 64 bits and the fill choice compares three candidates with four slot tags and two fills in flight. The synthesized cells and SRAMs therefore fill 63.7% of the L, above the compact L's 62.5%, and the floorplan must be judged at placement and global route. The power goal is that of the release, at most 51.0 mW at TT on the workload run, and the SRAM clock gating is expected to pay for the wider window and the added logic. Spare cells follow the release's rules, about 1% of the placed cells in groups of 19 within 50 um of every unit.
 
 The cases of the design review's section Long-baseline derivative review work the plan through small delays, word boundaries, the clamp and reset.
