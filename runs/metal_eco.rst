@@ -124,3 +124,29 @@ Tied inputs
 The extraction alone accounts for the 5 ps that the trials above note between the flow's figures and the sign-off's. The sign-off's worst path, into ``g_lane[3].u_farrow_filter.g_part[0].v1[12]``, has no gate with tied inputs, and there the router's timer gives +20.2 ps with the flow's extraction and +25.5 ps with the sign-off's. The path into ``status_word[20]`` is therefore not the block's worst at sign-off, and ``make patch_timing`` and the ECO stage read it 28.7 ps below the sign-off.
 
 We ran the sessions of the first table, at SS in functional mode, and compared the two SPEF files net by net. No extraction was repeated, so we have not seen which part of the router's extraction adds the capacitance. Hold at FF and the 1.25 GHz grade were not compared. ``make patch_timing`` itself was not run again, and its report in the working build reads +11.6 ps, as the first session does.
+
+Frozen M1 exception
+-------------------
+
+The frozen check judges M1 net by net, and each grade's configuration names the nets that its patch changes in ``[frozen] except``, from an included list that ``make frozen_except`` generates: the patch's new nets, the base nets that it taps or whose load it moves, the clock leaves that its flops join and the tie nets of the spare groups whose inputs it rewires. The spares come from the committed mappings ``runs/patch_map.csv`` and ``runs/patch_map_1250.csv``, and the names of the base nets from the base layouts that ``make base`` rebuilds and ``make check_base`` holds to their MD5 sums. ``make check_frozen_except`` fails when a committed list differs from what the patch gives, and ``make signoff`` runs it before each grade's sign-off. It was seen to fail on a list with ``_000014_`` left out, and the script fails on a mapping that lacks a patch cell or names a spare that the base lacks, and on a patch port whose base instance is missing.
+
+A first list held every net of the patch, and the check's item ``listed`` failed on it, because it fails each name in ``except`` that carries no change of M1. Those names are patch nets whose M1 items the router left as they were. ``_002119_`` and ``_061275_`` at 1.125 GHz, and ``_002133_`` and ``_060029_`` at 1.25 GHz, join only an XOR2 or XNOR2 spare input, whose pin has an M2 shape beside its M1 ones, and the router reached them on M2. Every new VIA12 of ``_058329_`` at 1.125 GHz, and of ``_002779_``, ``_059498_`` and ``clknet_leaf_83_clk`` at 1.25 GHz, stands where the spare pin's tie VIA12 stood in the base, so the M1 shapes at that place are unchanged. Both follow from the router's pin access, which the patch and its mapping do not fix, so these eight nets stand in ``runs/frozen_m1_kept.csv`` with their reasons, and the script leaves them out of the list. A kept net that is not a patch net of its grade stops the script. The router repeats exactly, so the lists hold as long as the patches, the mappings and the ECO stage do; a change to any of them can move a net between the two sets, and the check then fails.
+
+=========  =============================================  =========================  =========================  ======================
+Grade      Nets in the list                               layer/M1 without the list  layer/M1 with the list     listed, with the list
+=========  =============================================  =========================  =========================  ======================
+1.125 GHz  144 (147 patch nets, 3 kept as routed)         fail, 144 changes          pass, 0 changes            pass
+1.25 GHz   146 (151 patch nets, 5 kept as routed)         fail, 146 changes          pass, 0 changes            pass
+=========  =============================================  =========================  =========================  ======================
+
+The runs without the list and with the first, full list were ``signoff run ... --only frozen -j 2`` on the release build of commit 5e9850e. The runs with the final lists were ``signoff run ... --only frozen -j 4`` on a fresh release build of the same commit with this change (``make base`` and ``make route`` for each grade, in ``build/signoff_frozen_1125_kept`` and ``build/signoff_frozen_1250_kept``). In these, every item passed::
+
+    pass layer/M1: 0 changes
+    pass listed: 0 frozen.except names that match no change
+    note: layer/M1: frozen.except allows 144 changes
+
+The base layers, pins, pin order and outline passed in all runs. A copy of the 1.125 GHz list without ``_000014_`` failed on that net alone::
+
+    fail layer/M1: 1 changes: _000014_ (VIA12 new at 94.365 33.975)
+
+The one rerouted net at 1.25 GHz that is not in the list, ``net1534``, is no patch net, and its DEF differs from the base's only on M2 to M4. ``make check_mask`` still compares the merged M1 and V0 layers with the base's GDS.
