@@ -492,7 +492,7 @@ The cases below were worked through the plan of section Long-baseline derivative
      - At ``D = 0`` the newest tap of position ``q`` is ``x[q+2]``, in word ``w = floor((q+2)/4)``, which is whole in the write register only from edge ``E0+4w+4``. If the bypass of ``w`` were chosen later than position ``4w-1``, or landed one edge later, position ``4w-2`` would be blanked, one position in four, and the output at ``D = 0`` would lose its latency of 20 cycles.
      - medium
      - None for the rule. At ``D = 0`` the only fill is the bypass of word ``a+1`` chosen at ``q = 4a+3`` (``B = a+1``, with ``a`` already held), landing at ``E0+4a+9``. Positions ``4a`` to ``4a+2`` choose nothing: ``4a`` may only take ``B = a``, which is held, and at ``4a+2`` word ``a+1`` is above ``B``. The newest word of ``q`` lands at ``E0+q+5``, ``q+4``, ``q+7`` and ``q+6`` for ``q mod 4`` = 0, 1, 2 and 3, so the slack against ``E0+q+7`` is 2, 3, 0 and 1 edges. The plan's table for ``q = 4w-2`` is right and the SRAM is never read. After reset only position 0 is blanked (tap ``x[-1]``): word 0 is in the write register from ``E0+4`` and lands at ``E0+5`` or ``E0+6`` (chosen at position -1 or 0), before position 1 is checked after ``E0+8``. Plan change: give the slack by ``q mod 4``, and state that after reset a constant delay blanks exactly positions 0 to ``D`` (``D+1`` positions, where the release blanks up to ``D+3``). The model and the derivative's interface text must say the same.
-     - the derivative's latency runs (``tests/gen_latency.py --depth 1024``, ``D`` = 0, 1, 3, 4, 5, 17, 500, 999 and 1,000); case ``small`` (impulses at ``D = 0`` on positions 40 to 43, one for each ``p mod 4``, and position 0 alone blanked after three resets at ``D = 0``), played after ``reset`` in tb/gonzales_fsc_deep_tb.sv. The plan, the interface note and the model state positions 0 to ``D``.
+     - the derivative's latency runs (``tests/gen_deep.py latency``, ``D`` = 0, 1, 3, 4, 5, 17, 500, 999 and 1,000); case ``small`` (impulses at ``D = 0`` on positions 40 to 43, one for each ``p mod 4``, and position 0 alone blanked after three resets at ``D = 0``), played after ``reset`` in tb/gonzales_fsc_deep_tb.sv. The plan, the interface note and the model state positions 0 to ``D``.
    * - DR2
      - For ``D`` = 1, 3, 4 and 7 the newest word must come from the write register while the SRAM cannot yet return it. At the change from bypass to SRAM read (``D`` = 8 to 9) a word could be left unfetched, or be fetched twice and break the SRAM activity that the plan claims.
      - low

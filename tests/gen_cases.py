@@ -13,18 +13,6 @@ sys.path.insert(0, ROOT)
 from model import lane  # noqa: E402
 from model.gonzales_fsc_model import Block  # noqa: E402
 
-# DELAY DEPTH
-# The buffer size in samples of the block the cases are made for: 512 is the release, whose
-# cases are tests/cases, and 1024 the long-baseline derivative, whose cases are
-# tests/cases_deep. main() sets it from --depth, and gen_sustained.py and gen_latency.py
-# set it alike, before any case is built. The derivative's delay reaches 1,000 samples.
-DEPTH = 512
-
-
-def reach():
-    """The largest integer delay of the block the cases are made for, in samples."""
-    return lane.REACH[DEPTH]
-
 LAGS = 12
 SWEEP = 16 * LAGS
 RESET_LENGTH = 8192
@@ -153,8 +141,7 @@ class Case:
         self.impulse = 0
         self.window = (0, 0)
         self.e0 = None
-        self.model = Block(lags=LAGS, depth=DEPTH)
-        self.header_rows = []       # (value, label) rows after the seven of every case
+        self.model = Block(lags=LAGS)
         self.done = 0
         self.outputs = []
         self.status = []
@@ -368,7 +355,7 @@ class Case:
             (self.impulse, "impulse edge, or 0"),
             (self.window[0], "first cycle of the throughput window"),
             (self.window[1], "end of the throughput window"),
-        ] + self.header_rows
+        ]
         with open(base + ".hdr", "w") as handle:
             handle.write(banner + "\n")
             handle.write("// %s\n" % self.note)
@@ -452,23 +439,6 @@ def estimates(case):
 
 def readouts(case):
     return [packet for packet in case.packets if packet["kind"] == "readout"]
-
-
-def sram_report(case):
-    """Lines on the delay SRAMs' activity in a derivative case, per antenna."""
-    lines = []
-    rows = case.model.sram_activity()
-    for antenna, row in enumerate(rows):
-        lines.append("ant%d delay SRAM: %d writes, %d reads, %d bypass fills in %d positions: active in %.1f%% of "
-                     "the positions, %.1f%% of the %d cycles" % (
-                         antenna, row["writes"], row["reads"], row["bypasses"], row["positions"],
-                         100 * row["accesses"] / max(row["positions"], 1), 100 * row["accesses"] / case.cycles,
-                         case.cycles))
-    accesses = sum(row["accesses"] for row in rows)
-    positions = sum(row["positions"] for row in rows)
-    lines.append("all delay SRAMs: active in %.1f%% of the positions, %.1f%% of the cycles" % (
-        100 * accesses / max(positions, 1), 100 * accesses / (4 * case.cycles)))
-    return lines
 
 
 def require(case, condition, text):
@@ -615,15 +585,11 @@ def reset_case():
 
 
 def delays():
-    top = reach()
-    case = Case("delays", 12500, 13, "delays 0 and %d, ramps down and up, tracker steps each way, bursts of 1 to 16 "
-                "samples" % top)
+    case = Case("delays", 12500, 13, "delays 0 and 500, ramps down and up, tracker steps each way, bursts of 1 to 16 samples")
     e0 = start(case)
     edge = case.send(case.at(20), integration(1100), gains(224, 0, 160, 0), tracker(2, 2000))
-    # ant2 asks for 20 samples more than the reach (500 or 1,000), which is clamped to the reach;
-    # ant3 ramps down into the clamp at 0.
-    edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (top + 20.0, 0.0, 4.2, float(top)),
-                               (2.0, -0.0005, 0.0)],
+    # ant2 asks for 520 samples, which is clamped to 500; ant3 ramps down into the clamp at 0.
+    edge = case.program(edge, [(0.0, 0.0, -3.4), (180.0, -0.012, 0.0), (520.0, 0.0, 4.2, 500.0), (2.0, -0.0005, 0.0)],
                         [(0.0, 0.0007071, 0.0), (0.25, 0.0021, 0.01), (0.5, 0.0, -0.02), (0.75, -0.0013, 0.0)])
     case.bursts(case.at(100), case.at(9990), 0.08, short=(1, 16))
     case.program_delay(case.at(4000), 1, 133.0, 0.015, 0.0)
@@ -860,13 +826,11 @@ def readout():
 def unwritten():
     case = Case("unwritten", 11400, 17, "large delays at E0 after power-up and after a reset in mid-traffic")
     e0 = start(case)
-    # The largest delays lie 100, 50 and 0 samples below the reach (500 or 1,000).
-    top = reach()
-    case.program(e0, [(top - 100.0, 0.0, 0.0), (top - 50.0, 0.0, 0.0), (float(top), 0.0, 0.0), (37.0, 0.0, 0.0)])
+    case.program(e0, [(400.0, 0.0, 0.0), (450.0, 0.0, 0.0), (500.0, 0.0, 0.0), (37.0, 0.0, 0.0)])
     case.bursts(case.at(600), case.at(1480), 0.10, short=(2, 40))
 
     e0 = case.reset(case.at(1500), 3)
-    edge = case.program(e0, [(top - 100.0, 0.0, 0.3), (top - 99.5, 0.0, -0.4), (top / 2, 0.0, 0.2), (0.0, 0.0, 0.0)])
+    edge = case.program(e0, [(400.0, 0.0, 0.3), (400.5, 0.0, -0.4), (250.0, 0.0, 0.2), (0.0, 0.0, 0.0)])
     case.send(edge, gains(128, 16, 128, 16), tracker(2, 1000), control())
     case.bursts(case.at(600), case.at(FIRST_SWAP), 0.10, short=(2, 40))
     case.bursts(case.at(FIRST_SWAP + 20), case.cycles - 60, 0.30, short=(2, 24))
@@ -1113,416 +1077,6 @@ def reset_gating():
     return case
 
 
-# DELAY REACH (depth 1024 only)
-# The derivative's delay clamp, each integer delay of the reach list followed by impulses, and
-# steps across word boundaries. Three sections:
-#
-# 1. Clamp without the tracker: ant0 ramps up from 995 samples into the clamp at 1,000, ant1
-#    ramps up from 1,000, ant2 ramps down from 3 into the clamp at 0, and ant3 asks for
-#    1,000.5 samples, which the load clamps. Once all are clamped, one impulse per antenna. The
-#    ramps start late enough for every antenna's taps at 1,000 samples to have been written.
-# 2. Reach: every antenna is committed to each value of REACH_LIST in turn, all four together,
-#    and after the delay has settled one impulse goes in on each antenna, 8 edges apart. The
-#    values fall from round to round, so no impulse comes out a second time: an impulse at
-#    input position i has left at i + D before the next commit, and i + D' < i + D.
-# 3. Steps across word boundaries in both directions on noise, at small delays (the bypass),
-#    around 100 samples and at the clamp, one antenna after the other. The configuration
-#    words on ant0 are blanked samples, so ant0 stays at delays of 5 samples or less, where
-#    the outputs that they blank end before the commit, and no step is hidden by them.
-#
-# The .hdr of this case has rows after the seven of every case:
-#
-#   row 7       K, the number of impulse rows
-#   row 8       the end of the impulse window: an edge
-#   rows 9..    one row per impulse, {antenna[1:0], D[9:0], edge[19:0]}: the impulse enters on
-#               the antenna's port at that edge, with the integer delay D in force (after the
-#               clamp), so it must leave at edge + 20 + D, with f = 0 and zero phase
-#
-# The rows are in the order of their output edges, which strictly increase. From the edge of
-# the first impulse up to the end of the window, the output slots that are not blanked and
-# carry a nonzero word are exactly those K, one per row in that order, so the k-th such slot
-# gives the k-th impulse's output edge. Row 4 holds the edge of the first impulse at a
-# committed delay of 0, whose first nonzero output is its own, 20 edges later. A bench
-# that reads HEADER_ROWS rows needs at least 9 + K of them.
-#
-# 1000 + 2^-16 is the smallest value that the load clamps. 511, 512, 513 and 600 samples lie
-# about 512 samples, bit 25 of the DELAY value and bit 9 of D, which the release's delay
-# generator does not carry.
-REACH_LIST = [0xFFFFFFFF, 1001 << 16, (1000 << 16) + 1, 1000 << 16, 999 << 16, 600 << 16, 513 << 16, 512 << 16,
-              511 << 16, 500 << 16, 17 << 16, 5 << 16, 4 << 16, 3 << 16, 1 << 16, 0]   # DELAY values, in 2^-16 sample
-REACH_SETTLE = 24                             # positions from the last commit to the first impulse
-REACH_SPACING = 8                             # edges between the impulses of one round
-REACH_STEPS = [                               # section 3, samples per antenna and round
-    (3.0, 100.0, 1000.0, 17.0),
-    (4.0, 101.0, 996.0, 0.0),
-    (3.0, 104.0, 1000.0, 17.0),
-    (0.0, 103.0, 999.0, 4.0),
-    (5.0, 99.0, 995.0, 0.0),
-    (4.0, 96.0, 1003.0, 500.0),
-    (0.5, 108.0, 998.5, 17.0),
-    (5.0, 100.75, 1000.0, 520.25),
-    (1.0, 8.0, 1000.5, 9.0),
-    (4.25, 9.0, 997.0, 8.0),
-    (3.0, 8.0, 1000.0, 12.0),
-]
-REACH_PACKETS = 24                            # edges from one packet of section 3 to the next
-
-
-def clamped_delay(value):
-    """Integer delay D of a DELAY register value with no correction and no rate."""
-    t16 = min(value, reach() << 16)
-    return (((t16 + 32) >> 6) + 1023) >> 10
-
-
-def delay_raw(antenna, value, rate=0.0):
-    return DELAY + antenna, words32(value) + words32(round(rate * 2**32))
-
-
-def reach_case():
-    if DEPTH != 1024:
-        raise SystemExit("reach: the case is made for depth 1024")
-    case = Case("reach", 16000, 23, "delay clamp without the tracker, delays 0 to 1,000 and above, each followed by "
-                "an impulse, steps across word boundaries")
-    start(case)
-    # Every sample is zero up to the noise of section 3.
-    case.constant(0, case.cycles, range(4), 0, 0)
-    impulses = []                             # (edge, antenna, D, register value)
-
-    def commit_round(edge, settings):
-        """Commit (value, rate) per antenna from `edge`; return the first position with every new delay."""
-        last = edge
-        for antenna, (value, rate) in enumerate(settings):
-            last = case.packet(edge, *delay_raw(antenna, value, rate))
-            edge = last + 2
-        return last + COMMIT_OFFSET - case.e0
-
-    def impulse_round(first, delays, settings):
-        """One impulse per antenna from edge `first`, smaller delays first; return the last output edge."""
-        order = sorted(range(4), key=lambda antenna: delays[antenna])
-        for index, antenna in enumerate(order):
-            edge = first + REACH_SPACING * index
-            case.constant(edge, 1, (antenna,), 64, 0)
-            impulses.append((edge, antenna, delays[antenna], settings[antenna]))
-        return max(edge + LATENCY + delay for edge, _, delay, _ in impulses[-4:])
-
-    # 1. Clamp without the tracker. A combined position is blanked while any antenna's taps
-    # reach before position 0, so the ramps end after position 1,001.
-    clamp_start = case.at(880)
-    settings = [(995 << 16, 0.05), (1000 << 16, 0.02), (3 << 16, -0.05), (round(1000.5 * 65536), 0.0)]
-    committed = commit_round(clamp_start, settings)
-    # ant0 reaches 1,000 samples 100 positions after its commit and ant2 reaches 0 after 60.
-    first = case.at(committed + 100 + REACH_SETTLE)
-    last_out = impulse_round(first, [1000, 1000, 0, 1000], settings)
-
-    # 2. Reach, every antenna at each value in turn
-    for value in REACH_LIST:
-        committed = commit_round(last_out - LATENCY + 4, [(value, 0.0)] * 4)
-        first = case.at(committed + REACH_SETTLE)
-        last_out = impulse_round(first, [clamped_delay(value)] * 4, [(value, 0.0)] * 4)
-    zero_delay = [edge for edge, _, _, setting in impulses if setting == (0, 0.0)][0]
-
-    # 3. Steps across word boundaries on noise
-    noise = last_out - LATENCY + 4
-    for antenna in range(4):
-        case.data[antenna][noise:] = [None] * (case.cycles - noise)
-    window_end = noise + LATENCY - 2            # the first output whose newest tap can be noise
-    edge = noise
-    steps = []                                  # (antenna, first position at the new delay)
-    for row in REACH_STEPS:
-        for antenna, samples in enumerate(row):
-            steps.append((antenna, case.program_delay(edge, antenna, samples) - 2 + COMMIT_OFFSET - case.e0))
-            edge += REACH_PACKETS
-    case.finish(edge + 200)
-
-    impulses.sort(key=lambda row: row[0] + row[2])
-    expected = [edge + LATENCY + delay for edge, _, delay, _ in impulses]
-    require(case, all(a < b for a, b in zip(expected, expected[1:])), "impulse outputs in order")
-    require(case, expected[-1] < window_end, "impulse outputs before the noise")
-    seen = [edge for edge, (valid, user, data) in enumerate(case.outputs)
-            if impulses[0][0] <= edge < window_end and valid and user == 0 and data]
-    require(case, seen == expected, "the impulses alone at their edges (%s, expected %s)" % (
-        [b - a for a, b in zip(expected, seen)][:8], expected[:8]))
-    require(case, not any(data for valid, user, data in case.outputs[:impulses[0][0]]), "no output before the impulses")
-    # The case outlasts integration 0, run at the reset gains of zero, so its estimates go out
-    # and their corrections of zero leave every delay as committed.
-    runs = estimates(case)
-    require(case, [run["number"] for run in runs] == [0] and not any(a["xd"] for a in runs[0]["antennas"]),
-            "the estimates of integration 0 alone, with no correction")
-    quiet_end(case)
-    # Around each step of section 3 only the stepping antenna can blank, so the port shows it.
-    for antenna, first in steps:
-        others = [p for other in range(4) if other != antenna for p in case.model.tap_blanked[other]
-                  if first - 1 <= p <= first + 3]
-        require(case, not others, "ant%d's step at position %d seen at the port (%s)" % (antenna, first, others))
-
-    case.impulse = zero_delay
-    after = [edge for edge, (valid, user, data) in enumerate(case.outputs)
-             if edge > zero_delay and valid and user == 0 and data]
-    require(case, after[0] == zero_delay + LATENCY, "the first output after row 4's impulse is its own")
-    case.header_rows = [(len(impulses), "impulse rows"), (window_end, "end of the impulse window")]
-    for edge, antenna, delay, (value, rate) in impulses:
-        case.header_rows.append((antenna << 30 | delay << 20 | edge,
-                                 "ant%d impulse at edge %d, DELAY %08x rate %+g, D %d, out at edge %d" % (
-                                     antenna, edge, value, rate, delay, edge + LATENCY + delay)))
-    return case
-
-
-def port_blanked(case, e0, first, end):
-    """Positions from `first` to `end` - 1 after the reset whose E0 is `e0` that are blanked at the port."""
-    return [p for p in range(first, end) if case.outputs[e0 + p + LATENCY][1] & 1]
-
-
-def watch_resets(case):
-    """At each reset, record the model's last position, every lane's fills in flight and its blank count."""
-    records = []
-    model = case.model
-    clear = model.clear
-
-    def clear_watch():
-        fills = [[(n, word) for n, word, _ in lane.buffer.pending] for lane in model.lanes]
-        records.append({"last": model.position, "fills": fills, "blanked": [len(b) for b in model.tap_blanked]})
-        clear()
-
-    model.clear = clear_watch
-    return records
-
-
-# SMALL DELAYS (depth 1024 only)
-# Delays from 0 to 10 samples, where the newest word of a position comes from the write
-# register (the bypass) up to 8 samples and from the SRAM from 9 on, on noise unless said:
-#
-# 1. After the reset, at the reset delay of 0 and before any packet, an impulse train on all
-#    four antennas at positions 40 to 43, one position of each p mod 4, with amplitudes 16,
-#    32, 48 and 64 on ant0 to ant3. Row 4 of the header holds its first edge (the latency).
-# 2. Single blanked samples x[s], s mod 4 = 0 to 3 on each antenna, 13 positions apart, at
-#    D = 0 and again at D = 1: each blanks positions s+D-2 to s+D+1.
-# 3. Each constant delay from 0 to 10 on all four antennas, committed one antenna after
-#    another and held SMALL_HOLD positions, with resets before 6 and before 9. After each
-#    reset the first packet goes in SMALL_QUIET positions after E0, so at the reset delay of 0
-#    the port shows position 0 alone blanked.
-# 4. A staircase from 0 to 10 in steps of one sample on ant1 to ant3, and a ramp of the four
-#    antennas from 0 to 10 samples and back at 1/64 sample per position, which crosses every
-#    delay with every fraction.
-# 5. Four resets, each followed at E0 by a commit of 12 to 15 samples on one of ant1 to ant3,
-#    which takes effect at position 12: that antenna blanks position 0 and positions 12 to D,
-#    and none from D+1 on (the release blanks up to D+3). The packet's words blank ant0's
-#    positions 0 to 5.
-#
-# The configuration words on ant0 are blanked samples, so every commit blanks some eight
-# outputs around its packet, and four packets in a row some 27.
-SMALL_TRAIN = 40                              # position of the impulse train
-SMALL_HOLD = 96                               # positions each delay is held in section 3
-SMALL_QUIET = 24                              # positions from E0 to the first packet
-SMALL_STAIR = 48                              # positions of each step of the staircase
-SMALL_RAMP = 640                              # positions of the ramp each way
-
-
-def small_case():
-    if DEPTH != 1024:
-        raise SystemExit("small: the case is made for depth 1024")
-    case = Case("small", 8000, 24, "delays 0 to 10 after resets, held and as a staircase and a ramp, single blanked "
-                "samples at D = 0 and 1, an impulse train at D = 0, blanking after reset at 12 to 15")
-    e0 = start(case)
-    epochs = [e0]
-
-    def commit_all(position, samples, antennas=range(4), rate=0.0):
-        """Commit every antenna listed from `position`; return the first position with all new delays."""
-        edge = case.at(position)
-        for antenna in antennas:
-            edge = case.program_delay(edge, antenna, samples, rate)
-        return edge - 2 + COMMIT_OFFSET - case.e0
-
-    def single_blanks(first):
-        for index in range(16):
-            case.blank(case.at(first + 13 * index), 1, (index // 4,))
-        return first + 13 * 16
-
-    # 1. Impulse train at the reset delay
-    case.constant(0, case.at(64), range(4), 0, 0)
-    for antenna in range(4):
-        case.constant(case.at(SMALL_TRAIN), 4, (antenna,), 16 * (antenna + 1), 0)
-    case.impulse = case.at(SMALL_TRAIN)
-
-    # 2. Single blanked samples at D = 0, then at D = 1
-    position = single_blanks(80)
-    position = commit_all(position + 4, 1.0)
-    position = single_blanks(-(-(position + 8) // 4) * 4)
-
-    # 3. Constant delays, each held SMALL_HOLD positions, with a reset before 6 and before 9
-    held = []                                 # (E0, first position with the delay on every antenna, D)
-    for samples in range(2, 11):
-        if samples in (6, 9):
-            e0 = case.reset(case.at(position + 8), 3)
-            epochs.append(e0)
-            position = SMALL_QUIET
-        held.append((e0, commit_all(position, float(samples)), samples))
-        position += SMALL_HOLD
-
-    # 4. Staircase and ramp
-    for samples in range(11):
-        commit_all(position, float(samples), antennas=(1, 2, 3))
-        position += SMALL_STAIR
-    commit_all(position, 0.0)
-    commit_all(position + 64, 0.0, rate=1 / 64)
-    commit_all(position + 64 + SMALL_RAMP, 10.0, rate=-1 / 64)
-    position += 64 + 2 * SMALL_RAMP + 32
-
-    # 5. Blanking after reset at 12 to 15 samples
-    after_reset = []
-    for index in range(4):
-        e0 = case.reset(case.at(position), 3)
-        epochs.append(e0)
-        case.program_delay(e0, 1 + index % 3, 12.0 + index)
-        after_reset.append((e0, 1 + index % 3, 12 + index))
-        position = 80
-    case.finish(case.at(position))
-
-    out = [edge for edge, (valid, user, data) in enumerate(case.outputs)
-           if edge > case.impulse and valid and user == 0 and data]
-    require(case, out[:4] == [case.impulse + LATENCY + k for k in range(4)] and out[4] > case.impulse + LATENCY + 20,
-            "the impulse train alone at 20 cycles (%s)" % [edge - case.impulse for edge in out[:5]])
-    for e0 in epochs[:3]:
-        seen = port_blanked(case, e0, 0, SMALL_QUIET - 3)
-        require(case, seen == [0], "position 0 alone blanked after a reset (%s)" % seen)
-    for e0, first, samples in held:
-        run = 0
-        longest = 0
-        for p in range(first, first + SMALL_HOLD - 24):
-            run = 0 if p in port_blanked(case, e0, p, p + 1) else run + 1
-            longest = max(longest, run)
-        require(case, longest >= 64, "D = %d seen for %d positions in a row" % (samples, longest))
-    for e0, antenna, samples in after_reset:
-        seen = port_blanked(case, e0, 0, samples + 40)
-        require(case, seen == list(range(6)) + list(range(12, samples + 1)),
-                "after the reset at D = %d, positions %s blanked" % (samples, seen))
-    require(case, not case.status, "no status word")
-    return case
-
-
-# RESETS, D = 1000 AND THE TRACKER AT THE CLAMP (depth 1024 only)
-# Reset chain: each timed reset ends a short epoch at the reset delay of 0 with rst_n low for
-# one edge, so that a fill chosen before the reset edge lands on it or after it. Its word is
-# one of words 0 to 3, under a tag that the positions after the reset can match. Each
-# reset is followed by an epoch in which ant2 and ant3 go to 500 samples and ant1 to 7, from
-# a packet REACH2_QUIET positions after E0. The words 0 to 3 of the new epoch are taken at the
-# reset delay of 0 and used again at 500 samples, so an old word left valid in a slot would
-# come out, unblanked, at positions 1 to 16 or 501 to 516. The timed
-# resets come at R = E0 + offset, where R is the first edge in reset and offset mod 4 is 0 to
-# 3 (REACH2_CHAIN). An epoch at 500 samples lasts REACH2_LONG positions and ends with a reset
-# of one edge that starts the next short epoch.
-#
-# The last epoch goes on:
-#   620    ant1 to 999.5 samples (D = 1000, f = 512) on zeros with impulses of 64 at positions
-#          REACH2_IMPULSES, each seen through all four taps, the oldest 1,001 samples back;
-#          ant2 to 1,000 and ant3 to 999.75, on noise, up to position 5300 (SRAM addresses and
-#          tags wrap after 4,096 positions); ant1 is on noise again from 3000
-#   5300   steps of ant1, 1000 -> 0 -> 1000 -> 500 -> 1000, at each p mod 4 of the first
-#          position at the new delay, 48 positions apart
-#   ramp   ant1 from 508 samples up through 512 at 0.01 sample per position, then 300
-#   7100   ant2 to 996 samples and ant3 to 2, with signals 5.5 samples early and late
-#   8448   integration 1, measured with alpha_d = 255; its results, applied at position
-#          10816, carry ant2 past 1,000 samples and ant3 below 0
-REACH2_CHAIN = [                              # (offset of R from E0, delay of ant2 in the short epoch)
-    (8, None),                                # word 1 from the write register, chosen for position 3
-    (9, None),                                # the same word, at the edge at which it lands
-    (6, None),                                # word 0 from the write register, chosen for position 0, landing
-    (27, 17.0),                               # word 0 read from the SRAM for position 21 at 17 samples, landing
-    (26, 17.0),                               # the same, at the edge of the SRAM read
-]
-REACH2_QUIET = 24                             # positions from E0 to the first packet
-REACH2_LONG = 540                             # positions of an epoch at 500 samples
-REACH2_IMPULSES = range(700, 2600, 450)
-REACH2_END = 11150
-
-
-def reach2_case():
-    if DEPTH != 1024:
-        raise SystemExit("reach2: the case is made for depth 1024")
-    case = Case("reach2", 16000, 25, "resets with a fill in flight followed by 500 samples, 1,000 samples for 4,300 "
-                "positions, steps 1000/0/500 at each p mod 4, a ramp through 512, tracker results past the clamps")
-    resets = watch_resets(case)
-    e0 = start(case)
-
-    # Reset chain
-    timed = []
-    for index, (offset, samples) in enumerate(REACH2_CHAIN):
-        if index:
-            e0 = case.reset(case.at(REACH2_LONG), 1)
-        if samples is not None:
-            case.program_delay(case.at(9), 2, samples)
-        previous = e0
-        e0 = case.reset(case.at(offset) - 3, 1)
-        timed.append((previous, e0 - 1))
-        edge = case.program_delay(case.at(REACH2_QUIET), 2, 500.0)
-        edge = case.program_delay(edge, 3, 500.0)
-        case.program_delay(edge, 1, 7.0)
-
-    # The last epoch: tracker settings for integration 1
-    case.send(case.at(80), gains(255, 0, 0, 0), tracker(2, 1000), integration(SWEEP))
-
-    # 1,000 samples, with impulses on ant1
-    edge = case.program_delay(case.at(620), 1, 999.5)
-    edge = case.program_delay(edge, 2, 1000.0)
-    case.program_delay(edge, 3, 999.75)
-    case.constant(case.at(620), 3000 - 620, (1,), 0, 0)
-    for position in REACH2_IMPULSES:
-        case.constant(case.at(position), 1, (1,), 64, 0)
-
-    # Steps of ant1 at each p mod 4
-    case.program_delay(case.at(5240), 1, 1000.0)
-    position = 5300
-    steps = []
-    for phase in range(4):
-        for samples in (0.0, 1000.0, 500.0, 1000.0):
-            header = position + (phase - position - 12) % 4
-            case.program_delay(case.at(header), 1, samples)
-            steps.append((header + 12, samples))
-            position = header + 48
-
-    # Ramp through 512 samples: 508 to 516 over 800 positions
-    case.program_delay(case.at(position), 1, 508.0, 0.01)
-    ramp_end = position + 820
-    case.program_delay(case.at(ramp_end), 1, 300.0)
-
-    # Tracker results past the clamps
-    edge = case.program_delay(case.at(7100), 2, 996.0, 0.0, -5.5)
-    case.program_delay(edge, 3, 2.0, 0.0, 5.5)
-    case.bursts(case.at(9800), case.at(REACH2_END) - 60, 0.15, short=(2, 16))
-    case.finish(case.at(REACH2_END))
-
-    require(case, case.model.epoch == len(resets) == len(REACH2_CHAIN) * 2 - 1, "resets as planned")
-    for index, ((before, reset_edge), (offset, _)) in enumerate(zip(timed, REACH2_CHAIN)):
-        record = resets[2 * index]
-        require(case, record["last"] == reset_edge - 1 - before, "reset %d at its edge" % index)
-        # Fills chosen for the last position minus 5 and later land at or after the reset edge.
-        flying = [word for n, word in record["fills"][2] if n >= record["last"] - 5]
-        require(case, flying and all(word <= 3 for word in flying),
-                "a fill of word 0 to 3 in flight on ant2 at the reset %d edges after E0 (%s)" % (offset, flying))
-    first = resets[-1]["blanked"]
-    blanked = [case.model.tap_blanked[a][first[a]:] for a in range(4)]
-    require(case, not [p for p in blanked[2] if 1001 <= p < 5300] and not [p for p in blanked[3] if 1001 <= p < 5300],
-            "ant2 and ant3 unblanked at 1,000 samples from position 1001 to 5299")
-    for position in REACH2_IMPULSES:
-        seen = port_blanked(case, e0, position + 998, position + 1002)
-        require(case, not seen, "the impulse at position %d blanked at %s" % (position, seen))
-    for position, samples in steps:
-        others = [p for a in (0, 2, 3) for p in blanked[a] if position - 1 <= p <= position + 3]
-        require(case, not others, "ant1's step at position %d seen at the port (%s)" % (position, others))
-    require(case, sorted({position % 4 for position, _ in steps}) == [0, 1, 2, 3], "steps at each p mod 4")
-    require(case, ramp_end + 12 < 7100, "the ramp ends before the tracker's settings")
-    runs = estimates(case)
-    require(case, [run["number"] for run in runs] == [0, 1], "estimates of integrations 0 and 1")
-    result = case.model.tracker_results[1]
-    require(case, result["apply"] == 10816, "integration 1's results applied at position 10816")
-    corrected = [(lane_.generator.P >> 16) + lane_.generator.xd for lane_ in case.model.lanes]
-    require(case, not result["antennas"][2]["discarded_d"] and corrected[2] > 1000 << 16,
-            "ant2 carried past 1,000 samples (%.2f)" % (corrected[2] / 65536))
-    require(case, not result["antennas"][3]["discarded_d"] and corrected[3] < 0,
-            "ant3 carried below 0 (%.2f)" % (corrected[3] / 65536))
-    quiet_end(case)
-    return case
-
-
 SCENARIOS = {
     "workload": workload,
     "reset": reset_case,
@@ -1537,36 +1091,19 @@ SCENARIOS = {
     "commit_freeze": commit_freeze,
     "reset_gating": reset_gating,
 }
-DEEP_SCENARIOS = {
-    "reach": reach_case,
-    "small": small_case,
-    "reach2": reach2_case,
-}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Build the bench scenarios and their expected outputs from the reference model.")
-    parser.add_argument("names", nargs="*", choices=[[]] + list(SCENARIOS) + list(DEEP_SCENARIOS),
-                        help="scenarios to build, all by default")
-    parser.add_argument("--out", help="folder for the case files, tests/cases or at depth 1024 tests/cases_deep")
-    parser.add_argument("--depth", type=int, choices=sorted(lane.REACH), default=512,
-                        help="delay buffer size: 512 (the release) or 1024 (the long-baseline derivative)")
+    parser.add_argument("names", nargs="*", choices=[[]] + list(SCENARIOS), help="scenarios to build, all by default")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder for the case files")
     args = parser.parse_args()
-    global DEPTH
-    DEPTH = args.depth
-    scenarios = dict(SCENARIOS, **(DEEP_SCENARIOS if DEPTH == 1024 else {}))
-    if any(name not in scenarios for name in args.names):
-        parser.error("scenarios %s are made for depth 1024" % ", ".join(sorted(DEEP_SCENARIOS)))
-    out = args.out or os.path.join(ROOT, "tests", "cases" if DEPTH == 512 else "cases_deep")
-    os.makedirs(out, exist_ok=True)
-    for name in args.names or scenarios:
-        case = scenarios[name]()
-        case.write(out)
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or SCENARIOS:
+        case = SCENARIOS[name]()
+        case.write(args.out)
         print("%-12s %6d cycles %5d status words %2d estimates %2d readouts" % (
             name, case.cycles, len(case.status), len(estimates(case)), len(readouts(case))))
-        if DEPTH == 1024:
-            for line in sram_report(case):
-                print("%-12s %s" % (name, line))
 
 
 if __name__ == "__main__":

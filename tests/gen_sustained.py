@@ -5,7 +5,6 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-import gen_cases  # noqa: E402
 from gen_cases import (COMMIT_OFFSET, FIRST_SWAP, LATENCY, MAX_CYCLES, SWEEP, Case, control, estimates,  # noqa: E402
                        gains, integration, quiet_end, readouts, require, sent, start, thresholds, tracker)
 
@@ -26,15 +25,6 @@ ANTENNAS = [
     (137.3, 2e-5, 0.20, 1.6, -3e-5, 3e-5),
     (301.6, -3e-5, 0.55, -2.3, 6e-5, 0.0),
     (55.9, 0.0, 0.80, 0.7, -2e-5, -6e-5),
-]
-# The long-baseline derivative (depth 1024) spreads the delays over its reach: ant0 crosses
-# from the bypass (up to 8 samples) to SRAM reads as its correction grows, and ant3 stays
-# more than 10 samples below the clamp at 1,000 over the whole run.
-DEEP_ANTENNAS = [
-    (6.0, 0.0, 0.10, 1.0, 4e-5, -5e-5),
-    (337.3, 2e-5, 0.20, 1.6, -3e-5, 3e-5),
-    (661.6, -3e-5, 0.55, -2.3, 6e-5, 0.0),
-    (985.9, 0.0, 0.80, 0.7, -2e-5, -6e-5),
 ]
 PHASE_DRIFT = [1e-6, -2e-6, 0.0, 3e-6]      # turns per position
 
@@ -133,12 +123,7 @@ def main():
     parser.add_argument("--integrations", type=int, default=INTEGRATIONS, help="finished integrations, each read out")
     parser.add_argument("--length", type=int, default=LENGTH, help="programmed integration length in positions")
     parser.add_argument("--seed", type=int, default=SEED)
-    parser.add_argument("--depth", type=int, choices=(512, 1024), default=512,
-                        help="delay buffer size: 512 (the release) or 1024 (the long-baseline derivative)")
     args = parser.parse_args()
-    gen_cases.DEPTH = args.depth
-    if args.depth == 1024:
-        ANTENNAS[:] = DEEP_ANTENNAS
     if args.integrations < 2 or args.length < SWEEP or args.length % SWEEP:
         parser.error("give at least 2 integrations and a length that is a multiple of %d" % SWEEP)
 
@@ -152,9 +137,6 @@ def main():
         100 * blanked_share(case, case.at(BLANKING_START)), 100 * case.model.blank_count / case.cycles))
     for antenna, values in enumerate(delay_corrections(case)):
         print("sustained: ant%d delay correction %+.3f to %+.3f samples" % (antenna, min(values) / 1024, max(values) / 1024))
-    if args.depth == 1024:
-        for line in gen_cases.sram_report(case):
-            print("sustained: " + line)
 
 
 if __name__ == "__main__":
