@@ -1,4 +1,6 @@
 DESIGN := gonzales_fsc
+# The block's own files (constraints, grade files) are named after it, whatever the top.
+BLOCK := gonzales_fsc
 
 # SPEED GRADES
 # One RTL and one flow serve two speed grades of the same block. GRADE chooses one:
@@ -25,28 +27,79 @@ $(error OUTLINE must be one of $(OUTLINES))
 endif
 OUTLINE_SUFFIX := $(if $(filter release,$(OUTLINE)),,_$(OUTLINE))
 
+# DERIVATIVES
+# DERIVATIVE chooses the block: release is gonzales_fsc, and deep the long-baseline
+# derivative gonzales_fsc_deep, the 1.125 GHz block with a delay buffer of 1,024 samples
+# per antenna (specification, Long-baseline derivative). The derivative has its own top,
+# design description, build folder and sign-off configuration, and is always laid out in
+# full. Its clock, ports, port budgets, modes and outline are those of the 1.125 GHz grade
+# in the release L, so it takes that grade's constraints as they are (they name ports and
+# library cells only) and no other grade or outline. What else differs stands in the
+# DERIVATIVE section of flow/settings.tcl.
+DERIVATIVES := release deep
+DERIVATIVE := release
+ifeq ($(filter $(DERIVATIVE),$(DERIVATIVES)),)
+$(error DERIVATIVE must be one of $(DERIVATIVES))
+endif
+# The project's checks read, besides: the generators of their sustained, latency and
+# saturation cases, and the delays of the latency runs; the design's bench and its top;
+# and the block's instance in the derivative's top, which the copies of the other benches
+# put in front of their references into the block (scripts/derivative_bench.py). The
+# derivative's cases come from tests/gen_deep.py, which runs the release's generators with
+# the model at a delay buffer of 1,024 samples.
+DESIGN_JSON := design.json
+DERIVATIVE_SUFFIX :=
+GEN_SUSTAINED := tests/gen_sustained.py
+GEN_LATENCY := tests/gen_latency.py
+GEN_SATURATION := tests/gen_saturation.py
+LATENCY_DELAYS := 0 1 17 500
+BENCH_TB := tb/gonzales_fsc_tb.sv
+BENCH_TOP := gonzales_fsc_tb
+CORE_INSTANCE :=
+ifeq ($(DERIVATIVE),deep)
+ifneq ($(GRADE),1125)
+$(error DERIVATIVE=deep is the 1.125 GHz grade alone, not GRADE=$(GRADE))
+endif
+ifneq ($(OUTLINE),release)
+$(error DERIVATIVE=deep is laid out in the release L alone, not OUTLINE=$(OUTLINE))
+endif
+DESIGN := gonzales_fsc_deep
+DESIGN_JSON := designs/gonzales_fsc_deep.json
+DERIVATIVE_SUFFIX := _deep
+GEN_SUSTAINED := tests/gen_deep.py sustained
+GEN_LATENCY := tests/gen_deep.py latency
+GEN_SATURATION := tests/gen_deep.py saturation
+LATENCY_DELAYS := $(shell python3 tests/gen_deep.py latency --list)
+BENCH_TB := tb/gonzales_fsc_deep_tb.sv
+BENCH_TOP := gonzales_fsc_deep_tb
+CORE_INSTANCE := u_core
+endif
+
 # LAYOUT SOURCE
 # Release 1.3.1 is a metal-only change of the routed base of release 1.3, so by default
 # final.odb of the release outline is the base's final.odb with the grade's patch mapped
 # onto its spares and routed. LAYOUT=full builds it from the netlist through every stage,
-# as the compact outline always does. It is set here, ahead of the recipes whose
-# conditionals read it.
-LAYOUT := $(if $(filter release,$(OUTLINE)),metal_eco,full)
+# as the compact outline and the derivative always do. It is set here, ahead of the
+# recipes whose conditionals read it.
+LAYOUT := $(if $(and $(filter release,$(OUTLINE)),$(filter release,$(DERIVATIVE))),metal_eco,full)
 LAYOUTS := metal_eco full
 ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT must be one of $(LAYOUTS))
 endif
+ifeq ($(DERIVATIVE)$(LAYOUT),deepmetal_eco)
+$(error DERIVATIVE=deep has no routed base for a metal-only change: LAYOUT must be full)
+endif
 BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 NETLIST := $(BUILD_DIR)/synth.v
-SDC_FUNC := constraints/$(DESIGN)$(GRADE_SUFFIX)_func.sdc
-SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_FUNC := constraints/$(BLOCK)$(GRADE_SUFFIX)_func.sdc
+SDC_SHIFT := constraints/$(BLOCK)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).toml
 LAGS :=
 
 # The stage scripts find their files through NETLIST, SDC_FUNC, SDC_SHIFT and BUILD_DIR,
 # and each reads the checkpoint IN_DB and writes OUT_DB (see tools/tools.mk).
-export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE OUTLINE
+export NETLIST SDC_FUNC SDC_SHIFT BUILD_DIR GRADE OUTLINE DERIVATIVE
 
 include tools/tools.mk
 
@@ -75,7 +128,7 @@ $(BUILD_DIR)/stamps/%.sum: FORCE
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) design.json $(SDC_FUNC) tools/synth.tcl)
+$(BUILD_DIR)/synth.v: $(call stamp,$(RTL_FILES) $(DESIGN_JSON) $(SDC_FUNC) tools/synth.tcl)
 	$(run_synthesis)
 	$(call check_slvt_share,$@)
 
@@ -122,12 +175,18 @@ early: $(PLACED).odb
 early_synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff_early_synth
 
+# The derivative's bench leaves out the coverage and mutant checks, so that CI keeps
+# within its time. The derivative's whole sign-off (make signoff) runs them.
+BENCH_CHECKS_release := lock,design,bench,coverage,mutants
+BENCH_CHECKS_deep := lock,design,bench
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS_$(DERIVATIVE)) --out build/signoff_bench$(DERIVATIVE_SUFFIX)
 
 # Holds the placed layout and the flow's settings to the floorplan and scan plan.
 check_floorplan: $(PLACED).def
-	python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(PLACED).def --netlist $(NETLIST) --chains $(BUILD_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan.py --outline $(OUTLINE) --derivative $(DERIVATIVE) --def $(PLACED).def --netlist $(NETLIST) \
+	  --chains $(BUILD_DIR)/scan_chains.txt
 
 # SPARE CELLS
 # Counts the spares of a placed or routed layout by kind and by unit, and holds them
@@ -135,7 +194,7 @@ check_floorplan: $(PLACED).def
 SPARE_DEF ?= $(if $(wildcard $(BUILD_DIR)/final.def),$(BUILD_DIR)/final.def,$(PLACED).def)
 SPARE_CHAINS := $(BUILD_DIR)/scan_chains.txt
 SPARE_USED :=
-SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).png
+SPARE_MAP := runs/spare_cells$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(DERIVATIVE_SUFFIX).png
 
 .PHONY: check_spares spare_map
 
@@ -148,7 +207,7 @@ spare_map:
 
 # SPEED GRADE CHECKS
 # The 1.25 GHz constraints are generated from the 1.125 GHz ones and must not drift.
-GRADE_SDC := constraints/$(DESIGN)_1250_func.sdc
+GRADE_SDC := constraints/$(BLOCK)_1250_func.sdc
 GRADE_PERIOD_1250 := 800
 
 .PHONY: grade_sdc check_grade_sdc check_grade_pins signoff_grade rtl_checks rtl_release_check handoff_grade
@@ -163,17 +222,23 @@ check_grade_sdc:
 # order of their routed layouts must be identical. The compact outline keeps the
 # edges and the order of the pins, at other places.
 check_grade_pins:
-	python3 scripts/check_grade_pins.py $(foreach grade,$(GRADES),build/$(DESIGN)$(if $(filter 1125,$(grade)),,_$(grade)))
+	python3 scripts/check_grade_pins.py $(foreach grade,$(GRADES),build/$(BLOCK)$(if $(filter 1125,$(grade)),,_$(grade)))
 
-.PHONY: check_outline_pins
+.PHONY: check_outline_pins check_derivative_pins
 check_outline_pins:
-	python3 scripts/check_grade_pins.py --order-only build/$(DESIGN) build/$(DESIGN)_compact
+	python3 scripts/check_grade_pins.py --order-only build/$(BLOCK) build/$(BLOCK)_compact
+
+# The derivative takes the place of the 1.125 GHz grade in the chip: its abstract's
+# pins and its pin order must equal that grade's.
+check_derivative_pins:
+	python3 scripts/check_grade_pins.py build/$(BLOCK) build/$(BLOCK)_deep
 
 # CI runs the quick checks first, then for each grade synthesis of the RTL with its proof,
 # the placed base of release 1.3 and the mapping of the patch on its spares, which must
-# pick the spares of the run record. Last, the compact outline is placed from its own
-# synthesis, held to its floorplan and spare plan, and given the early sign-off. Routing,
-# and the sign-off of the routed layouts, are left to make signoff.
+# pick the spares of the run record. Then the compact outline, and the long-baseline
+# derivative, are placed from their own synthesis, held to their floorplan and spare plan,
+# and given the early sign-off. Last comes the derivative's bench. Routing, and the
+# sign-off of the routed layouts, are left to make signoff.
 ci:
 	$(MAKE) bench
 	$(MAKE) unit
@@ -183,21 +248,24 @@ ci:
 	for grade in $(GRADES); do \
 	  $(MAKE) GRADE=$$grade synth equiv patch_map || exit 1; \
 	  $(MAKE) -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
-	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(DESIGN)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
+	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(BLOCK)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
 	done
 	$(MAKE) OUTLINE=compact synth place check_floorplan check_spares early
+	$(MAKE) DERIVATIVE=deep synth place check_floorplan check_spares early
+	$(MAKE) DERIVATIVE=deep bench
 
 # The whole sign-off: every result of each configuration rebuilt from the sources, the
 # sign-off command, then the project's own checks of what the command does not measure.
-# The configurations are the two grades of release 1.3.1 in the release outline and the
-# compact outline of release 1.4. The checks of the RTL alone run once, since all three
-# share it. With make -j 3 they run side by side, each at its own THREADS.
+# The configurations are the two grades of release 1.3.1 in the release outline, the
+# compact outline of release 1.4 and the long-baseline derivative. The checks of the
+# release's RTL alone run once, since the first three share it. With make -j 4 they run
+# side by side, each at its own THREADS.
 GRADE_SIGNOFFS := $(addprefix signoff_,$(GRADES))
 
-.PHONY: $(GRADE_SIGNOFFS) signoff_compact
+.PHONY: $(GRADE_SIGNOFFS) signoff_compact signoff_deep
 
-signoff: $(GRADE_SIGNOFFS) signoff_compact
-	$(MAKE) check_grade_sdc check_grade_pins check_outline_pins
+signoff: $(GRADE_SIGNOFFS) signoff_compact signoff_deep
+	$(MAKE) check_grade_sdc check_grade_pins check_outline_pins check_derivative_pins
 	$(MAKE) rtl_checks
 
 # The base source is unpacked once, before the grades run side by side.
@@ -207,9 +275,20 @@ $(GRADE_SIGNOFFS): signoff_%: base_source
 signoff_compact:
 	$(MAKE) GRADE=1125 OUTLINE=compact signoff_grade
 
+# The derivative has RTL of its own, so its cases, and its sustained, latency and
+# saturation runs on the RTL, run with it.
+signoff_deep:
+	$(MAKE) GRADE=1125 DERIVATIVE=deep signoff_grade
+	$(MAKE) check_cases_deep
+	$(MAKE) GRADE=1125 DERIVATIVE=deep sustained_rtl latency_rtl saturation_rtl
+
 # A metal-only change keeps the placement of its base, whose own floorplan check runs
-# in the base's folder. Its routed netlist is also proved against the RTL here.
+# in the base's folder. Its routed netlist is also proved against the RTL here, and the
+# frozen check's list of the patch's nets is held to the patch before the sign-off runs.
 signoff_grade: route
+ifeq ($(LAYOUT),metal_eco)
+	$(MAKE) check_frozen_except_grade
+endif
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 ifeq ($(LAYOUT),metal_eco)
 	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) check_floorplan
@@ -222,17 +301,21 @@ else
 endif
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
-# Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. Any later
-# change to a file of the design's list, or to the list, fails here until it is tied to
-# a run and proved.
+# Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. The
+# long-baseline derivative adds DELAY_DEPTH to the top and the delay generator, and
+# equiv_release_rtl proves the release's netlist of the two equal to that commit's RTL.
+# Any other change to a file of the design's list, or to the list, fails here until it is
+# tied to a run and proved.
 RTL_RELEASE := 1fb057c
+RTL_PARAMETERIZED := rtl/gonzales_fsc.v rtl/delay_generator.v
 
 rtl_release_check:
 	git rev-parse --verify --quiet "$(RTL_RELEASE)^{commit}" > /dev/null \
 	  || { echo "rtl_release_check: commit $(RTL_RELEASE) is not in the git history"; exit 1; }
-	git diff --exit-code --stat $(RTL_RELEASE) -- design.json $(RTL_FILES) \
+	git diff --exit-code --stat $(RTL_RELEASE) -- design.json $(filter-out $(RTL_PARAMETERIZED),$(RTL_FILES)) \
 	  || { echo "rtl_release_check: the RTL differs from $(RTL_RELEASE)"; exit 1; }
-	echo "rtl_release_check: the $(words $(RTL_FILES)) RTL files and design.json equal those of $(RTL_RELEASE)"
+	echo "rtl_release_check: $(words $(filter-out $(RTL_PARAMETERIZED),$(RTL_FILES))) RTL files and design.json equal those of $(RTL_RELEASE)"
+	$(MAKE) GRADE=1125 OUTLINE=compact equiv_release_rtl
 
 # equiv_units and equiv_top prove the units and top of release 1.1 equal to release 1.0.
 # The saturation flag changes the function of the lag accumulator, the status generator
@@ -249,7 +332,7 @@ BASE_RELEASE := 403cec2
 BASE_MD5_1125 := e06f1851531443642ac2408ee3efdafb
 BASE_MD5_1250 := 9c346cb29b75a5a4e09484d41988e33b
 BASE_SOURCE := build/base_1_3
-BASE_BUILD_DIR := $(BASE_SOURCE)/build/$(DESIGN)$(GRADE_SUFFIX)
+BASE_BUILD_DIR := $(BASE_SOURCE)/build/$(BLOCK)$(GRADE_SUFFIX)
 BASE_DEF := $(BASE_BUILD_DIR)/final.def
 
 .PHONY: base_source base check_base
@@ -273,13 +356,15 @@ check_base:
 # HAND-OFF
 # The views for chip integration, gathered in one folder a configuration with the pin
 # order and the scan chains. The chains are stitched by placement, so each has its own.
-# Only the two grades share an outline and pins.
+# The two grades and the derivative share an outline and pins.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 handoff:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff_grade || exit 1; done
 	$(MAKE) check_grade_pins
 	$(MAKE) GRADE=1125 OUTLINE=compact handoff_grade
 	$(MAKE) check_outline_pins
+	$(MAKE) GRADE=1125 DERIVATIVE=deep handoff_grade
+	$(MAKE) check_derivative_pins
 
 handoff_grade: route
 	rm -rf $(HANDOFF_DIR)
@@ -297,6 +382,31 @@ handoff_grade: route
 clean:
 	rm -rf $(BUILD_DIR)
 
+# LONG-BASELINE DERIVATIVE CASES
+# The derivative's bench cases are made by tests/gen_deep.py with the reference model at
+# depth 1024 (a delay buffer of 1,024 samples) into tests/cases_deep: the twelve scenarios
+# of tests/cases and the small, reach and reach2 cases. check_cases_deep makes them again
+# in the build folder and fails on any difference from the folder. The derivative's
+# sustained, latency and saturation cases are made by the same script in the check folder.
+DEEP_CASES := tests/cases_deep
+DEEP_CASES_CHECK := build/cases_deep_check
+
+.PHONY: cases_deep check_cases_deep
+
+cases_deep:
+	rm -rf $(DEEP_CASES).part
+	python3 tests/gen_deep.py cases --out $(DEEP_CASES).part
+	rm -rf $(DEEP_CASES)
+	mv $(DEEP_CASES).part $(DEEP_CASES)
+
+check_cases_deep:
+	test -d $(DEEP_CASES) || { echo "check_cases_deep: $(DEEP_CASES) is missing"; exit 1; }
+	rm -rf $(DEEP_CASES_CHECK)
+	python3 tests/gen_deep.py cases --out $(DEEP_CASES_CHECK)
+	diff -r $(DEEP_CASES) $(DEEP_CASES_CHECK) > $(DEEP_CASES_CHECK).diff \
+	  || { echo "check_cases_deep: $(DEEP_CASES) differs from the model's cases:"; diff -rq $(DEEP_CASES) $(DEEP_CASES_CHECK); exit 1; }
+	echo "check_cases_deep: the $$(ls $(DEEP_CASES) | wc -l) files of $(DEEP_CASES) equal the model's"
+
 include tools/checks.mk
 include tools/sustained.mk
 include tools/gating.mk
@@ -304,6 +414,7 @@ include tools/units.mk
 include tools/mutants.mk
 include tools/equiv_units.mk
 include tools/equiv_top.mk
+include tools/equiv_release.mk
 include tools/saturation.mk
 
 include flow/backend.mk

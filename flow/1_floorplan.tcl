@@ -71,28 +71,40 @@ puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, L %.
 # MACROS
 # Delay SRAMs stand in a row along the south edge, antenna 0 westmost, mirrored so
 # that their pins face east into their own channel. The row takes its share of W.
+# The SRAMs are told apart by name, since the derivative's are all of one master.
 set delay_srams {}
 set lag_srams {}
+set other_macros {}
 foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {$name eq "fakeram7_256x32"} {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [core_name [$inst getName]]
+  if {[regexp $delay_sram_pattern $name]} {
     lappend delay_srams $inst
-  } elseif {$name eq "fakeram_256x64"} {
+  } elseif {[regexp $lag_sram_pattern $name]} {
     lappend lag_srams $inst
+  } else {
+    lappend other_macros [$inst getName]
   }
 }
-if {[llength $delay_srams] != 4 || [llength $lag_srams] != 1} {
-  error "expected four delay SRAMs and one lag-sum SRAM, found [llength $delay_srams] and [llength $lag_srams]"
+if {[llength $delay_srams] != 4 || [llength $lag_srams] != 1 || [llength $other_macros] != 0} {
+  error "expected four delay SRAMs, one lag-sum SRAM and no other macro, found [llength $delay_srams],\
+    [llength $lag_srams] and [llength $other_macros] $other_macros"
 }
 
 proc lane_of {inst} {
-  if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+  if {![regexp $::delay_sram_pattern [core_name [$inst getName]] -> lane]} {
     error "no lane index in [$inst getName]"
   }
   return $lane
 }
 set delay_srams [lsort -command {apply {{a b} {expr {[lane_of $a] - [lane_of $b]}}}} $delay_srams]
 
+set delay_masters [lsort -unique [lmap inst $delay_srams {[$inst getMaster] getName}]]
+if {[llength $delay_masters] != 1} {
+  error "the delay SRAMs are of several masters: $delay_masters"
+}
 set sram_width [expr {double([[[lindex $delay_srams 0] getMaster] getWidth]) / $dbu}]
 set delay_row_width [expr {[lindex $region(delay_row) 1] * $core_width}]
 set channel [snap [expr {$delay_row_width / 4 - $sram_width}] $site_width]

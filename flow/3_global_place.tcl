@@ -10,8 +10,9 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
+# Names in the block's own terms, so that one table serves the derivative too.
 proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
+  return [core_name [$inst getName]]
 }
 
 # UNITS

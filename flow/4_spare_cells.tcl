@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set database [ord::get_db]
 
+# Names in the block's own terms, so that one table serves the derivative too.
 proc plain_name {inst} {
-  return [string map {\\ {}} [$inst getName]]
+  return [core_name [$inst getName]]
 }
 
 proc center {inst} {

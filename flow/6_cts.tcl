@@ -24,14 +24,26 @@ detailed_placement
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them
 # well before the registers around them. Their clock pins are taken off the clock
 # before the tree is built and hung on the register tree afterwards. An SRAM behind
-# a clock gate stays on the gate, whose own clock pin joins the register tree.
+# a clock gate stays on the gate, whose own clock pin joins the register tree. The
+# lag-sum SRAM is gated in every derivative, and the delay SRAMs in those whose
+# delay_sram_gated is set: there all five SRAMs stay on their gates and none is
+# taken off. An SRAM whose clock does not match that plan stops the stage.
 set sram_clock_pins {}
+set gated_srams {}
 set sram_count 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   incr sram_count
+  set name [core_name [$inst getName]]
+  if {[regexp $delay_sram_pattern $name]} {
+    set planned_gate $delay_sram_gated
+  } elseif {[regexp $lag_sram_pattern $name]} {
+    set planned_gate 1
+  } else {
+    error "[$inst getName] is no SRAM of the plan"
+  }
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} {
@@ -40,11 +52,15 @@ foreach inst [$block getInsts] {
   set gate ""
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      set gate [[$driver getInst] getName]
+      set gate [$driver getInst]
     }
   }
+  if {($gate ne "") != $planned_gate} {
+    error "[$inst getName] is [expr {$gate eq "" ? "not " : ""}]behind a clock gate, which the plan does not have"
+  }
   if {$gate ne ""} {
-    puts "[$inst getName] clk stays behind the clock gate $gate"
+    puts "[$inst getName] clk stays behind the clock gate [$gate getName]"
+    lappend gated_srams [list $inst $gate]
     continue
   }
   lappend sram_clock_pins [list $pin [$net getName]]
@@ -246,6 +262,28 @@ foreach entry $sram_buffers {
   $buffer swapMaster [[ord::get_db] findMaster $best_master]
   puts $sram_leaf_report [format "%s buffer %s: %.1f ps at SS against %.1f ps at its %d registers (%+.1f)" \
     [$sram getName] $best_master $best_arrival $target [llength $own] [expr {$best_arrival - $target}]]
+}
+
+# GATED SRAMS
+# An SRAM behind its clock gate is clocked by the gate's output, so it arrives the
+# gate's delay after the gate's own clock pin. Its arrival and slew against its own
+# registers are written beside the others, with placement parasitics at SS.
+foreach entry $gated_srams {
+  lassign $entry sram gate
+  set own {}
+  foreach flop [sram_neighbours $sram] {
+    lappend own [late_arrival [$flop getName]/CLK]
+  }
+  if {[llength $own] == 0} {
+    error "no registers found around [$sram getName]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  set arrival [late_arrival [$sram getName]/clk]
+  set gate_arrival [late_arrival [$gate getName]/CLK]
+  set slew [get_property [get_pins [$sram getName]/clk] slew_max_rise]
+  puts $sram_leaf_report [format "%s clk behind %s (%s): %.1f ps at SS against %.1f ps at its %d registers (%+.1f),\
+    gate clock pin %.1f ps, slew %.1f ps" [$sram getName] [$gate getName] [[$gate getMaster] getName] $arrival $target \
+    [llength $own] [expr {$arrival - $target}] $gate_arrival $slew]
 }
 close $sram_leaf_report
 estimate_parasitics -placement

@@ -151,6 +151,32 @@ equiv_eco: $(BUILD_DIR)/final.v $(NETLIST)
 	python3 scripts/rename_registers.py --map $(ECO_MAP_DIR)/patch_map.csv --synth $(NETLIST) \
 	  --netlist $(BUILD_DIR)/final.v --out $(ECO_PROOF_NETLIST)
 	$(call check_equivalence,$(ECO_PROOF_NETLIST))
+
+# FROZEN M1 EXCEPTION
+# Each grade's sign-off configuration includes the list of the nets that its patch
+# changes, which the frozen M1 item excepts. The list is generated from the patch, its
+# committed mapping and the base's routed and placed layouts, and check_frozen_except
+# fails when the committed file differs from it.
+FROZEN_EXCEPT := signoff/$(DESIGN)$(GRADE_SUFFIX)_frozen_except.toml
+FROZEN_KEPT := runs/frozen_m1_kept.csv
+FROZEN_EXCEPT_ARGS = --patch $(ECO_PATCH) --map $(PATCH_RECORD) --def $(BASE_DEF) --place-def $(PATCH_MAP_DEF) \
+  --kept $(FROZEN_KEPT) --grade $(GRADE) \
+  --out $(FROZEN_EXCEPT)
+
+.PHONY: frozen_except frozen_except_grade check_frozen_except check_frozen_except_grade
+frozen_except:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade frozen_except_grade || exit 1; done
+
+check_frozen_except:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade check_frozen_except_grade || exit 1; done
+
+frozen_except_grade: $(BASE_DEF) $(PATCH_MAP_DEF)
+	$(MAKE) check_base
+	python3 scripts/frozen_except.py $(FROZEN_EXCEPT_ARGS)
+
+check_frozen_except_grade: $(BASE_DEF) $(PATCH_MAP_DEF)
+	$(MAKE) check_base
+	python3 scripts/frozen_except.py $(FROZEN_EXCEPT_ARGS) --check
 else
 # FILL AND FINAL FILES
 # The finish stage writes the DEF and the netlist beside its checkpoint.
@@ -171,7 +197,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(call stamp,scripts/merge_gds.py
 # PICTURE
 # The README's picture of each outline, drawn from the routed DEF with the macros and
 # pin edges over dimmed routing.
-PICTURE := doc/layout$(OUTLINE_SUFFIX).png
+PICTURE := doc/layout$(OUTLINE_SUFFIX)$(DERIVATIVE_SUFFIX).png
 .PHONY: picture
 picture: $(PICTURE)
 
@@ -181,7 +207,7 @@ $(PICTURE): $(BUILD_DIR)/final.def $(call stamp,scripts/layout_picture.py)
 # CONGESTION MAP
 # Route-guide usage over the tracks of each gcell after global routing, once with every
 # guide and once with the wires alone (guides over more than one gcell).
-CONGESTION_MAP := runs/congestion$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+CONGESTION_MAP := runs/congestion$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)$(DERIVATIVE_SUFFIX)
 .PHONY: congestion_map
 congestion_map: $(BUILD_DIR)/7_global_route.odb
 	test -s $(BUILD_DIR)/reports/7_route.guide

@@ -30,7 +30,6 @@ if {![info exists ::env(FLOW_HOME)] || ![file isdirectory $::env(FLOW_HOME)/plat
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-set design gonzales_fsc
 set thread_count 4
 
 # GRADE
@@ -160,6 +159,65 @@ if {$outline_name ne "release"} {
   append grade_library _$outline_name
 }
 
+# DERIVATIVE
+# One flow serves the block and its long-baseline derivative (specification, Long-baseline
+# derivative), and DERIVATIVE chooses one. The derivative's top wraps the block as u_core
+# and names its lane loop g_deep_lane, and its delay SRAMs are fakeram_256x64 like the
+# lag-sum SRAM, each behind a clock gate in its sram_256x64 wrapper. So the scripts find
+# SRAMs and units by instance name, read in the block's own terms by core_name below,
+# never by master. Each entry gives:
+#   top              the top module, whose name the views and their libraries take
+#   core_prefix      the block's instance path in the top, with its trailing dot
+#   lane_scope       the name of the lane loop
+#   delay_buffer     the module of the lanes' delay buffers, whose registers the path
+#                    report maps to stages
+#   delay_sram_gated 1 where the delay SRAMs sit behind clock gates of their own
+#   delay_row_share  the share of W that the delay-buffer row takes, SRAMs and channels.
+#                    The release's 0.29 W gives channels of 6.426 um beside SRAMs of
+#                    8.36 um; the derivative's 0.454 W gives the same channels beside
+#                    SRAMs of 16.72 um.
+# The derivative is the 1.125 GHz grade in the release L alone.
+set derivative_table {
+  release {top gonzales_fsc      core_prefix {}      lane_scope g_lane      delay_buffer delay_buffer      delay_sram_gated 0 delay_row_share 0.29}
+  deep    {top gonzales_fsc_deep core_prefix u_core. lane_scope g_deep_lane delay_buffer delay_buffer_deep delay_sram_gated 1 delay_row_share 0.454}
+}
+env_default DERIVATIVE release
+if {![dict exists $derivative_table $::env(DERIVATIVE)]} {
+  error "unknown DERIVATIVE $::env(DERIVATIVE), expected one of [dict keys $derivative_table]"
+}
+set derivative_name $::env(DERIVATIVE)
+foreach {key value} [dict get $derivative_table $derivative_name] {
+  set ::$key $value
+}
+set design $top
+if {$derivative_name ne "release"} {
+  if {$::env(GRADE) ne "1125" || $outline_name ne "release"} {
+    error "DERIVATIVE $derivative_name is the 1.125 GHz grade in the release L, not GRADE $::env(GRADE) OUTLINE $outline_name"
+  }
+  set grade_library $design
+}
+
+# An instance name in the block's own terms: without escapes and the block's path in the
+# top, and with the lane loop named g_lane. Cells that the flow adds at the top (buffers,
+# spares) keep their names.
+proc core_name {name} {
+  set name [string map {\\ {}} $name]
+  if {$::core_prefix ne ""} {
+    if {[string first $::core_prefix $name] != 0} {
+      return $name
+    }
+    set name [string range $name [string length $::core_prefix] end]
+  }
+  if {[string first "$::lane_scope\[" $name] == 0} {
+    set name g_lane[string range $name [string length $::lane_scope] end]
+  }
+  return $name
+}
+
+# The SRAMs by their names in the block's own terms, the delay SRAMs with their lane.
+set delay_sram_pattern {^g_lane\[(\d+)\]\.u_delay_buffer\.u_sram\.u_macro$}
+set lag_sram_pattern {^u_lag_accumulator\.u_sram\.u_macro$}
+
 # FLOORPLAN
 set site asap7sc7p5t
 set notch_share 0.5                ;# the notch is the northeast W/2 x H/2
@@ -168,9 +226,10 @@ set macro_halo 1.08                ;# rows are cut this far from each SRAM
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Regions as shares of the core box: x0 x1 y0 y1.
-set region(delay_row) {0.00 0.29 0.00 0.50}
-set region(lanes) {0.29 0.77 0.00 0.50}
+# Regions as shares of the core box: x0 x1 y0 y1. The delay-buffer row ends, and the
+# lanes begin, at the derivative's delay_row_share.
+set region(delay_row) [list 0.00 $delay_row_share 0.00 0.50]
+set region(lanes) [list $delay_row_share 0.77 0.00 0.50]
 set region(output_end) {0.77 1.00 0.00 0.50}
 set region(correlator) {0.00 0.50 0.50 1.00}
 

@@ -69,10 +69,11 @@ foreach mode {func shift} {
 set_mode func
 
 # TREES
-# A register tree is named by the plain names of its source registers, whose capture
-# must take each of the listed values. Buffers and inverters on the way count as
-# levels, and every other cell pin reached is a sink. The scan pins are left out of
-# register trees, because the chain links are no part of the broadcast.
+# A register tree is named by the names of its source registers in the block's own
+# terms (core_name in the settings), whose capture must take each of the listed
+# values. Buffers and inverters on the way count as levels, and every other cell pin
+# reached is a sink. The scan pins are left out of register trees, because the chain
+# links are no part of the broadcast.
 set scan_pins {SI SE}
 set reset_copy_count 13                 ;# one per unit group, as in the RTL
 set reset_copies {}
@@ -234,7 +235,7 @@ foreach {tree pattern expected} $register_trees {
   set sources {}
   set found {}
   foreach inst $insts {
-    if {[regexp $pattern [plain [$inst getName]] -> value]} {
+    if {[regexp $pattern [core_name [$inst getName]] -> value]} {
       lappend sources $inst
       lappend found $value
     }

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from block_names import BlockNames, read_tables
+
 # TARGETS
 # Each outline has a fixed core box. The release L is the one that 53% utilization of
 # release 1.0's netlist gave at an aspect ratio of 1.6. There the synthesized netlist
@@ -15,9 +17,22 @@ OUTLINE_PLANS = {
     "release": {"core_width": 203.904, "core_height": 127.44, "utilization_max": 0.58, "placed_max": 0.65},
     "compact": {"core_width": 187.488, "core_height": 117.18, "utilization_max": 0.64, "placed_max": 0.72},
 }
+# Each derivative has its delay SRAM and the share of W that their row takes, with the
+# channels between them. The release's four fakeram7_256x32 take 0.29 W. The long-baseline
+# derivative's fakeram_256x64 are twice as wide, and its row of 0.454 W keeps the release's
+# channel of 6.426 um. It is laid out in the release L alone, where its SRAMs add 1,405 um2
+# to the release's netlist, so it has bars of its own there. Its first two trials filled the
+# L to 63.4% and 63.7% synthesized and 69.9% and 70.2% placed, about as full as the compact
+# L's first trial (62.5% and 69.8%), and routed as that one did with no violation. So it
+# takes the compact L's placed bar, and a synthesized bar that leaves, as the compact's
+# does, over a point (about 250 um2) for the RTL to grow.
+DERIVATIVE_PLANS = {
+    "release": {"delay_sram": "fakeram7_256x32", "delay_row_share": 0.29, "bars": {}},
+    "deep": {"delay_sram": "fakeram_256x64", "delay_row_share": 0.454,
+             "bars": {"release": {"utilization_max": 0.65, "placed_max": 0.72}}},
+}
 ASPECT_RATIO = 1.6
 NOTCH_SHARE = 0.5
-DELAY_ROW_SHARE = 0.29
 CLOCK_SHARE = 0.42
 CLOCK_TOLERANCE = 0.02
 LAG_SRAM_X = (-19.0, -2.0)          # from the notch edge x = W/2
@@ -25,7 +40,6 @@ LAG_SRAM_Y = (2.0, 44.0)            # from the notch edge y = H/2
 LAG_SRAM_TOLERANCE = 0.5
 TOP_LAYER = "M7"
 CHAIN_COUNT = 8
-DELAY_SRAM = "fakeram7_256x32"
 LAG_SRAM = "fakeram_256x64"
 SCAN_FLOP = re.compile(r"^SDFH")
 SPARE_PREFIX = "spare_"
@@ -50,23 +64,32 @@ def plain(name):
 
 
 # INPUTS
-def read_settings(path):
+# The settings' plain values, their outline and derivative tables, and the regions, whose
+# shares may name a value of the derivative's entry.
+def read_settings(path, derivative):
     values = {}
     regions = {}
-    outlines = {}
+    tables = read_tables(path)
+    entry = tables.get("derivative_table", {}).get(derivative, {})
     with open(path) as handle:
         for line in handle:
             match = re.match(r"^set\s+(\w+)\s+(\S+)", line)
             if match:
                 values[match.group(1)] = match.group(2)
-            match = re.match(r"^set\s+region\((\w+)\)\s+\{([^}]*)\}", line)
+            match = re.match(r"^set\s+region\((\w+)\)\s+(?:\{([^}]*)\}|\[list\s+([^]]*)\])\s*$", line)
             if match:
-                regions[match.group(1)] = [float(v) for v in match.group(2).split()]
-            match = re.match(r"^\s+(\w+)\s+\{core_width\s+(\S+)\s+core_height\s+(\S+)\}", line)
-            if match:
-                outlines[match.group(1)] = {"core_width": match.group(2), "core_height": match.group(3)}
+                shares = []
+                for word in (match.group(2) or match.group(3)).split():
+                    if word.startswith("$"):
+                        if word[1:] not in entry:
+                            raise ValueError("region %s names %s, which the %s derivative does not set"
+                                             % (match.group(1), word, derivative))
+                        word = entry[word[1:]]
+                    shares.append(float(word))
+                regions[match.group(1)] = shares
     values["regions"] = regions
-    values["outlines"] = outlines
+    values["outlines"] = tables.get("outline_table", {})
+    values["derivative"] = entry
     return values
 
 
@@ -256,12 +279,23 @@ def outline(die, margin):
 
 
 # CHECKS
-def check_settings(settings, plan, outline_name):
+def check_settings(settings, plan, outline_name, derivative_name):
     outline_settings = settings["outlines"].get(outline_name)
     if outline_settings is None:
         fail("settings: the outline table has no %s outline" % outline_name)
     else:
         settings = dict(settings, **outline_settings)
+    derivative_plan = DERIVATIVE_PLANS[derivative_name]
+    share = settings["derivative"].get("delay_row_share")
+    if share is None:
+        fail("settings: the derivative table has no delay_row_share for %s" % derivative_name)
+    elif abs(float(share) - derivative_plan["delay_row_share"]) > 1e-9:
+        fail("settings: delay_row_share of %s is %s, the plan has %s"
+             % (derivative_name, share, derivative_plan["delay_row_share"]))
+    for name in ("delay_row", "lanes"):
+        if name in settings["regions"] and abs(settings["regions"][name][1 if name == "delay_row" else 0]
+                                               - derivative_plan["delay_row_share"]) > 1e-9:
+            fail("settings: region %s does not meet the delay-buffer row at %s W" % (name, derivative_plan["delay_row_share"]))
     expected = {"core_width": plan["core_width"], "core_height": plan["core_height"], "notch_share": NOTCH_SHARE,
                 "clock_pin_share": CLOCK_SHARE, "scan_chain_count": CHAIN_COUNT}
     for name, value in expected.items():
@@ -385,15 +419,24 @@ def check_pins(shape, design):
                 fail("layers: pin %s on %s" % (name, layer))
 
 
-def check_macros(shape, design, masters, halo):
+# The SRAMs are told apart by name, since the derivative's are all of one master, and
+# each must have the master of its plan.
+def check_macros(shape, design, masters, halo, names, derivative_plan):
     macros = {name: c for name, c in design["components"].items() if masters[c["master"]]["class"].startswith("BLOCK")}
-    delay = {n: c for n, c in macros.items() if c["master"] == DELAY_SRAM}
-    lag = {n: c for n, c in macros.items() if c["master"] == LAG_SRAM}
+    delay = {n: c for n, c in macros.items() if names.sram_role(n)[0] == "delay"}
+    lag = {n: c for n, c in macros.items() if names.sram_role(n)[0] == "lag"}
     if len(delay) != 4 or len(lag) != 1 or len(macros) != 5:
         fail("macros: %d delay SRAMs, %d lag-sum SRAMs, %d macros in all; plan 4, 1, 5" % (len(delay), len(lag), len(macros)))
-    row_x1 = shape["x0"] + DELAY_ROW_SHARE * shape["width"]
+    for group, planned in ((delay, derivative_plan["delay_sram"]), (lag, LAG_SRAM)):
+        for name, component in group.items():
+            if component["master"] != planned:
+                fail("macros: %s is a %s, plan %s" % (plain(name), component["master"], planned))
+    if sorted(names.sram_role(n)[1] for n in delay) != [0, 1, 2, 3]:
+        fail("macros: the delay SRAMs are not those of lanes 0 to 3")
+    row_x1 = shape["x0"] + derivative_plan["delay_row_share"] * shape["width"]
     strip_y1 = shape["y0"] + shape["notch_y"]
-    for name, component in delay.items():
+    row = sorted(delay.items(), key=lambda item: names.sram_role(item[0])[1])
+    for index, (name, component) in enumerate(row):
         box = footprint(component, masters)
         side = pin_side(masters[component["master"]], component["orient"])
         note("%s %s at %.3f %.3f, pins %s" % (plain(name), component["orient"], box[0], box[1], side))
@@ -401,6 +444,14 @@ def check_macros(shape, design, masters, halo):
             fail("macros: %s has its pins facing %s, plan east" % (plain(name), side))
         if box[0] < shape["x0"] or box[2] > row_x1 + 0.01 or box[1] < shape["y0"] or box[3] > strip_y1:
             fail("macros: %s lies outside the delay-buffer row" % plain(name))
+        if index > 0:
+            previous = footprint(row[index - 1][1], masters)
+            channel = box[0] - previous[2]
+            note("channel of %.3f um west of %s" % (channel, plain(name)))
+            if channel < 2 * halo:
+                fail("macros: the channel west of %s is %.3f um, which leaves no rows beside the halos" % (plain(name), channel))
+            if box[0] < previous[0]:
+                fail("macros: %s stands west of the SRAM of the lane before" % plain(name))
     for name, component in lag.items():
         box = footprint(component, masters)
         side = pin_side(masters[component["master"]], component["orient"])
@@ -548,11 +599,13 @@ def main():
     parser.add_argument("--chains", default=os.path.join(build, "scan_chains.txt"))
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--outline", default=os.environ.get("OUTLINE", "release"), choices=sorted(OUTLINE_PLANS))
+    parser.add_argument("--derivative", default=os.environ.get("DERIVATIVE", "release"), choices=sorted(DERIVATIVE_PLANS))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings, args.derivative)
+        names = BlockNames(args.derivative, args.settings)
         masters = read_lefs(args.lef_dir)
         design = read_def(args.def_file, masters)
         chains = read_chains(args.chains)
@@ -566,15 +619,21 @@ def main():
         master = masters[component["master"]]
         if master["class"].startswith("BLOCK"):
             macro_area += master["size"][0] * master["size"][1]
-    plan = OUTLINE_PLANS[args.outline]
-    print("check_floorplan: %s, %s outline" % (args.def_file, args.outline))
-    check_settings(settings, plan, args.outline)
+    derivative_plan = DERIVATIVE_PLANS[args.derivative]
+    plan = dict(OUTLINE_PLANS[args.outline])
+    if derivative_plan["bars"]:
+        if args.outline not in derivative_plan["bars"]:
+            print("FAIL the %s derivative has no plan in the %s outline" % (args.derivative, args.outline))
+            return 2
+        plan.update(derivative_plan["bars"][args.outline])
+    print("check_floorplan: %s, %s outline, %s derivative" % (args.def_file, args.outline, args.derivative))
+    check_settings(settings, plan, args.outline, args.derivative)
     shape = outline(design["die"], float(settings.get("die_margin", "nan")))
     check_outline(shape, cell_area, macro_area, design, masters, plan)
     if shape is not None:
         check_notch(shape, design, masters)
         check_pins(shape, design)
-        check_macros(shape, design, masters, float(settings.get("macro_halo", "nan")))
+        check_macros(shape, design, masters, float(settings.get("macro_halo", "nan")), names, derivative_plan)
         report_regions(shape, design, masters, settings["regions"])
     check_layers(design)
     check_chains(chains, design, masters)

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Compares the pins of the speed grades' routed layouts.
 
-Each grade must take the same place in the chip, so the pins of its abstract
-(views/gonzales_fsc.lef: name, direction, use and every port shape) and its pin
-order (final.def: edge, order, layer and position) must equal those of the first
-grade given. Exits 1 on any difference or on a file that can't be read.
+Each grade, and the long-baseline derivative, must take the same place in the chip,
+so the pins of its abstract (views/TOP.lef, gonzales_fsc.lef or gonzales_fsc_deep.lef:
+name, direction, use and every port shape) and its pin order (final.def: edge, order,
+layer and position) must equal those of the first build given. Exits 1 on any
+difference or on a file that can't be read.
 
     python3 scripts/check_grade_pins.py BUILD_DIR BUILD_DIR [...]
 
@@ -14,6 +15,7 @@ abstract pin's name, direction and use.
 
     python3 scripts/check_grade_pins.py --order-only BUILD_DIR BUILD_DIR
 """
+import glob
 import os
 import re
 import sys
@@ -21,7 +23,12 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pin_order  # noqa: E402
 
-DESIGN = "gonzales_fsc"
+# The abstract is the one LEF of the views folder beside the unclipped box.
+def abstract_of(build):
+    paths = [path for path in glob.glob(os.path.join(build, "views", "*.lef")) if not path.endswith("_box.lef")]
+    if len(paths) != 1:
+        fail("%s/views holds %d abstracts, not one" % (build, len(paths)))
+    return paths[0]
 
 
 def fail(message):
@@ -71,7 +78,7 @@ def main():
         fail("give two build folders or more")
     reference = None
     for build in builds:
-        size, pins = lef_pins(os.path.join(build, "views", DESIGN + ".lef"))
+        size, pins = lef_pins(abstract_of(build))
         order = def_order(os.path.join(build, "final.def"))
         if order_only:
             size = None

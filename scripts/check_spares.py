@@ -5,6 +5,7 @@ import os
 import re
 import sys
 
+from block_names import BlockNames
 from check_floorplan import read_chains
 
 # GROUP PLAN
@@ -58,7 +59,11 @@ def group_plan():
     return cells
 
 
-def unit_of(name):
+# Units are named in the block's own terms (scripts/block_names.py), so that the patterns
+# serve every derivative.
+def unit_of(name, names=None):
+    if names is not None:
+        name = names.core(name)
     for pattern in UNIT_PATTERNS:
         match = pattern.match(name)
         if match:
@@ -445,24 +450,29 @@ def group_centres(groups):
     return centres
 
 
-def unit_registers(design):
+def unit_registers(design, names=None):
     units = {}
     unplaced = []
     for name, component in design["components"].items():
         if REGISTER.match(component["master"]) and not name.startswith("spare_"):
             if component["centre"]:
-                units.setdefault(unit_of(name), []).append(component["centre"])
+                units.setdefault(unit_of(name, names), []).append(component["centre"])
             else:
                 unplaced.append(name)
     return units, unplaced
 
 
-def check_reach(design, groups, reach, report):
+def check_reach(design, groups, reach, report, names=None):
     centres = group_centres(groups)
-    units, unplaced = unit_registers(design)
+    units, unplaced = unit_registers(design, names)
     if not units:
         report.check("reach", ["no registers (SDFH or ICG masters) in the layout"], "")
         return
+    # Names of another derivative would leave the control units empty.
+    missing = sorted(CONTROL_UNITS - set(units))
+    report.check("units", ["control unit %s has no registers under the %s derivative's names"
+                           % (unit, names.derivative if names else "release") for unit in missing],
+                 "%d units, the %d control units among them" % (len(units), len(CONTROL_UNITS)))
 
     shorts = [short for kind, master, count, level, short in SPARE_KINDS if kind != "flop"]
     report.say("UNITS (reach %.1f um, Manhattan from the register centre)" % reach)
@@ -501,10 +511,13 @@ def main():
     parser.add_argument("--reach", type=float, help="reach in um, over the spare_reach of the settings")
     parser.add_argument("--report", help="file for the tables and results")
     parser.add_argument("--used", help="patch_map.csv of scripts/map_patch.py: these spares may leave their ties")
+    parser.add_argument("--derivative", default=os.environ.get("DERIVATIVE", "release"),
+                        help="the derivative whose instance names the layout has (default DERIVATIVE or release)")
     args = parser.parse_args()
     report = Report()
 
     try:
+        names = BlockNames(args.derivative, args.settings)
         macro_masters, reach = read_settings(args.settings, args.reach)
         masters = read_lefs(args.lef or default_lefs())
         macros = macro_masters | set(name for name, master in masters.items() if master["class"] == "BLOCK")
@@ -532,7 +545,7 @@ def main():
         check_used(design, groups, used, report)
     check_connections(design, groups, masters, chains, report, used)
     report_counts(design, groups, macros, report)
-    check_reach(design, groups, reach, report)
+    check_reach(design, groups, reach, report, names)
 
     report.say("CHECKS")
     for line in report.results:

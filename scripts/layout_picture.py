@@ -9,12 +9,12 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
+from block_names import BlockNames
+
 # ROLES
-# Instance names as synthesis flattens the lane generate loop and the SRAM wrappers.
-MACRO_ROLES = [
-    (re.compile(r"g_lane\[([0-3])\]\.u_delay_buffer\.u_sram\.u_macro"), "delay buffer ant{}"),
-    (re.compile(r"u_lag_accumulator\.u_sram\.u_macro"), "lag-sum memory"),
-]
+# The SRAMs are told apart by their instance names in the block's own terms
+# (scripts/block_names.py), as synthesis flattens the lane loop and the SRAM wrappers.
+MACRO_ROLES = {"delay": "delay buffer ant{}", "lag": "lag-sum memory"}
 PIN_GROUPS = [
     (re.compile(r"ant[0-3]_t(data|user|valid)(\[\d+\])?"), "antenna inputs"),
     (re.compile(r"out_t(data|user|valid)(\[\d+\])?"), "stream outputs"),
@@ -77,6 +77,8 @@ def parse_arguments():
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--lef", type=Path, action="append",
                         help="LEF files, technology first (default: the kit's LVT and SLVT cells and SRAMs)")
+    parser.add_argument("--derivative", default=os.environ.get("DERIVATIVE", "release"),
+                        help="the derivative whose instance names the DEF has (default DERIVATIVE or release)")
     arguments = parser.parse_args()
     if arguments.lef is None:
         lef_dir = platform_dir() / "lef"
@@ -182,15 +184,14 @@ def read_def(path):
 
 
 # MACROS AND PINS
-def macro_role(instance):
-    for pattern, label in MACRO_ROLES:
-        match = pattern.fullmatch(instance)
-        if match:
-            return label.format(*match.groups())
-    fail(f"no role for macro instance {instance}")
+def macro_role(instance, names):
+    role, lane = names.sram_role(instance)
+    if role is None:
+        fail(f"no role for macro instance {instance}")
+    return MACRO_ROLES[role].format(lane)
 
 
-def find_macros(design, lef_macros):
+def find_macros(design, lef_macros, names):
     """Returns the label and box in microns of every component whose master is a LEF block."""
     dbu = design["dbu"]
     missing = sorted({master for _, master, _ in design["components"] if master not in lef_macros})
@@ -209,7 +210,7 @@ def find_macros(design, lef_macros):
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(x / dbu, y / dbu, x / dbu + width, y / dbu + height)
-        macros.append((macro_role(instance), box))
+        macros.append((macro_role(instance, names), box))
     return macros
 
 
@@ -347,7 +348,11 @@ def main():
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
     die = db.DPolygon([db.DPoint(x / dbu, y / dbu) for x, y in design["outline"]])
-    macros = find_macros(design, lef_macros)
+    try:
+        names = BlockNames(arguments.derivative)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the instance names of the settings: {error}")
+    macros = find_macros(design, lef_macros, names)
     if not macros:
         fail(f"{arguments.def_file} has no macros (components whose LEF master is of CLASS BLOCK)")
     marks, positions = pin_marks(design, die)

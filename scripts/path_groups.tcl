@@ -74,13 +74,14 @@ set_mode func
 
 # UNITS
 # The unit of an endpoint is the RTL module that holds its register, with the four
-# lanes merged. A clock gate counts to the module that instantiates it. The first
+# lanes merged. The lanes' delay buffer is the derivative's module (delay_buffer in
+# the settings). A clock gate counts to the module that instantiates it. The first
 # pattern that matches the instance name wins, and the rest of the name is the local
 # name that the stage rules read.
-set unit_rules {
+set unit_rules [string map [list @DELAY_BUFFER@ $delay_buffer] {
   {^g_lane\[\d\]\.u_input_port\.}                                         input_port
-  {^g_lane\[\d\]\.u_delay_buffer\.u_sram\.}                               sram_256x32
-  {^g_lane\[\d\]\.u_delay_buffer\.}                                       delay_buffer
+  {^g_lane\[\d\]\.u_delay_buffer\.u_sram\.}                               delay_sram
+  {^g_lane\[\d\]\.u_delay_buffer\.}                                       @DELAY_BUFFER@
   {^g_lane\[\d\]\.u_delay_generator\.}                                    delay_generator
   {^g_lane\[\d\]\.u_farrow_filter\.}                                      farrow_filter
   {^g_lane\[\d\]\.u_phase_rotator\.}                                      phase_rotator
@@ -88,7 +89,7 @@ set unit_rules {
   {^u_requantizer\.}                                                      requantizer
   {^u_lag_correlator\.rows\[\d+\]\.halves\[\d+\]\.cells\[\d+\]\.u_cell\.} lag_cell
   {^u_lag_correlator\.}                                                   lag_correlator
-  {^u_lag_accumulator\.u_sram\.}                                          sram_256x64
+  {^u_lag_accumulator\.u_sram\.}                                          lag_sram
   {^u_lag_accumulator\.}                                                  lag_accumulator
   {^u_output_stage\.}                                                     output_stage
   {^u_status_generator\.}                                                 status_generator
@@ -100,7 +101,7 @@ set unit_rules {
   {^u_config_parser\.}                                                    config_parser
   {^u_reset_tree\.}                                                       reset_tree
   {^(?=out_|scan_out)}                                                    ports
-}
+}]
 
 # STAGES
 # Stage k of a position is the register loaded k edges after the antenna port
@@ -131,8 +132,24 @@ set stage_rules {
     {^(?:taps|taps_blank|taps_fraction|taps_phase)(?:\[|\$)} 8
     {^(?:count|age)\[}                                other
   }
-  sram_256x32 {
+  delay_buffer_deep {
+    {^(?:assembly|sram_write_data)\[}                1
+    {^(?:g_assembly\[\d\]\.u_assembly_gate|u_write_gate)\.} 1
+    {^(?:sram_enable|sram_write|sram_address)(?:\[|\$)}   4
+    {^(?:request|request_tag|request_bypass)(?:\[|\$)}    4
+    {^first_(\d)\[}                                   0
+    {^oldest_taken_delayed\[(\d)\]}                   4
+    {^(?:fetch|fetch_tag|fetch_bypass)(?:\[|\$)}         5
+    {^(?:slot_data|slot_tag|slot_valid)\[}            6
+    {^g_slot\[\d\]\.u_slot_gate\.}                    6
+    {^(?:word_[01]|offset|oldest_taken_7)(?:\[|\$)}      7
+    {^(?:fraction|phase)_delayed\[(\d)\]}             0
+    {^(?:taps|taps_blank|taps_fraction|taps_phase)(?:\[|\$)} 8
+    {^(?:count|age)\[}                                other
+  }
+  delay_sram {
     {^u_macro$}                                       5
+    {^u_gate\.}                                       5
   }
   delay_generator {
     {^(?:predicted|predicted_phase|rate|phase_step|xd|xp)\[} 2
@@ -190,7 +207,7 @@ set stage_rules {
     {^fill\[}                                         other
   }
   lag_accumulator    {{.} other}
-  sram_256x64        {{.} other}
+  lag_sram           {{.} other}
   status_generator   {{.} other}
   tracker            {{.} other}
   tracker_multiplier {{.} other}
@@ -227,9 +244,10 @@ proc owner {pin_name} {
   return [string range $pin_name 0 [expr {$slash - 1}]]
 }
 
-# Returns {unit stage} of an endpoint, unmapped where no rule applies.
+# Returns {unit stage} of an endpoint, unmapped where no rule applies. The rules read
+# names in the block's own terms, so that they serve the derivative too.
 proc classify {pin_name} {
-  set name [owner $pin_name]
+  set name [core_name [owner $pin_name]]
   if {[dict exists $::classes $name]} {
     return [dict get $::classes $name]
   }
@@ -480,11 +498,9 @@ proc port_lines {mode} {
 set port_heading [format "%-10s %-6s %-6s %7s %9s %6s %8s %7s  %s" ports check mode delay slack levels cell wire "start -> end"]
 
 # SRAM
-# Endpoints into each macro kind, split by pin, and the paths out of its read data.
-set sram_kinds {
-  fakeram7_256x32 {^g_lane\[\d\]\.u_delay_buffer\.u_sram\.u_macro$}
-  fakeram_256x64  {^u_lag_accumulator\.u_sram\.u_macro$}
-}
+# Endpoints into the delay SRAMs and the lag-sum SRAM, found by name, split by pin, and
+# the paths out of their read data.
+set sram_kinds [list "delay SRAMs" $delay_sram_pattern "lag-sum SRAM" $lag_sram_pattern]
 set sram_pins {
   {write data}          {^wd_in}
   {address and control} {^(addr_in|ce_in|we_in)}
@@ -495,18 +511,18 @@ proc sram_lines {rows} {
   foreach {kind pattern} $::sram_kinds {
     set macros {}
     set sources {}
+    set masters {}
     foreach inst [$::block getInsts] {
-      if {[regexp $pattern [plain [$inst getName]]]} {
+      if {[[$inst getMaster] isBlock] && [regexp $pattern [core_name [$inst getName]]]} {
         lappend macros [plain [$inst getName]]
         lappend sources [sta::db_inst_to_sta $inst]
-        if {[[$inst getMaster] getName] ne $kind} {
-          error "[plain [$inst getName]] is a [[$inst getMaster] getName], not a $kind"
-        }
+        lappend masters [[$inst getMaster] getName]
       }
     }
     if {[llength $macros] == 0} {
       error "no $kind macro matches $pattern"
     }
+    set kind "$kind ([join [lsort -unique $masters] ,])"
     foreach {label pin_pattern} $::sram_pins {
       set count 0
       set failing 0
@@ -531,7 +547,7 @@ proc sram_lines {rows} {
       if {$worst eq ""} {
         error "$kind: no timed endpoint on its $label pins"
       }
-      lappend lines [format "%-16s into, %-20s %5d endpoints, %d failing" $kind $label $count $failing]
+      lappend lines [format "%-32s into, %-20s %5d endpoints, %d failing" $kind $label $count $failing]
       lappend lines [path_line $worst]
     }
     set ends [find_timing_paths -path_delay $::delay -scenes $::scene(func) \
@@ -549,7 +565,7 @@ proc sram_lines {rows} {
         set worst $end
       }
     }
-    lappend lines [format "%-16s out of, %-18s %5d endpoints, %d failing" $kind "read data" [llength $ends] $failing]
+    lappend lines [format "%-32s out of, %-18s %5d endpoints, %d failing" $kind "read data" [llength $ends] $failing]
     lappend lines [path_line $worst]
   }
   return $lines

@@ -4,11 +4,14 @@
 import argparse
 import collections
 import math
+import os
 import re
 import sys
 import time
 import tomllib
 from pathlib import Path
+
+from block_names import BlockNames
 
 RULES = """\
 classes:
@@ -29,9 +32,10 @@ classes:
 units (first rule that applies):
   clock tree         clock tree cells, as above
   spare cells        spare cells, as above
-  name               the first component of a hierarchical instance name, with
-                     g_lane[N] shown as "lane N" (every flop, clock gate and
-                     SRAM has such a name)
+  name               the first component of a hierarchical instance name in the
+                     block's own terms (the derivative's u_core. left out, its
+                     g_deep_lane[N] read as g_lane[N]), with g_lane[N] shown as
+                     "lane N" (every flop, clock gate and SRAM has such a name)
   ports              buffers and inverters joined to a top-level port through
                      buffers and inverters only
   output cone        a cell whose fan-out, followed through combinational cells,
@@ -428,7 +432,15 @@ def classify(cell, name, tree):
 
 
 # UNITS
+# Names are read in the block's own terms (scripts/block_names.py). The long-baseline
+# derivative's names map to those of the release, and the release's stay as they are,
+# so --derivative deep serves a comparison of the two builds as well.
+NAMES = None
+
+
 def unit_from_name(name):
+    if NAMES is not None:
+        name = NAMES.core(name)
     if "." not in name:
         return "top level"
     head = name.split(".", 1)[0]
@@ -937,7 +949,14 @@ def main():
     parser.add_argument("--limits", type=Path, required=True, help="the specification's limits (TOML)")
     parser.add_argument("--compare", type=Path, nargs=2, metavar=("INSTANCES", "NETLIST"),
                         help="a second build, printed beside the first")
+    parser.add_argument("--derivative", default=os.environ.get("DERIVATIVE", "release"),
+                        help="the derivative whose instance names the netlists have (default DERIVATIVE or release)")
     arguments = parser.parse_args()
+    global NAMES
+    try:
+        NAMES = BlockNames(arguments.derivative)
+    except (OSError, ValueError) as error:
+        sys.exit(f"power_breakdown: cannot read the instance names of the settings: {error}")
 
     macro_mw, clocks = read_macro_power(arguments.limits)
     builds = [(arguments.instances, arguments.netlist)]

@@ -8,11 +8,13 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
+from block_names import BlockNames
 from check_spares import (TIE_CELLS, default_lefs, find_groups, group_centres, manhattan, mean_point, read_def,
                           read_lefs, read_settings, spare_cells, unit_class, unit_registers)
 from layout_picture import MACRO_FILL, MACRO_FRAME, add_layer, text_region
 
 # LABELS
+# Units are named in the block's own terms (scripts/block_names.py).
 LANE_UNIT = re.compile(r"g_lane\[(\d+)\]\.u_(\w+)")
 ROW_UNIT = re.compile(r"u_lag_correlator\.rows\[(\d+)\]")
 LANE_LABELS = {
@@ -89,6 +91,8 @@ def parse_arguments():
     parser.add_argument("--diamonds", action="store_true", help="draw the reach around each group")
     parser.add_argument("--used", type=Path, help="patch_map.csv whose spares are drawn as used")
     parser.add_argument("--connections", type=Path, help="patch_connections.csv whose joins to base cells are drawn")
+    parser.add_argument("--derivative", default=os.environ.get("DERIVATIVE", "release"),
+                        help="the derivative whose instance names the layout has (default DERIVATIVE or release)")
     arguments = parser.parse_args()
     if arguments.width < 400:
         fail(f"width {arguments.width} is too small for the labels")
@@ -255,6 +259,7 @@ def count_classes(group_classes):
 def main():
     arguments = parse_arguments()
     try:
+        names = BlockNames(arguments.derivative, arguments.settings)
         macro_masters, reach = read_settings(arguments.settings, arguments.reach)
         lef_dir = Path(default_lefs()[0]).parent
         masters = read_lefs(default_lefs() + [str(lef_dir / f"{name}.lef") for name in sorted(macro_masters)])
@@ -268,7 +273,7 @@ def main():
     for offender in offenders:
         print(f"spare_map: warning, {offender}")
     centres = group_centres(groups)
-    units, unplaced = unit_registers(design)
+    units, unplaced = unit_registers(design, names)
     if not units:
         fail(f"{arguments.def_file} has no registers")
     unit_centres = {unit: mean_point(points) for unit, points in units.items()}
