@@ -13,6 +13,16 @@ CHECK_SPEF ?= $(wildcard $(BUILD_DIR)/final.spef)
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 XCHECK_RTL ?= $(RTL_FILES)
 
+# BENCHES OF A DERIVATIVE
+# The scan-shift, four-state reset and saturation benches instantiate gonzales_fsc. For a
+# derivative whose top wraps the block (CORE_INSTANCE set), they run as copies written
+# into the check folder by scripts/derivative_bench.py with the derivative's top.
+CHECK_TB_DIR := $(if $(CORE_INSTANCE),$(CHECK_DIR)/tb,tb)
+
+$(CHECK_DIR)/tb/%.sv: tb/%.sv scripts/derivative_bench.py
+	mkdir -p $(dir $@)
+	python3 scripts/derivative_bench.py --top $(DESIGN) --core $(CORE_INSTANCE) $< $@
+
 # CELL MODELS
 # The kit models its RVT cells only. The LVT and SLVT cells have the same functions, so
 # their models are the RVT ones under the other names, written into the build folder
@@ -36,21 +46,21 @@ define simulate
 endef
 
 # SCAN SHIFT
-scan_sim: $(NETLIST_MODELS)
+scan_sim: $(NETLIST_MODELS) $(CHECK_TB_DIR)/scan_shift_tb.sv
 	test -s $(CHECK_NETLIST)
 	test -s $(SCAN_CHAINS)
 	python3 scripts/scan_chains_to_hex.py $(SCAN_CHAINS) $(CHECK_DIR)/scan_chains.hex --netlist $(CHECK_NETLIST)
-	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv > $(CHECK_DIR)/scan_sim.f
+	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(CHECK_TB_DIR)/scan_shift_tb.sv > $(CHECK_DIR)/scan_sim.f
 	$(call simulate,scan_sim,$(CHECK_DIR)/scan_sim.f,scan_shift_tb,SCAN PASS,-nospecify +chains=$(CHECK_DIR)/scan_chains.hex)
 	echo "scan_sim: every chain of $(CHECK_NETLIST) shifts as listed"
 
 # FOUR-STATE RESET
 # The RTL runs with the model of the clock gate cell, the netlist with every cell model.
-xcheck: $(NETLIST_MODELS)
+xcheck: $(NETLIST_MODELS) $(CHECK_TB_DIR)/xcheck_tb.sv
 	test -s $(CHECK_NETLIST)
-	printf '%s\n' $(XCHECK_RTL) $(SRAM_MODELS) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck_rtl.f
+	printf '%s\n' $(XCHECK_RTL) $(SRAM_MODELS) $(CHECK_TB_DIR)/xcheck_tb.sv > $(CHECK_DIR)/xcheck_rtl.f
 	$(call simulate,xcheck_rtl,$(CHECK_DIR)/xcheck_rtl.f,xcheck_tb,XCHECK PASS,-v $(CHECK_DIR)/cells_L.v $(if $(LAGS),-G LAGS=$(LAGS)))
-	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tb/xcheck_tb.sv > $(CHECK_DIR)/xcheck_netlist.f
+	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(CHECK_TB_DIR)/xcheck_tb.sv > $(CHECK_DIR)/xcheck_netlist.f
 	$(call simulate,xcheck_netlist,$(CHECK_DIR)/xcheck_netlist.f,xcheck_tb,XCHECK PASS,-nospecify)
 	echo "xcheck: the RTL and $(CHECK_NETLIST) leave no control output unknown after reset"
 

@@ -1,5 +1,5 @@
-# Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, THREADS, SIM, CHECK_DIR, CHECK_SEED,
-# NETLIST_MODELS, SRAM_MODELS.
+# Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, GEN_SATURATION, THREADS, SIM, CHECK_DIR,
+# CHECK_SEED, CHECK_TB_DIR, NETLIST_MODELS, SRAM_MODELS.
 
 .PHONY: saturation saturation_rtl saturation_netlist
 
@@ -8,14 +8,14 @@
 # every case is a run of its own. The cases are generated here, as for the sustained run.
 SATURATION_CASES ?= $(CHECK_DIR)/saturation
 SATURATION_NETLIST ?= $(BUILD_DIR)/final.v
-SATURATION_TESTS := $(shell python3 tests/gen_saturation.py --list)
-SATURATION_SOURCES := tests/gen_saturation.py tests/gen_cases.py $(wildcard model/*.py)
+SATURATION_TESTS := $(shell python3 $(GEN_SATURATION) --list)
+SATURATION_SOURCES := tests/gen_saturation.py tests/gen_cases.py $(wildcard model/*.py) $(filter tests/gen_deep.py,$(GEN_SATURATION))
 
 saturation: saturation_rtl saturation_netlist
 
 $(SATURATION_CASES)/cases.done: $(SATURATION_SOURCES)
 	rm -rf $(SATURATION_CASES)
-	python3 tests/gen_saturation.py --out $(SATURATION_CASES)
+	python3 $(GEN_SATURATION) --out $(SATURATION_CASES)
 	touch $@
 
 # $(1) run name, $(2) file list, $(3) options
@@ -43,10 +43,10 @@ define run_saturation
 	echo "$(1): all $(words $(SATURATION_TESTS)) cases passed"
 endef
 
-saturation_rtl: $(SATURATION_CASES)/cases.done $(CHECK_DIR)/cells_L.v
-	$(call run_saturation,saturation_rtl,$(RTL_FILES) $(SRAM_MODELS) tb/saturation_tb.sv,-v $(CHECK_DIR)/cells_L.v)
+saturation_rtl: $(SATURATION_CASES)/cases.done $(CHECK_DIR)/cells_L.v $(CHECK_TB_DIR)/saturation_tb.sv
+	$(call run_saturation,saturation_rtl,$(RTL_FILES) $(SRAM_MODELS) $(CHECK_TB_DIR)/saturation_tb.sv,-v $(CHECK_DIR)/cells_L.v)
 
 # The macro is a single escaped instance name in the flat netlist, which NETLIST selects.
-saturation_netlist: $(SATURATION_CASES)/cases.done $(NETLIST_MODELS)
+saturation_netlist: $(SATURATION_CASES)/cases.done $(NETLIST_MODELS) $(CHECK_TB_DIR)/saturation_tb.sv
 	test -s $(SATURATION_NETLIST) || { echo "saturation_netlist: no netlist at $(SATURATION_NETLIST)"; exit 1; }
-	$(call run_saturation,saturation_netlist,$(NETLIST_MODELS) $(SRAM_MODELS) $(SATURATION_NETLIST) tb/saturation_tb.sv,-nospecify +define+NETLIST)
+	$(call run_saturation,saturation_netlist,$(NETLIST_MODELS) $(SRAM_MODELS) $(SATURATION_NETLIST) $(CHECK_TB_DIR)/saturation_tb.sv,-nospecify +define+NETLIST)

@@ -1,17 +1,16 @@
-# Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, THREADS, SIM, CHECK_DIR, CHECK_SEED,
-# NETLIST_MODELS, SRAM_MODELS.
+# Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, GEN_SUSTAINED, GEN_LATENCY,
+# LATENCY_DELAYS, BENCH_TB, BENCH_TOP, DESIGN_JSON, THREADS, SIM, CHECK_DIR, CHECK_SEED, NETLIST_MODELS, SRAM_MODELS.
 
 .PHONY: sustained sustained_rtl sustained_netlist latency latency_rtl latency_netlist freeze_check
 
 ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
 SUSTAINED_CASES ?= $(CHECK_DIR)/sustained
 LATENCY_CASES ?= $(CHECK_DIR)/latency
-LATENCY_DELAYS := 0 1 17 500
 OUTPUT_LATENCY := 20
-MODEL_FILES := tests/gen_cases.py $(wildcard model/*.py)
+MODEL_FILES := tests/gen_cases.py $(wildcard model/*.py) $(filter tests/gen_deep.py,$(GEN_SUSTAINED))
 
-BENCH_RTL = $(RTL_FILES) $(SRAM_MODELS) tb/gonzales_fsc_tb.sv tb/freeze_check.sv
-BENCH_NETLIST = $(NETLIST_MODELS) $(SRAM_MODELS) $(ROUTED_NETLIST) tb/gonzales_fsc_tb.sv
+BENCH_RTL = $(RTL_FILES) $(SRAM_MODELS) $(BENCH_TB) tb/freeze_check.sv
+BENCH_NETLIST = $(NETLIST_MODELS) $(SRAM_MODELS) $(ROUTED_NETLIST) $(BENCH_TB)
 RTL_OPTIONS = -v $(CHECK_DIR)/cells_L.v
 FREEZE_PASS := ^freeze check: .*, 0 errors$$
 
@@ -21,7 +20,7 @@ define run_bench
 	mkdir -p $(CHECK_DIR)
 	printf '%s\n' $(2) > $(CHECK_DIR)/$(1).f
 	start=$$(date +%s); \
-	  $(SIM) sim -f $(CHECK_DIR)/$(1).f --top gonzales_fsc_tb --seed $(CHECK_SEED) --threads $(THREADS) \
+	  $(SIM) sim -f $(CHECK_DIR)/$(1).f --top $(BENCH_TOP) --seed $(CHECK_SEED) --threads $(THREADS) \
 	    --build-threads $(THREADS) $(3) > $(CHECK_DIR)/$(1).log 2>&1; \
 	  status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	  grep "^test \|^freeze check\|^FIGURE latency\|^MISMATCH\|^BENCH\|^ERROR" $(CHECK_DIR)/$(1).log | head -24; \
@@ -37,7 +36,7 @@ endef
 sustained: sustained_rtl sustained_netlist
 
 $(SUSTAINED_CASES)/sustained.hdr: tests/gen_sustained.py $(MODEL_FILES)
-	python3 tests/gen_sustained.py --out $(SUSTAINED_CASES)
+	python3 $(GEN_SUSTAINED) --out $(SUSTAINED_CASES)
 
 sustained_rtl: $(SUSTAINED_CASES)/sustained.hdr $(CHECK_DIR)/cells_L.v
 	$(call run_bench,sustained_rtl,$(BENCH_RTL),$(RTL_OPTIONS) +test=sustained +cases=$(SUSTAINED_CASES),$(FREEZE_PASS))
@@ -54,7 +53,7 @@ latency_rtl: $(foreach delay,$(LATENCY_DELAYS),latency_rtl_$(delay))
 latency_netlist: $(foreach delay,$(LATENCY_DELAYS),latency_netlist_$(delay))
 
 $(LATENCY_CASES)/latency_0.hdr: tests/gen_latency.py $(MODEL_FILES)
-	python3 tests/gen_latency.py --out $(LATENCY_CASES)
+	python3 $(GEN_LATENCY) --out $(LATENCY_CASES)
 
 # $(1) run name, $(2) programmed delay
 define check_latency
@@ -74,7 +73,7 @@ latency_netlist_%: $(LATENCY_CASES)/latency_0.hdr $(NETLIST_MODELS) FORCE
 
 # FREEZE CHECK
 # The committed scenarios on the RTL with the freeze check bound into the correlator.
-BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split()[0].split("=", 1)[1] for arg in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 freeze_check: $(addprefix freeze_check_,$(BENCH_TESTS))
 
