@@ -6,7 +6,7 @@
 .PHONY: equiv_release_rtl
 
 EQUIV_RELEASE_GOLDEN ?= 1fb057c
-EQUIV_RELEASE_SOURCE := $(EQUIV_DIR)/equiv_release/golden
+EQUIV_RELEASE_SOURCE = $(EQUIV_DIR)/equiv_release/golden
 
 equiv_release_rtl: $(NETLIST)
 	git rev-parse --verify --quiet "$(EQUIV_RELEASE_GOLDEN)^{commit}" > /dev/null \
