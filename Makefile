@@ -233,26 +233,42 @@ check_outline_pins:
 check_derivative_pins:
 	python3 scripts/check_grade_pins.py build/$(BLOCK) build/$(BLOCK)_deep
 
-# CI runs the quick checks first, then for each grade synthesis of the RTL with its proof,
-# the placed base of release 1.3 and the mapping of the patch on its spares, which must
-# pick the spares of the run record. Then the compact outline, and the long-baseline
-# derivative, are placed from their own synthesis, held to their floorplan and spare plan,
-# and given the early sign-off. Last comes the derivative's bench. Routing, and the
-# sign-off of the routed layouts, are left to make signoff.
+# CI runs three groups side by side, each on its own build folders, with the output of
+# each group printed when it ends. The first runs the benches and the simulations of the
+# RTL: the release's bench with coverage and mutants, the unit bench, the sustained run,
+# the saturation cases and the derivative's bench. The second checks the generated
+# constraints and, for each grade, runs synthesis of the RTL with its proof, the placed
+# base of release 1.3 and the mapping of the patch on its spares, which must pick the
+# spares of the run record. The third places the compact outline and the long-baseline
+# derivative from their own synthesis, holds them to their floorplan and spare plan,
+# gives them the early sign-off and proves the derivative's placed netlist. Routing, and
+# the sign-off of the routed layouts, are left to make signoff.
+CI_GROUPS := ci_rtl ci_grades ci_layouts
+
+.PHONY: $(CI_GROUPS)
+
 ci:
+	$(MAKE) -j 3 --output-sync=recurse $(CI_GROUPS)
+
+ci_rtl:
 	$(MAKE) bench
 	$(MAKE) unit
 	$(MAKE) sustained_rtl
 	$(MAKE) saturation_rtl
+	$(MAKE) DERIVATIVE=deep bench
+
+ci_grades:
 	$(MAKE) check_grade_sdc
 	for grade in $(GRADES); do \
 	  $(MAKE) GRADE=$$grade synth equiv patch_map || exit 1; \
 	  $(MAKE) -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
 	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(BLOCK)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
 	done
+
+ci_layouts:
 	$(MAKE) OUTLINE=compact synth place check_floorplan check_spares early
 	$(MAKE) DERIVATIVE=deep synth place check_floorplan check_spares early
-	$(MAKE) DERIVATIVE=deep bench
+	$(MAKE) DERIVATIVE=deep equiv
 
 # The whole sign-off: every result of each configuration rebuilt from the sources, the
 # sign-off command, then the project's own checks of what the command does not measure.
@@ -385,9 +401,10 @@ clean:
 # LONG-BASELINE DERIVATIVE CASES
 # The derivative's bench cases are made by tests/gen_deep.py with the reference model at
 # depth 1024 (a delay buffer of 1,024 samples) into tests/cases_deep: the twelve scenarios
-# of tests/cases and the small, reach and reach2 cases. check_cases_deep makes them again
-# in the build folder and fails on any difference from the folder. The derivative's
-# sustained, latency and saturation cases are made by the same script in the check folder.
+# of tests/cases and the small, reach, reach2, early_step and rate_clamp cases.
+# check_cases_deep makes them again in the build folder and fails on any difference from
+# the folder. The derivative's sustained, latency and saturation cases are made by the
+# same script in the check folder.
 DEEP_CASES := tests/cases_deep
 DEEP_CASES_CHECK := build/cases_deep_check
 

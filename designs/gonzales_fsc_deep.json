@@ -52,10 +52,10 @@
       "+test=workload",
       "+test=reset +also=small",
       "+test=delays +also=reach",
-      "+test=saturation",
+      "+test=saturation +also=rate_clamp",
       "+test=config +also=reach2",
       "+test=readout",
-      "+test=unwritten",
+      "+test=unwritten +also=early_step",
       "+test=commit_race",
       "+test=sweeps",
       "+test=numbering",

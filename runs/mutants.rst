@@ -65,3 +65,100 @@ Release 1.1
 -----------
 
 The gated RTL of release 1.1 changes the draw's outcome for mutant 96. ``length_used`` now sits behind ``u_swap_gate``, which opens only with ``swap_next``, so the mutant that inverts ``swap_next`` as its load condition never loads it, and the bench's ``saturation`` scenario catches it. Its proof and the wrappers it needed (``accumulator_masked.v``, ``tracker_masked.v``) were removed, and ``make mutants`` proves mutant 102 alone. On the release 1.1 RTL the proof of mutant 102 needed the accumulator's new ``scan_en`` in its wrapper, and both of its proofs ended ``EQUIVALENT (exit 0)``. The sign-off's mutant check of that RTL lists 102 as its only survivor (mutants/mutants.csv of a bench run on the working tree before the release commit).
+
+Long-baseline derivative
+------------------------
+
+The derivative ``gonzales_fsc_deep`` (``DELAY_DEPTH`` = 1024) has a draw of its own. The sign-off's mutant check on the derivative's RTL and bench passed its bars at 27 of 30 (90%) and 19 of 20 control mutants (95%), with four survivors:
+
+======  ================================  =====================================================================  =====================================
+Mutant  Place                             Change                                                                 Outcome
+======  ================================  =====================================================================  =====================================
+4       rtl/phase_rotator.v:371           ``blank_14`` stuck at 0 as the condition of ``z_q`` (lane 2)           no port-level effect, half proved
+21      rtl/tracker.v:561                 bit 5 of the upper clamp of ``clamped_vd`` inverted                    caught by the new case ``rate_clamp``
+23      rtl/delay_buffer_deep.v:143       bit 4 of ``age + 2`` stuck at 1 in ``taken_ahead`` (lane 3)            caught by the new case ``early_step``
+98      rtl/delay_buffer_deep.v:42        ``age >= 4`` stuck at 1 in ``write_slot`` (lane 2)                     no port-level effect, not proved
+======  ================================  =====================================================================  =====================================
+
+Mutant 21
+~~~~~~~~~
+
+The mutant clamps the tracker's rate ``vd`` at 2^25 - 33 instead of 2^25 - 1, which matters only once ``vd`` has run into its upper clamp. At the largest gain (``beta_d`` = 255) and error (-6 lags, -6144) ``vd`` grows by 391,680 a run, so it needs 86 runs to get there. The position state ``xd``, which takes ``vd`` every run, sits at its own clamp of +512 samples long before that, and neither the estimates nor the delays show ``vd`` until ``xd`` leaves that clamp. That takes another 102 runs at the largest opposite error (+5 lags).
+
+The case ``rate_clamp`` (tests/gen_deep.py) does exactly this with the shortest integrations, every 1,344 positions. Constant samples on all four antennas give every lag the same power, so the lowest index wins and every run measures -6 lags. Once ``ant1``'s ``vd`` is clamped, the samples turn to single pulses, ``ant1``'s five samples after the others', so ``ant1`` measures +5 lags while the others stay at their clamps. Its ``xd`` leaves the clamp at integration 189, and the case ends three estimates later. It runs 268,110 cycles after ``saturation`` (``+test=saturation +also=rate_clamp``), and the two together took 3.8 s in the bench check. On the mutant the run fails at cycle 263,535, soon after the apply of integration 189.
+
+Mutant 23
+~~~~~~~~~
+
+``taken_ahead`` tells whether the look-ahead word has been written since reset. With bit 4 of ``age + 2`` stuck at 1 it turns true up to 16 positions early, for positions ``q`` with ``q + 6 < D <= (q + 6) | 16``. Such a position then fetches a word before word 0 (words -5 to -1, tags 1019 to 1023) from the SRAM, which lands in a slot. At any constant delay nothing needs the slot by then, so the earlier cases could not see it. Up to position 11 after a reset the delay is 0, and the bypass leaves words 1 to 4 in the window. A delay committed at E0 takes effect at position 12, and with ``D`` = 50 no word is taken until position 44. A step down before then onto taps in words 1 to 3 finds them held and blanks nothing. On the mutant the early fills have evicted them, so they are fetched again, and the position of the step and up to two after it are blanked.
+
+The case ``early_step`` makes that step on each antenna, at 42, 43 and 44 (``p mod 4`` = 2, 3 and 0, to 28, 28 and 30 samples), one reset epoch per step, and checks in the model that none of those positions is blanked at the port. At ``p mod 4 = 1`` the words fetched again still land in time. The case has 1,277 cycles and is played after ``unwritten``. On the mutant in lane 3 it fails at the first step of ``ant3``.
+
+Mutant 4
+~~~~~~~~
+
+The mutant no longer zeroes ``z_q`` of a blanked sample. ``z_q`` then differs only in a cycle in which the rotator's ``blank`` output is high as well, because ``blank`` follows ``blank_14`` or is set by the reset. The only readers of ``z_q`` are the combiner, which zeroes its sums and ``sample`` while any lane is blanked, and the requantizer, whose levels of that position go to the correlator with ``level_blank`` set, or while the correlator is in reset. The correlator freezes every cell while a blanked position lies in its lag window. In practice the Farrow filter zeroes ``y`` with its ``blank``, except at the first edge of a reset that meets unblanked samples, so ``z_q`` differs only in the two cycles after that edge, inside the correlator's warm-up.
+
+``make mutant_004`` proves this in two parts, from a reset of two cycles with every other input free:
+
+- The rotator, patched with tests/mutants/004.patch, equals the unchanged one with ``z_q`` shown only while ``blank`` is low (tests/mutants/rotator_masked.v).
+- The combiner, requantizer and lag correlator give the same outputs whether or not each lane's ``z_q`` is taken as zero while that lane's ``blank`` is high (``lane_readers`` and ``lane_readers_masked`` in tests/mutants/lane_readers.v). Their outputs are ``sample``, ``blank`` and the correlator's dumps.
+
+The split rests on the top's wiring: ``lane_q`` goes to the combiner and the requantizer only, and the units share one reset timing from the reset tree. This was read from rtl/gonzales_fsc.v and not proved.
+
+The rotator's part is proved. The readers' part had no answer within its time and is undecided:
+
+=========  =============================  ==============================  ===========  ===================  ==============
+Part       Netlist                        Proved against                  Registers    Result               Time (s)
+=========  =============================  ==============================  ===========  ===================  ==============
+rotator    mutated rotator, masked        unchanged rotator, masked       182          equivalent           331
+rotator    mutated rotator, masked        mutated rotator, masked         182          equivalent           7
+readers    readers, masked                readers                         2,272        no answer, stopped   1,200 (twice)
+readers    readers, masked                readers, masked                 2,272        not run
+=========  =============================  ==============================  ===========  ===================  ==============
+
+The first try of the rotator's part, without the synthesis stages to guide the equivalence checker, had no answer after 545 s and was stopped. With them it passed, and ``make mutant_004_rotator`` took 5 minutes 42 seconds at one thread. Mutant 102's proofs still pass with them (36 s for both). The readers' proof ran with a budget of 1,800 s, once at one thread and once at three, and was stopped both times at 1,200 s, as planned for a proof without an answer after 20 minutes. It needs the correlator's window invariant, in which a code of a blanked position may sit in the delay lines only while the blank count freezes every cell, carried over some 12 positions of 48 lag cells.
+
+Both parts fail on a bad input. A patch that gives ``z_q`` the rotated I ended the rotator's proof as not equivalent (exit 1) in 27 s, naming the ``z_q`` registers. A masked wrapper that zeroes ``z_q`` while the lane is not blanked ended the readers' proof as not equivalent (exit 1) in 42 s, naming the combiner's ``blank`` and the correlator's ``dump_cell``. Each time the recipe stopped.
+
+Mutant 98
+~~~~~~~~~
+
+With ``age >= 4`` stuck at 1, ``write_slot`` is also set while ``count`` is 0 in reset and in the first cycle after it. The write register then loads in reset, and just after the reset the SRAM port writes it, with samples from before the reset, to address 255. The next write of address 255 is word 255 at edge E0+1025. A read of address 255 before then would be of word -1, or of word 255 before it is written, and the fill rule reads only words ``0 <= c <= B - 1``, each written since the reset (design review DR3). The write register serves the bypass only from its load at E0+4 on, where it holds word 0 in both designs. So no output differs.
+
+No proof was made. The difference lives in the SRAM array for 1,025 cycles, so a proof from reset must carry the whole array and the saturating age through that span, or an invariant tying every read address to the age. The unit proofs above carry neither.
+
+Result
+~~~~~~
+
+The runs below are ``signoff run signoff/gonzales_fsc_deep.toml -j 3`` on commit 3a41f81, with ``--only mutants``, ``--only bench,mutants`` and ``--only lock,design,bench,coverage,mutants``. The last two had the changes of this section in the working tree: the two cases in tests/gen_deep.py and tests/cases_deep, and their runs in designs/gonzales_fsc_deep.json.
+
+==============================  ==========================  ===============  ===============  ===============  ==========
+Out folder                      Bench                       All              Control          Survivors        Check (s)
+==============================  ==========================  ===============  ===============  ===============  ==========
+``signoff_mutants_base``        as committed                27 of 30 (90%)   19 of 20 (95%)   4, 21, 23, 98    664
+``signoff_mutants_1``           with ``rate_clamp``         28 of 30 (93%)   19 of 20 (95%)   4, 23, 98        545
+``signoff_mutants_2``           with both cases             29 of 30 (97%)   19 of 20 (95%)   4, 98            630
+==============================  ==========================  ===============  ===============  ===============  ==========
+
+The last run, ``--only lock,design,bench,coverage,mutants``, passed all five checks. The lock found none of the 68 locked files changed. Lines were covered at 99.45% and branches at 97.84%. The 12 runs took 8.8 s of simulation together, the longest being ``saturation`` with ``rate_clamp`` at 3.8 s, and the longest run has 278,010 cycles. Its mutant report ends::
+
+    all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (5 others proved equivalent, 1 set aside)
+
+and the repeat commands of the two caught mutants fail as planned::
+
+    21: MISMATCH cycle 263535 out_tdata expected 001fc000 actual 001fe000
+    23: MISMATCH cycle 1027 out_tuser[0] expected 00000000 actual 00000001
+
+``make check_cases_deep`` passes with the two new cases, and the twelve release scenarios and ``small``, ``reach`` and ``reach2`` came out unchanged.
+
+The mutant checks took 11 minutes 8 seconds (``--only mutants``), 9 minutes 7 seconds (``--only bench,mutants``) and 10 minutes 33 seconds (all five checks) from start to end.
+
+What is left open
+~~~~~~~~~~~~~~~~~
+
+- Mutants 4 and 98 still survive the sign-off's check and are the draw's only survivors. Neither changes anything at the ports, for the reasons above.
+- Mutant 4 is proved for the rotator only. The readers' proof ended undecided, so ``make mutant_004`` fails and no other target runs it.
+- Mutant 98 is argued from the fill rule and DR3, and not proved.
+- ``early_step`` makes its steps from 50 samples alone, and it and ``rate_clamp`` were run against the mutants of this draw only.

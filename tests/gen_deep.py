@@ -13,7 +13,8 @@ samples, and adds the derivative's own scenarios:
     python3 tests/gen_deep.py saturation --out DIR | --list
 
 cases       the release's twelve scenarios, with delays and unwritten taken to the
-            derivative's reach in place of 500 samples, and small, reach and reach2
+            derivative's reach in place of 500 samples, and small, reach, reach2,
+            early_step and rate_clamp
 latency     one impulse per programmed delay, at 0, 1, 3, 4, 5, 17, 500, 999 and 1,000
 sustained   the sustained workload with the delays spread over 0 to 1,000 samples
 saturation  the release's lag-sum saturation cases
@@ -565,11 +566,117 @@ def reach2_case():
     return case
 
 
+# STEP ONTO WORDS HELD SINCE RESET
+# Up to position 11 after a reset every delay is 0, and the bypass leaves words 1 to 4 in the
+# window. An antenna then committed to EARLY_HOLD samples at E0 takes no word until its
+# position EARLY_HOLD - 6, so a step down before that to a delay whose taps lie in words 1 to 3
+# finds them held and blanks nothing. A fill in between, of a word before word 0 for instance,
+# would evict them, and the position of the step and up to two after it would be blanked. At
+# p mod 4 = 1 the words fetched again would still land in time, so the steps fall at the
+# other three phases, one epoch per antenna and step.
+EARLY_HOLD = 50
+EARLY_STEPS = [(42, 28.0), (43, 28.0), (44, 30.0)]   # (first position at the new delay, samples)
+EARLY_EPOCH = 100                                     # positions from E0 to the next reset
+
+
+def early_step_case():
+    case = Case("early_step", 1600, 31, "steps down from 50 samples before any word is taken onto words held from "
+                "the reset delay, on each antenna at three p mod 4")
+    e0 = start(case)
+    steps = []
+    for antenna in range(4):
+        for position, samples in EARLY_STEPS:
+            if steps:
+                e0 = case.reset(case.at(EARLY_EPOCH), 3)
+            case.program_delay(e0, antenna, float(EARLY_HOLD))
+            edge = case.at(position - COMMIT_OFFSET - 4)
+            require(case, case.program_delay(edge, antenna, samples) - 2 + COMMIT_OFFSET == case.at(position),
+                    "the step at position %d" % position)
+            steps.append((e0, antenna, position))
+    case.finish(case.at(EARLY_EPOCH))
+
+    require(case, sorted({position % 4 for _, _, position in steps}) == [0, 2, 3], "steps at p mod 4 = 0, 2 and 3")
+    for e0, antenna, position in steps:
+        seen = port_blanked(case, e0, position, position + 4)
+        require(case, not seen, "ant%d's step at position %d blanked %s" % (antenna, position, seen))
+    require(case, not case.status, "no status word")
+    return case
+
+
+# TRACKER RATE AT ITS CLAMP
+# The tracker's rate vd saturates at 2^25 - 1 only after some 86 runs at the largest gain and
+# error, and the position state xd saturates long before it, so vd's clamp shows at the ports
+# only when vd comes back down far enough for xd to leave its own clamp. Then every estimate of
+# xd and every delay of that antenna depends on the clamped value. The case runs the shortest
+# integrations with beta_d = alpha_d = 255 and a peak minimum of 0, so every result is applied:
+#
+# 1. All four antennas carry constant samples. Every lag then has the same power, the lowest
+#    index wins, and each run measures an error of -6 lags (-6144). xd reaches +512 samples
+#    within some 13 runs and vd is driven into its clamp.
+# 2. The samples turn to single-sample pulses every RATE_PULSE_SPACING positions, on ant1
+#    RATE_PULSE_LAG samples after the others. With every delay at +512 samples, ant1 measures
+#    +5 lags (5120) and the others -5, so ant1's vd falls by 326,400 a run while the others
+#    stay clamped. Some 102 runs later ant1's xd leaves +512 samples, and the case ends
+#    RATE_AFTER estimates after that.
+#
+# The blanked bursts of the numbering case give each estimates packet its slots.
+RATE_PULSE_SPACING = 64
+RATE_PULSE_LAG = 5
+RATE_AFTER = 3
+RATE_TOP = (1 << 25) - 1
+
+
+def rate_clamp_case():
+    case = Case("rate_clamp", 300000, 29, "tracker rate driven into its upper clamp by constant samples, then back "
+                "down by pulses until the delay correction leaves its clamp")
+    start(case)
+    case.send(case.at(20), integration(SWEEP), gains(255, 255, 0, 0), tracker(0, 0), control(readout=False))
+    for edge in range(case.at(400), case.cycles - 400, 320):
+        case.blank(edge, 16)
+    model = case.model
+
+    def ant1(key):
+        return model.tracker_results[-1]["antennas"][1][key] if model.tracker_results else None
+
+    # 1. Constant samples, in steps so that the pulses can start right after the clamp
+    position = 0
+    while ant1("vd") != RATE_TOP:
+        require(case, position < 140000, "ant1's rate clamped by position 140000")
+        case.constant(case.at(position), 100, range(4), 40, -25)
+        position += 100
+        case.advance(case.at(position))
+    clamped = len(model.tracker_results) - 1
+
+    # 2. Pulses
+    case.constant(case.at(position), case.cycles - case.at(position), range(4), 0, 0)
+    for first in range(position + 8, case.cycles - case.e0 - 8, RATE_PULSE_SPACING):
+        for antenna in range(4):
+            case.constant(case.at(first + (RATE_PULSE_LAG if antenna == 1 else 0)), 1, (antenna,), 64, 0)
+    case.advance_until(lambda m: m.tracker_results[-1]["antennas"][1]["xd"] < RATE_TOP, case.at(290000))
+    left = len(model.tracker_results) - 1
+    # Every status packet is an estimates packet of 14 words.
+    case.advance_until(lambda m: len(case.status) >= 14 * (left + RATE_AFTER + 1), case.at(296000))
+    case.finish(case.done + 300)
+
+    runs = model.tracker_results
+    require(case, all(run["antennas"][1]["m"] == 5120 for run in runs[clamped + 2:left]),
+            "ant1 measures +5 lags through section 2")
+    require(case, runs[clamped + 2]["antennas"][1]["vd"] < RATE_TOP and runs[left - 1]["antennas"][1]["xd"] == RATE_TOP,
+            "ant1's rate leaves its clamp while its delay correction stays clamped")
+    require(case, all(not a["discarded_d"] for run in runs[1:] for a in run["antennas"]), "every result applied")
+    require(case, [run["number"] for run in estimates(case)] == list(range(left + RATE_AFTER + 1)),
+            "estimates of every integration")
+    quiet_end(case)
+    return case
+
+
 # MAIN
 DEEP_SCENARIOS = {
     "reach": reach_case,
     "small": small_case,
     "reach2": reach2_case,
+    "early_step": early_step_case,
+    "rate_clamp": rate_clamp_case,
 }
 LATENCY_DELAYS = (0, 1, 3, 4, 5, 17, 500, 999, 1000)
 # The impulse's output at D = 1000 leaves at edge 2031, past the release's 2,000 cycles.
