@@ -2,13 +2,18 @@
 # Mutant 102 of the sign-off's draw changes no output, so no bench can catch it. It is
 # patched into a copy of the RTL, and the units it touches are proved equal to the
 # unchanged ones from reset, with their other inputs free. Mutant 96, proved the same way
-# in release 1.0, is caught by the bench since the swap gate of release 1.1.
-.PHONY: mutants mutant_102
+# in release 1.0, is caught by the bench since the swap gate of release 1.1. Mutant 4 of
+# the long-baseline derivative's draw needs two proofs (mutant_004). The second, of the
+# lanes' readers, has had no answer within 20 minutes, so mutants does not run it.
+.PHONY: mutants mutant_102 mutant_004 mutant_004_rotator mutant_004_readers
 
 MUTANT_DIR := $(BUILD_DIR)/mutants
 MUTANT_PATCHES ?= tests/mutants
 MUTANT_LAGS := $(or $(LAGS),12)
 
+ROTATOR_FILES := rtl/phase_rotator.v tests/mutants/rotator_masked.v
+READER_FILES := rtl/combiner.v rtl/requantizer.v rtl/lag_correlator.v rtl/lag_cell.v rtl/clock_gate.v \
+                tests/mutants/lane_readers.v
 PARSER_FILES := rtl/config_parser.v rtl/config_framer.v rtl/lag_accumulator.v rtl/clock_gate.v \
                 rtl/sram_256x64.v tests/mutants/parser_accumulator.v
 
@@ -56,3 +61,19 @@ mutant_102:
 	$(call mutant_proof,$(MUTANT_DIR)/102/parser,unchanged,$(CURDIR),parser_accumulator,$(PARSER_FILES),,parser_accumulator)
 	$(call mutant_proof,$(MUTANT_DIR)/102/parser,mutated,$(MUTANT_DIR)/102,parser_accumulator,$(PARSER_FILES),,parser_accumulator)
 	@echo "mutant_102: the configuration parser and lag accumulator equal the unchanged ones from reset"
+
+# The mutated rotator differs only in z_q while its blank output is high, and the readers
+# of the lanes give the same outputs whatever z_q is while the lane is blanked.
+mutant_004: mutant_004_rotator mutant_004_readers
+	@echo "mutant_004: the phase rotator and the readers of its z_q equal the unchanged ones from reset"
+
+mutant_004_rotator:
+	$(call mutant_copy,004)
+	$(call mutant_synthesis,$(MUTANT_DIR)/004/rotator,$(MUTANT_DIR)/004,rotator_masked,$(ROTATOR_FILES),)
+	$(call mutant_proof,$(MUTANT_DIR)/004/rotator,unchanged,$(CURDIR),rotator_masked,$(ROTATOR_FILES),,rotator_masked)
+	$(call mutant_proof,$(MUTANT_DIR)/004/rotator,mutated,$(MUTANT_DIR)/004,rotator_masked,$(ROTATOR_FILES),,rotator_masked)
+
+mutant_004_readers:
+	$(call mutant_synthesis,$(MUTANT_DIR)/004_readers,$(CURDIR),lane_readers_masked,$(READER_FILES),)
+	$(call mutant_proof,$(MUTANT_DIR)/004_readers,unmasked,$(CURDIR),lane_readers,$(READER_FILES),,lane_readers_masked)
+	$(call mutant_proof,$(MUTANT_DIR)/004_readers,masked,$(CURDIR),lane_readers_masked,$(READER_FILES),,lane_readers_masked)
