@@ -44,3 +44,19 @@ gonzales_fsc_compact,setup_slack_ns,0.016902
 gonzales_fsc_compact,synth_cells,56449
 gonzales_fsc_compact,timed_endpoints,58226
 gonzales_fsc_compact,wire_length_um,253170
+gonzales_fsc_deep,bench_cycles,17800
+gonzales_fsc_deep,bench_delay_reach_samples,1000
+gonzales_fsc_deep,bench_latency_cycles,20
+gonzales_fsc_deep,bench_samples_per_cycle,1
+gonzales_fsc_deep,cell_area_um2,10636.3
+gonzales_fsc_deep,core_area_um2,25985.5
+gonzales_fsc_deep,die_area_um2,26705.9
+gonzales_fsc_deep,excepted_endpoints,0
+gonzales_fsc_deep,exceptions,1
+gonzales_fsc_deep,hold_slack_ns,0.00901
+gonzales_fsc_deep,period_ns,0.889
+gonzales_fsc_deep,power_mw,44.0416
+gonzales_fsc_deep,setup_slack_ns,0.023849
+gonzales_fsc_deep,synth_cells,62053
+gonzales_fsc_deep,timed_endpoints,62342
+gonzales_fsc_deep,wire_length_um,297003
