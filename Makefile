@@ -234,7 +234,8 @@ check_derivative_pins:
 	python3 scripts/check_grade_pins.py build/$(BLOCK) build/$(BLOCK)_deep
 
 # CI runs three groups side by side, each on its own build folders, with the output of
-# each group printed when it ends. The first runs the benches and the simulations of the
+# each group printed when it ends. Within a group the goals run in order (-j1), since
+# some read files that an earlier goal writes as a side effect. The first runs the benches and the simulations of the
 # RTL: the release's bench with coverage and mutants, the unit bench, the sustained run,
 # the saturation cases and the derivative's bench. The second checks the generated
 # constraints and, for each grade, runs synthesis of the RTL with its proof, the placed
@@ -251,24 +252,24 @@ ci:
 	$(MAKE) -j 3 --output-sync=recurse $(CI_GROUPS)
 
 ci_rtl:
-	$(MAKE) bench
-	$(MAKE) unit
-	$(MAKE) sustained_rtl
-	$(MAKE) saturation_rtl
-	$(MAKE) DERIVATIVE=deep bench
+	$(MAKE) -j1 bench
+	$(MAKE) -j1 unit
+	$(MAKE) -j1 sustained_rtl
+	$(MAKE) -j1 saturation_rtl
+	$(MAKE) -j1 DERIVATIVE=deep bench
 
 ci_grades:
-	$(MAKE) check_grade_sdc
+	$(MAKE) -j1 check_grade_sdc
 	for grade in $(GRADES); do \
-	  $(MAKE) GRADE=$$grade synth equiv patch_map || exit 1; \
-	  $(MAKE) -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
-	  $(MAKE) GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(BLOCK)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
+	  $(MAKE) -j1 GRADE=$$grade synth equiv patch_map || exit 1; \
+	  $(MAKE) -j1 -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
+	  $(MAKE) -j1 GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(BLOCK)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
 	done
 
 ci_layouts:
-	$(MAKE) OUTLINE=compact synth place check_floorplan check_spares early
-	$(MAKE) DERIVATIVE=deep synth place check_floorplan check_spares early
-	$(MAKE) DERIVATIVE=deep equiv
+	$(MAKE) -j1 OUTLINE=compact synth place check_floorplan check_spares early
+	$(MAKE) -j1 DERIVATIVE=deep synth place check_floorplan check_spares early
+	$(MAKE) -j1 DERIVATIVE=deep equiv
 
 # The whole sign-off: every result of each configuration rebuilt from the sources, the
 # sign-off command, then the project's own checks of what the command does not measure.
