@@ -199,6 +199,53 @@ stream outputs    clock to output, early                315.6        175.5
 
 The compact abstract is drawn as that of the release L: the SIZE is the bounding box, the obstructions cover the L on M1 to M7 and the implant layers, the notch is free on every layer and M8 and M9 carry no obstruction. ``make check_abstract`` found so in the release run of release 1.4.
 
+Long-baseline derivative (release 1.5)
+--------------------------------------
+
+Release 1.5 adds ``gonzales_fsc_deep``, the 1.125 GHz block whose programmed delay reaches 1,000 samples instead of 500, for longer baselines. It takes the place of the 1.125 GHz grade of release 1.3.1 in the release L, so a chip places either of them there. The DELAY register keeps its format. A committed delay above 1,000 samples is clamped to 1,000, and the tracker's correction is added before the clamp, so the delay in force stays between 0 and 1,000 samples. A programmed delay of ``D`` samples still adds exactly ``D`` cycles to the latency of 20 (interface note, Long-baseline derivative).
+
+==================================  ======================================  ======================================
+Item                                Release L, 1.125 GHz (release 1.3.1)    Long-baseline derivative (release 1.5)
+==================================  ======================================  ======================================
+cell name                           ``gonzales_fsc``                        ``gonzales_fsc_deep``
+delay in force                      0 to 500 samples                        0 to 1,000 samples
+delay SRAMs                         4 ``fakeram7_256x32``, 8.36 x 42 um     4 ``fakeram_256x64``, 16.72 x 42 um
+lag-sum SRAM                        1 ``fakeram_256x64``                    the same
+delay SRAM clocks                   every cycle                             gated, only in cycles with an access
+die and notch                       206.064 x 129.6 um, northeast quarter   the same
+hand-off folder                     ``build/gonzales_fsc/handoff/``         ``build/gonzales_fsc_deep/handoff/``
+timing view libraries               ``gonzales_fsc_ss`` and so on           ``gonzales_fsc_deep_ss`` and so on
+clock insertion delay, SS and FF    184.9 ps and 117.3 ps                   201.9 ps and 127.8 ps
+register arrival spread at SS       52.6 ps                                 57.9 ps
+block power at TT, workload run     50.48 mW                                44.04 mW
+static IR drop, worst rail          0.51%                                   0.59%
+scan chains                         8 of 1,433 or 1,434 flops               8 of 1,530 or 1,531 flops
+spare cells                         612 and 72 ties, 92 used by 1.3.1       612 and 72 ties, none used
+==================================  ======================================  ======================================
+
+The derivative shares with release 1.3.1 the ports, the pin edges, order, layers and places (``make check_derivative_pins`` compares the abstracts' pins and the pin order with the 1.125 GHz grade's), the port budgets (320 ps in, 490 ps on ``rst_n``, 445 ps out), the functional and shift constraints, the latency of 20 cycles, the scan shift at 100 MHz on eight chains, the supply straps and the per-SRAM allowance of 1.5 mW in the power analysis. Its RTL holds the saturation flag of release 1.3.1 in bit 20 of the estimates packets, so software sees no difference besides the delay range. It does not share the cell name, the views, the scan chains, the spare cells' places or any mask. A chip that moves to the derivative must take its folder's GDS, LEF, Liberty, netlist, SPEF, constraints, pin order and scan chains together and generate its test patterns again. ``make handoff`` builds the folder, and has not yet been run for release 1.5.
+
+The derivative's timing views, from its build at commit 3a41f81, give at the ports (the same conditions as the table under Views). ``make check_views`` found every port figure within 1.61 ps of flat timing in both modes:
+
+================  ====================================  ===========  ===========
+Ports             Figure (ps)                           deep SS      deep FF
+================  ====================================  ===========  ===========
+antenna inputs    latest input, before the edge         130.8        65.2
+antenna inputs    earliest input, after the edge        156.6        104.4
+``rst_n``         latest input, before the edge         -21.9        -14.3
+``rst_n``         earliest input, after the edge        141.0        99.2
+``scan_in``       latest input, before the edge         -27.0        -19.6
+``scan_in``       earliest input, after the edge        157.4        107.7
+stream outputs    clock to output, late                 430.0        233.3
+stream outputs    clock to output, early                326.7        184.5
+``scan_out``      clock to output, late                 422.1        241.1
+``scan_out``      clock to output, early                292.6        170.2
+``scan_en``       in shift, latest input before edge    941.0        579.6
+``scan_en``       in shift, earliest input after edge   164.6        109.5
+================  ====================================  ===========  ===========
+
+Against release 1.3.1's 1.125 GHz grade at SS, the antenna inputs need 17.9 ps less setup and 11.7 ps more hold, the stream outputs leave 5.1 ps later at the latest and 29.9 ps later at the earliest, and ``scan_out`` 47.3 ps later at the latest. The derivative's clock insertion delay is 17 ps longer at SS (201.9 ps against 184.9 ps). The scan enable's earliest input of 164.6 ps after the edge at SS is the hold figure that a chip must meet in shift. The abstract is drawn as that of the release L, and ``make check_abstract`` found the notch free on every layer and M8 and M9 free.
+
 Broadcast and enable trees
 --------------------------
 
