@@ -223,7 +223,7 @@ scan chains                         8 of 1,433 or 1,434 flops               8 of
 spare cells                         612 and 72 ties, 92 used by 1.3.1       612 and 72 ties, none used
 ==================================  ======================================  ======================================
 
-The derivative shares with release 1.3.1 the ports, the pin edges, order, layers and places (``make check_derivative_pins`` compares the abstracts' pins and the pin order with the 1.125 GHz grade's), the port budgets (320 ps in, 490 ps on ``rst_n``, 445 ps out), the functional and shift constraints, the latency of 20 cycles, the scan shift at 100 MHz on eight chains, the supply straps and the per-SRAM allowance of 1.5 mW in the power analysis. Its RTL holds the saturation flag of release 1.3.1 in bit 20 of the estimates packets, so software sees no difference besides the delay range. It does not share the cell name, the views, the scan chains, the spare cells' places or any mask. A chip that moves to the derivative must take its folder's GDS, LEF, Liberty, netlist, SPEF, constraints, pin order and scan chains together and generate its test patterns again. ``make handoff`` builds the folder, and has not yet been run for release 1.5.
+The derivative shares with release 1.3.1 the ports, the pin edges, order, layers and places (``make check_derivative_pins`` compares the abstracts' pins and the pin order with the 1.125 GHz grade's), the port budgets (320 ps in, 490 ps on ``rst_n``, 445 ps out), the functional and shift constraints, the latency of 20 cycles, the scan shift at 100 MHz on eight chains, the supply straps and the per-SRAM allowance of 1.5 mW in the power analysis. Its RTL holds the saturation flag of release 1.3.1 in bit 20 of the estimates packets, so software sees no difference besides the delay range. It does not share the cell name, the views, the scan chains, the spare cells' places or any mask. A chip that moves to the derivative must take its folder's GDS, LEF, Liberty, netlist, SPEF, constraints, pin order and scan chains together and generate its test patterns again. ``make handoff`` builds the folder, whose files are named after the cell (``gonzales_fsc_deep.gds``, ``gonzales_fsc_deep_ss.lib`` and so on). ``make DERIVATIVE=deep handoff_grade`` built it from the derivative's build of commit 3a41f81, and the whole ``make handoff`` of release 1.5 has not been run.
 
 The derivative's timing views, from its build at commit 3a41f81, give at the ports (the same conditions as the table under Views). ``make check_views`` found every port figure within 1.61 ps of flat timing in both modes:
 

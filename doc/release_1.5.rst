@@ -5,7 +5,7 @@ Release 1.5 adds the long-baseline derivative ``gonzales_fsc_deep``, the 1.125 G
 
 Release 1.5 also closes the frozen M1 item of release 1.3.1: each grade's sign-off now excepts by name exactly the nets whose M1 items its patch changes (runs/metal_eco.rst, Frozen M1 exception).
 
-The figures below are from the sign-off of the derivative at commit 3a41f81 on its working build (runs/deep_trial.rst). The release procedure, a whole ``make signoff`` of all four configurations from a clean checkout of one commit followed by ``signoff run --release`` of each, has not been run, so release 1.5 is not yet released (Known limitations).
+The figures below are from the sign-off of the derivative at commit 3a41f81 on its working build (runs/deep_trial.rst), with SIGNOFF PASS, and its release run (``signoff run --release``) at commit 600a9e1 on the same build, also SIGNOFF PASS, after two bench cases were added. The release procedure, a whole ``make signoff`` of all four configurations from a clean checkout of one commit followed by ``signoff run --release`` of each, has not been run, so release 1.5 is not yet released (Known limitations).
 
 The change
 ----------
@@ -59,8 +59,8 @@ power at TT on the workload            44.04 mW                  50.48 mW
 static IR drop, worst rail             0.59% (VSS)               0.51%
 synthesized cells                      62,053                    56,305
 latency                                20 cycles                 20 cycles
-bench coverage, lines and branches     99.3%, 97.7%              99.3%, 97.7%
-mutants caught, all and control        90%, 95%                  100%, 95%
+bench coverage, lines and branches     99.5%, 97.8% (600a9e1)    99.3%, 97.7%
+mutants caught, all and control        96.7%, 95% (600a9e1)      100%, 95%
 wire length                            297 mm                    277 mm
 =====================================  ========================  ======================
 
@@ -88,7 +88,7 @@ The derivative draws 6.4 mW less, nearly all in the delay SRAMs, whose clock gat
 Known limitations
 -----------------
 
-- Release 1.5 is not released: the whole ``make signoff`` of the four configurations from a clean checkout of one commit, ``--record``, and the ``--release`` runs have not been run, so the derivative's figures come from its working build and ``make handoff`` has not built its views folder.
+- Release 1.5 is not released: the whole ``make signoff`` of the four configurations from a clean checkout of one commit, ``--record``, and the ``--release`` runs have not been run, so the derivative's figures come from its working build. Its views folder was built by ``make DERIVATIVE=deep handoff_grade`` from that build, not by a whole ``make handoff``.
 - The tracker's correction cannot carry a delay past 1,000 samples from 990, since the correction of one integration is bounded; the cases use 996.
 - The rule for held words is kept as the review found it: a position whose word is still in flight to its slot is blanked, and the next position fetches the word again (design review, DR10).
 - Tags run modulo 1,024 words, so a word 4,096 samples old can alias a current one in a slot. Only contrived commit sequences reach that, and no case does.

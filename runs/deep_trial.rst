@@ -94,9 +94,17 @@ delay reach                            not measured           1,000 samples
 
 The worst setup path runs inside lane 3's Farrow filter, and the worst hold paths in shift mode end on the SE pin of a delay buffer's assembly register. The project's checks then passed on the routed trial: the floorplan at 63.73% and 70.17% over the L, the spare cells (684 of 69,543 placed cells, 0.98%, every unit within 43.5 um of a group), scan shift through the eight chains, four-state reset on the RTL and the netlist, the broadcast trees (scan enable hold at FF +10.4 ps on 12,354 SE pins), the abstract, the views within 1.61 ps in both modes, the sustained run bit-exact on the routed netlist (190,973 cycles, 159,736 output samples and 1,152 lag sums compared), latency 20 + ``D`` at every delay of the list on the routed netlist, and the 15 saturation cases on the routed netlist. The SLVT share was 8.7% (6,301 of 72,805 kit cells). The derivative's pins and pin order are identical to those of the 1.125 GHz grade rebuilt at the same commit (``scripts/check_grade_pins.py``, as ``make check_derivative_pins`` runs it). The RTL runs of the derivative's sustained, latency and saturation cases passed as well.
 
+``signoff run signoff/gonzales_fsc_deep.toml -j 6 --release`` then ran on the same build at commit 600a9e1, which adds the cases ``early_step`` and ``rate_clamp`` to the bench and changes nothing else of the derivative. Every figure matched the record, and the bench's coverage and mutant figures rose::
+
+    coverage | lines | pass | 99.452 % (at least 90), 1453 of 1461 covered
+    coverage | branches | pass | 97.839 % (at least 90), 815 of 833 covered
+    mutants | all | pass | 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    mutants | control | pass | 95 % (at least 70), 19 of 20 caught (5 others proved equivalent, 1 set aside)
+    SIGNOFF PASS gonzales_fsc_deep: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The first sign-off run's mutant check left four survivors. Two new cases catch two of them, and the other two change no port (runs/mutants.rst, Long-baseline derivative).
 
 Not tried and not checked
 -------------------------
 
-No other floorplan was tried, since the first met the bars with no overflow and then every sign-off check. The derivative's views folder (``make handoff``) was not built, and the release run of the derivative is recorded in doc/release_1.5.rst.
+No other floorplan was tried, since the first met the bars with no overflow and then every sign-off check. ``make DERIVATIVE=deep handoff_grade`` gathered the derivative's views folder from the trial's build (13 files in ``build/gonzales_fsc_deep/handoff``). The release run of the derivative is recorded in doc/release_1.5.rst.

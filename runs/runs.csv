@@ -50,6 +50,6 @@ compact_1,synthesis at 889 ps (56449 cells),sign-off (compact L 22633 um2; 28 ch
 signoff_release_1_4,synthesis at 889 ps (56449 cells),sign-off (PASS) and release run (PASS) (compact L 22633 um2; 1.125 GHz; commit 9e3f647),16.9,0.0,6.8,0 (global route),0,9746,62845,signoff_release_1_4.rst,50.42
 signoff_release_1_4_1125,release 1.3 base at 889 ps with the saturation patch (56305 cells in the netlist of the change),sign-off (OPEN: frozen M1 tool row) and release run (FAIL on frozen M1 alone) (release 1.3.1 layout of 484c46b rebuilt; commit 9e3f647),25.6,0.0,8.3,not read,0,9763,62940,signoff_release_1_4.rst,50.48
 signoff_release_1_4_1250,release 1.3 base at 800 ps with the saturation patch (58014 cells in the netlist of the change),sign-off (OPEN: frozen M1 tool row) and release run (FAIL on frozen M1 alone) (release 1.3.1 layout of 484c46b rebuilt; commit 9e3f647),15.4,0.0,6.2,not read,0,9938,64855,signoff_release_1_4.rst,55.79
-deep_3,derivative synthesis at 889 ps (62058 cells),sign-off (PASS with --record) (release L 26706 um2; long-baseline derivative; commit 3a41f81),23.8,0.0,9.0,0 (global route; 3258 tracks on the first routes),0,10636,69543,deep_trial.rst,44.04
+deep_3,derivative synthesis at 889 ps (62058 cells),sign-off (PASS with --record; commit 3a41f81) and release run (PASS; commit 600a9e1) (release L 26706 um2; long-baseline derivative),23.8,0.0,9.0,0 (global route; 3258 tracks on the first routes),0,10636,69543,deep_trial.rst,44.04
 frozen_except_1125,release 1.3 base at 889 ps with the saturation patch,sign-off frozen check only (PASS: layer/M1 and listed with 144 nets excepted; commit 5e9850e with the exception),not read,not read,not read,not read,not read,not read,not read,metal_eco.rst,not measured
 frozen_except_1250,release 1.3 base at 800 ps with the saturation patch,sign-off frozen check only (PASS: layer/M1 and listed with 146 nets excepted; commit 5e9850e with the exception),not read,not read,not read,not read,not read,not read,not read,metal_eco.rst,not measured
