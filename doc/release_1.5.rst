@@ -3,7 +3,7 @@ Gonzales-FSC release 1.5
 
 Release 1.5 adds the long-baseline derivative ``gonzales_fsc_deep``, the 1.125 GHz block with a delay buffer of 1,024 samples per antenna, so the programmed delay reaches 1,000 samples instead of 500. Each antenna's buffer is one ``fakeram_256x64`` holding four samples a word, in place of one ``fakeram7_256x32``. The derivative keeps the release L (206.064 x 129.6 um), the pins in the same places and order, the clock, the modes, the port budgets, the DELAY register's format and the latency of 20 cycles of release 1.3.1's 1.125 GHz grade, so it drops into the same place in the chip. It is a fresh implementation from its own synthesis, built by the same flow with ``DERIVATIVE=deep`` and signed off by ``signoff/gonzales_fsc_deep.toml``.
 
-Release 1.5 also closes the frozen M1 item of release 1.3.1: each grade's sign-off now excepts by name exactly the nets whose M1 items its patch changes (runs/metal_eco.rst, Frozen M1 exception).
+Release 1.5 also closes the frozen M1 item of release 1.3.1: each grade's sign-off now excepts by name exactly the nets whose M1 items its patch changes (runs/metal_eco.rst, Frozen M1 exception), and both grades, rebuilt in a clean checkout of commit 3a41f81, gave SIGNOFF PASS in their whole sign-off and in their release runs.
 
 The figures below are from the sign-off of the derivative at commit 3a41f81 on its working build (runs/deep_trial.rst), with SIGNOFF PASS, and its release run (``signoff run --release``) at commit 600a9e1 on the same build, also SIGNOFF PASS, after two bench cases were added. The release procedure, a whole ``make signoff`` of all four configurations from a clean checkout of one commit followed by ``signoff run --release`` of each, has not been run, so release 1.5 is not yet released (Known limitations).
 
@@ -94,4 +94,5 @@ Known limitations
 - Tags run modulo 1,024 words, so a word 4,096 samples old can alias a current one in a slot. Only contrived commit sequences reach that, and no case does.
 - The model and the RTL take the fill for position -1 from the write register; in every reachable case that is the word that position 0 takes.
 - Two mutants of the derivative's draw survive the sign-off's check. Neither changes a port: mutant 4 is proved for the phase rotator and undecided for its readers, and mutant 98 is argued from the fill rule and not proved (runs/mutants.rst, Long-baseline derivative).
+- The compact L of release 1.4 was not signed off again at the commits of release 1.5. Its synthesized netlist is unchanged (the same 56,449 cells, proved equal to the RTL of release 1.3.1 by ``make rtl_release_check``).
 - The limitations of release 1.3.1 remain for the RTL and the SRAM model (doc/release_1.3.1.rst).

@@ -586,7 +586,7 @@ The patch has 75 gates and 17 flops at 1.125 GHz and 76 gates at 1.25 GHz, which
 
 The sign-off's equivalence check compares the routed netlist with the netlist of the change, which is the base's synthesized netlist with the patch spliced in under the spares' names (``scripts/splice_patch.py``, ``build/.../synth_eco.v``). A fresh synthesis of the new RTL laid out the farrow filters' arithmetic anew, and the check left 283 of their registers undecided against it. ``make equiv_eco`` proves the routed netlist itself against the RTL, with the used spare flops renamed after the registers that they hold.
 
-The ECO stage (``flow/12_metal_eco.tcl``) reads the base's routed database, connects the spares by odb, destroys the wires of every touched net (new nets, base nets that gain or lose a pin, tie nets that lose a pin), and routes them again by incremental global and detailed routing. It fails when any cell differs from the base in name, master, place, orientation or status. V1 and M2 to M7 change. The masks of M1 and V0 must equal those of the base: every new VIA12 lands inside an M1 pin of a cell, so it adds no M1 shape, and ``make check_mask`` compares the merged layers of the two GDS files. The sign-off's frozen check holds the base layers, pins, pin order and outline, and from release 1.4 it names M1 as well. It counts each new VIA12 as a change of M1 (147 of them in the first trial, 144 and 146 in the release layouts), although the M1 mask is unchanged, and its ``except`` matches the changed nets rather than the cells that take the vias. M1 therefore stands open in both grades with a 'tool:' row in signoff/pending, and ``make check_mask`` is the check that holds it.
+The ECO stage (``flow/12_metal_eco.tcl``) reads the base's routed database, connects the spares by odb, destroys the wires of every touched net (new nets, base nets that gain or lose a pin, tie nets that lose a pin), and routes them again by incremental global and detailed routing. It fails when any cell differs from the base in name, master, place, orientation or status. V1 and M2 to M7 change. The masks of M1 and V0 must equal those of the base: every new VIA12 lands inside an M1 pin of a cell, so it adds no M1 shape, and ``make check_mask`` compares the merged layers of the two GDS files. The sign-off's frozen check holds the base layers, pins, pin order and outline, and from release 1.4 it names M1 as well. It counts each new VIA12 on a cell's M1 pin as a change of M1 on that net (144 in the 1.125 GHz layout and 146 in the 1.25 GHz one), so each grade's configuration excepts by name exactly the nets whose M1 items the patch changes, from a list that ``make frozen_except`` generates from the patch, its mapping and the base layout (runs/metal_eco.rst, Frozen M1 exception). M1 is then held on every other net, and ``make check_mask`` compares the masks as well.
 
 Tests
 ~~~~~

@@ -149,4 +149,13 @@ The base layers, pins, pin order and outline passed in all runs. A copy of the 1
 
     fail layer/M1: 1 changes: _000014_ (VIA12 new at 94.365 33.975)
 
+The whole sign-off of both grades then ran at commit 3a41f81 in a clean checkout: ``make -j 2 signoff_1125 signoff_1250 SIGNOFF_OPTIONS=--record THREADS=3`` rebuilt the base of release 1.3 (held to its MD5 sums), mapped and routed each patch, checked the lists (``make check_frozen_except``), ran the sign-off, which wrote no changed figure to runs/signoff.csv, and the project's checks, ``make check_mask`` and ``make equiv_eco`` among them. ``signoff run ... -j 3 --release`` of each grade followed on the same build::
+
+    PASS  frozen       6 of 6 items passed, 479 s
+            note: layer/M1: frozen.except allows 144 changes
+    SIGNOFF PASS gonzales_fsc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gonzales_fsc_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3.1 of both grades is therefore signed off again with nothing open.
+
 The one rerouted net at 1.25 GHz that is not in the list, ``net1534``, is no patch net, and its DEF differs from the base's only on M2 to M4. ``make check_mask`` still compares the merged M1 and V0 layers with the base's GDS.
