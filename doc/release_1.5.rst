@@ -94,5 +94,5 @@ Known limitations
 - Tags run modulo 1,024 words, so a word 4,096 samples old can alias a current one in a slot. Only contrived commit sequences reach that, and no case does.
 - The model and the RTL take the fill for position -1 from the write register; in every reachable case that is the word that position 0 takes.
 - Two mutants of the derivative's draw survive the sign-off's check. Neither changes a port: mutant 4 is proved for the phase rotator and undecided for its readers, and mutant 98 is argued from the fill rule and not proved (runs/mutants.rst, Long-baseline derivative).
-- The compact L of release 1.4 was rebuilt and signed off again at commit a41fad5 (``make OUTLINE=compact signoff_grade SIGNOFF_OPTIONS=--record``, SIGNOFF PASS, every recorded figure unchanged), in a checkout of its own and not with the other three from one commit.
+- The compact L of release 1.4 was rebuilt and signed off again at commit a41fad5 (``make OUTLINE=compact signoff_grade SIGNOFF_OPTIONS=--record`` and ``signoff run --release``, both SIGNOFF PASS, every recorded figure unchanged), in a checkout of its own and not with the other three from one commit.
 - The limitations of release 1.3.1 remain for the RTL and the SRAM model (doc/release_1.3.1.rst).

@@ -55,4 +55,4 @@ frozen_except_1125,release 1.3 base at 889 ps with the saturation patch,sign-off
 frozen_except_1250,release 1.3 base at 800 ps with the saturation patch,sign-off frozen check only (PASS: layer/M1 and listed with 146 nets excepted; commit 5e9850e with the exception),not read,not read,not read,not read,not read,not read,not read,metal_eco.rst,not measured
 signoff_3a41f81_1125,release 1.3 base at 889 ps with the saturation patch (56305 cells in the netlist of the change),sign-off (PASS with --record) and release run (PASS) (release 1.3.1 layout rebuilt in a clean checkout; frozen M1 excepted by net; commit 3a41f81),25.6,0.0,8.3,not read,0,9763,62940,metal_eco.rst,50.48
 signoff_3a41f81_1250,release 1.3 base at 800 ps with the saturation patch (58014 cells in the netlist of the change),sign-off (PASS with --record) and release run (PASS) (release 1.3.1 layout rebuilt in a clean checkout; frozen M1 excepted by net; commit 3a41f81),15.4,0.0,6.2,not read,0,9938,64855,metal_eco.rst,55.79
-signoff_a41fad5_compact,synthesis at 889 ps (56449 cells),sign-off (PASS with --record) (compact L 22633 um2; rebuilt from the sources; commit a41fad5),16.9,0.0,6.8,not read,0,9746,62845,signoff_release_1_4.rst,50.42
+signoff_a41fad5_compact,synthesis at 889 ps (56449 cells),sign-off (PASS with --record) and release run (PASS) (compact L 22633 um2; rebuilt from the sources; commit a41fad5),16.9,0.0,6.8,not read,0,9746,62845,signoff_release_1_4.rst,50.42
