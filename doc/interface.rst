@@ -78,12 +78,12 @@ Delay buffer and tap check
 
 Samples are written in pairs: word ``w`` holds ``x[2w]`` in bits [15:0] and ``x[2w+1]`` in bits [31:16], each as ``{I, Q}``, at SRAM address ``w mod 256``.
 
-Reset empties the window: no slot holds a tag until it is written by a read. Reads serve positions in pairs ``(p, p+1)`` with ``p`` even. For each pair one word is read, ``W = floor((p + 3 - D_{p+1}) / 2)``, and stored in window slot ``W mod 4`` with the tag ``W mod 1024``. The window has four slots. Position ``p`` and ``p+1`` see the window after the read of their own pair.
+Reset empties the window: no slot holds a tag until it is written by a read. Reads serve positions in pairs ``(p, p+1)`` with ``p`` even. For each pair one word is read, ``W = floor((p + 3 - D_{p+1}) / 2)``, and stored in window slot ``W mod 4`` with the tag ``W mod 1024``. The window has four slots. Position ``p`` and ``p+1`` see the window after the read of their own pair. The SRAM write of word ``w + 256``, at the address of word ``w``, empties the slot that holds word ``w``, so a slot never holds a word that the SRAM has overwritten. With ``D`` up to 500 no tap lies in an emptied word.
 
 Position ``p`` uses the four taps ``s = m-1, m, m+1, m+2`` with ``m = p - D_p``. A tap is good when all of these hold:
 
 - ``s >= 0`` (it was written since reset),
-- slot ``(s >> 1) mod 4`` holds the tag ``(s >> 1) mod 1024``,
+- slot ``(s >> 1) mod 4`` holds the tag ``(s >> 1) mod 1024`` and has not been emptied since it took that word,
 - the sample is not the blank marker.
 
 Position ``p`` of the antenna is **blanked** if any tap is not good. A blanked position has the value zero everywhere downstream. With a constant delay the window always holds the taps, so only blanked inputs and the first few positions after reset (at most ``D+3``) are blanked. A step of the delay blanks a few positions. A step up of one sample never blanks anything. The table gives the number of positions blanked by a single step of ``k`` samples from a constant delay ``D`` of 100 or 101, by the parity of the first position ``p`` that uses the new delay (from the model's ``model/step_blanking.py``).
@@ -306,6 +306,6 @@ The derivative ``gonzales_fsc_deep`` has the ports, reset, configuration, status
 
 **Delay.** ``D_p`` runs from 0 to 1,000. A committed DELAY register sets ``P = min(delay, 1000 * 2^16) << 16``, and every position uses ``t16 = clamp((P >>> 16) + xd, 0, 1000 * 2^16)``. A delay above 1,000 samples, with or without the tracker's correction, is clamped to 1,000.
 
-**Delay buffer.** Word ``w`` holds ``x[4w+k]`` in bits ``[16k+15:16k]``, ``k`` = 0 to 3, at SRAM address ``w mod 256``. Reset empties the window and cancels the fills in flight. For each position ``q``, with ``m = q - D_q`` and ``B = floor((q+1)/4)``, the candidates are ``floor((m-1)/4)``, ``floor((m+2)/4)`` and that word plus one, in this order. A candidate ``c`` is held if slot ``c mod 4`` holds the tag ``c mod 1024`` and is valid, or if ``c`` was chosen at ``q-1`` or ``q-2``. It is available if ``0 <= c <= B``, and ``c = B`` or ``q mod 4`` is not 0. The first candidate that is available and not held is chosen, and its slot gets the word and the tag. Position ``q`` sees the window with every word chosen up to position ``q+1``.
+**Delay buffer.** Word ``w`` holds ``x[4w+k]`` in bits ``[16k+15:16k]``, ``k`` = 0 to 3, at SRAM address ``w mod 256``. Reset empties the window and cancels the fills in flight. The SRAM write of word ``w + 256`` empties the slot that holds word ``w``, and an emptied slot is not valid. With ``D`` up to 1,000 no tap or candidate lies in an emptied word. For each position ``q``, with ``m = q - D_q`` and ``B = floor((q+1)/4)``, the candidates are ``floor((m-1)/4)``, ``floor((m+2)/4)`` and that word plus one, in this order. A candidate ``c`` is held if slot ``c mod 4`` holds the tag ``c mod 1024`` and is valid, or if ``c`` was chosen at ``q-1`` or ``q-2``. It is available if ``0 <= c <= B``, and ``c = B`` or ``q mod 4`` is not 0. The first candidate that is available and not held is chosen, and its slot gets the word and the tag. Position ``q`` sees the window with every word chosen up to position ``q+1``.
 
 Position ``p`` uses the taps ``s = m-1`` to ``m+2``. A tap is good when ``s >= 0``, slot ``floor(s/4) mod 4`` holds the tag ``floor(s/4) mod 1024`` and is valid, and the sample is not the blank marker. A position with any tap not good is blanked. With a constant delay ``D`` only blanked inputs and positions 0 to ``D`` after reset are blanked. A single step of the delay blanks at most the positions from one before the first position at the new delay to two after it. The specification's section Long-baseline derivative gives the table of steps by ``p mod 4``.

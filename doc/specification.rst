@@ -63,7 +63,7 @@ The requantizer takes the aligned antennas at stage 15 and the sums at stage 16 
 Delay steps
 -----------
 
-A write takes every other cycle of a delay-buffer SRAM, so reads deliver exactly one word per two positions and can never catch up when the integer delay falls. The design makes no attempt to. Each window word carries its word index as a tag, the delay and fraction travel down the lane with the position they belong to, and each pair of positions reads the word that its newest tap needs. An output whose four taps are not all in the window, or were never written since reset, or were blanked at the input, is marked blanked. A step down skips words and blanks the few outputs whose taps fell in them. A step up of one sample repeats taps that the window still holds and blanks nothing, and larger steps up blank at most a few. Steps may land in any cycle. The window has four words rather than three, because a slot index of the word's two low bits is cheaper than a modulo-3 index and the spare word shortens the gap after a step up.
+A write takes every other cycle of a delay-buffer SRAM, so reads deliver exactly one word per two positions and can never catch up when the integer delay falls. The design makes no attempt to. Each window word carries its word index as a tag, and a slot is emptied when the SRAM overwrites its word, so a tag that repeats 1,024 words later never matches a stale slot. The delay and fraction travel down the lane with the position they belong to, and each pair of positions reads the word that its newest tap needs. An output whose four taps are not all in the window, or were never written since reset, or were blanked at the input, is marked blanked. A step down skips words and blanks the few outputs whose taps fell in them. A step up of one sample repeats taps that the window still holds and blanks nothing, and larger steps up blank at most a few. Steps may land in any cycle. The window has four words rather than three, because a slot index of the word's two low bits is cheaper than a modulo-3 index and the spare word shortens the gap after a step up.
 
 Correlator
 ----------
