@@ -514,9 +514,9 @@ The cases below were worked through the plan of section Long-baseline derivative
      - Plan correction. Word ``c+256`` is written at ``E0+4c+1029``. A read at ``E0+q+5`` finds every word from ``B-255`` on at ``q mod 4`` = 1 or 2, and from ``B-256`` on at ``q mod 4 = 3``, where the address is rewritten one edge after the read. No read happens at ``q mod 4 = 0``. At ``D = 1000`` the oldest candidate ``floor((q-1001)/4)`` is ``B-251`` at ``q mod 4`` = 0 and 3, and ``B-250`` at 1 and 2, not 252. This leaves 5 words spare: up to ``D = 1020`` every read is served. At 1,021, reached by a step up, the read of word ``B-256`` at ``q mod 4 = 1`` returns word ``B`` and the tap is wrong. A constant delay up to 1,024 stays inside, because the look-ahead reads each word earlier. The clamp at 1,000 is what keeps the reads inside. Replace "at most 252 words behind ``B``" by "at most 251 words behind ``B`` (250 at ``q mod 4`` = 1 and 2), and a read finds every word from ``B - 255`` on (``B - 256`` at ``q mod 4 = 3``)".
      - case ``reach2``, played after ``config``: ``D = 1000`` held from position 1,001 to 5,299 with five impulses seen unblanked through all four taps, the 1,001-sample tap included, and steps 1000 → 0 → 1000 → 500 → 1000 at each ``p mod 4``. The plan now gives 251 words.
    * - DR6
-     - A DELAY commit above 1,000 samples must give ``D = 1000``, ``f = 0``. The plan says only that the bound of 500 is replaced by 1,000 and that ``D`` is one bit wider. The release's delay generator takes bits [24:0] of the DELAY value in its load path and ``D`` from bits [24:16] of both sums. That holds only because 500 x 2^16 + 65,504 is below 2^25. With just the bound and the output width changed, a commit of 600 samples gives ``D = 88``, and any delay from 512 to 1,000 comes out 512 samples short, both at the commit and from the running state.
+     - A DELAY commit above 1,000 samples must give ``D = 1000``, ``f = 0``. The plan says only that the bound of 500 is replaced by 1,000 and that ``D`` is one bit wider. The release's delay generator compares the whole DELAY value with the clamp, its load path's sum takes bits [24:0] of the value, and ``D`` is bits [24:16] of both sums. That holds only because 500 x 2^16 + 65,504 is below 2^25. With just the bound and the output width changed, a commit of 600 samples gives ``D = 88``, and any delay from 512 to 1,000 comes out 512 samples short, both at the commit and from the running state.
      - medium
-     - Plan change: the load path takes bits [25:0] of the DELAY value, and ``D`` is bits [25:16] of both sums (1,000 x 2^16 + 65,504 is below 2^26). The delay buffer's delay input, its tap arithmetic and its age test take the 10-bit ``D``. A 10-bit age that saturates at 1,023 still covers ``D + 5 <= 1005``. The clamp itself is right: ``P = min(delay, 1000 x 2^16) << 16`` fits the 44-bit ``P``, and a commit above 1,000 gives ``D = 1000``, ``f = 0``.
+     - Plan change: the load path's sum takes bits [25:0] of the DELAY value, and ``D`` is bits [25:16] of both sums (1,000 x 2^16 + 65,504 is below 2^26). The delay buffer's delay input, its tap arithmetic and its age test take the 10-bit ``D``. A 10-bit age that saturates at 1,023 still covers ``D + 5 <= 1005``. The clamp itself is right: ``P = min(delay, 1000 x 2^16) << 16`` fits the 44-bit ``P``, and a commit above 1,000 gives ``D = 1000``, ``f = 0``.
      - case ``reach``, played after ``delays``: commits of 0 to 1,000 (0, 1, 3, 4, 5, 17, 500, 511, 512, 513, 600, 999 and 1,000 samples), 1,000 + 2^-16, 1,001 and the largest register value, each with an impulse on every antenna, and ``FIGURE delay_reach_samples``; case ``reach2``: a ramp from 508 to 516 samples. The plan now names the bits.
    * - DR7
      - A tracker correction carries the delay past 1,000 samples: ``t16 = clamp((P >>> 16) + xd, 0, 1000 x 2^16)`` must give ``D = 1000``, ``f = 0``, and the step at the apply position must not leave the buffer's reach.

@@ -143,11 +143,11 @@ From release 1.3 both grades carry 36 groups of spare cells for later changes ma
 Release 1.3.1
 -------------
 
-Release 1.3.1 is made in metal alone on the base of release 1.3. Both grades keep the base masks of release 1.3: every cell, filler, tap and tie in its place, the pins, the supply straps, the outline, and the M1 and V0 masks, which ``make check_mask`` compares with the base GDS. Only V1 and M2 to M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70) are redrawn. A chip that has taken release 1.3 changes those masks alone, and its floorplan, routing and time tags stay as they were.
+Release 1.3.1 is made in metal alone on the base of release 1.3. Both grades keep the base masks of release 1.3: every cell, filler, tap and tie in its place, the pins, the supply straps, the outline, and the M1 and V0 masks, which ``make check_mask`` compares with the base GDS. Only V1 and M2 to M7 (GDS layers 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70) are redrawn. A chip that has taken release 1.3 changes those masks and generates its test patterns again (below), and its floorplan, routing and time tags stay as they were.
 
 Software reads bit 20 of word ``2+3a`` of each estimates packet as ``saturated``: at least one of antenna ``a``'s lag sums was clipped to 32 bits during the integration that the packet's header numbers, so its delay and phase estimates were interpolated on clipped sums. The usual remedy is a shorter integration length or a lower gain. Release 1.3 and earlier send the bit as 0. The lag readout does not change (interface note, Status packets).
 
-The 92 and 93 spare cells that the change uses are listed by grade in runs/patch_map.csv and runs/patch_map_1250.csv. Their 17 flops are outside the scan chains, so test patterns of release 1.3 still shift through every chain. They do not test the new logic, whose registers are not scanned (doc/release_1.3.1.rst, Limitations).
+The 92 and 93 spare cells that the change uses are listed by grade in runs/patch_map.csv and runs/patch_map_1250.csv. Their 17 flops are outside the scan chains, which stay those of release 1.3. They are clocked at every shift edge, so in capture they hold values that no pattern of release 1.3 predicts, and through the sending flags they reach the scan flop ``u_status_generator.status_word[20]``. Release 1.3.1 therefore needs its test patterns generated again, with the 17 flops as unknown sources, which masks ``status_word[20]`` in the captures that they reach. The new logic is not scan-tested (doc/release_1.3.1.rst, Known limitations).
 
 Compact outline (release 1.4)
 -----------------------------

@@ -161,7 +161,7 @@ The antenna values use ``T_ant`` and the references use ``T_ref`` (THRESHOLDS re
 
 ``A[n-H] * conj(R[n-H-l])``, whose real part is ``aI*rI + aQ*rQ`` and imaginary part ``aQ*rI - aI*rQ``,
 
-each in -18 to 18. The product table is the 4-level table of the reference documents (Australia Telescope Correlator Chip, two-bit mode table; MMA Correlator ASIC Specification, section 2.2) with weights 1 and 3.
+each in -18 to 18, because the levels weigh 1 and 3.
 
 The correlator is **frozen** at position ``n`` when any of these holds:
 
@@ -206,7 +206,7 @@ The tracker runs once after each swap on the finished bank, antenna by antenna, 
    - ``xd' = clamp26(xd + vd + floor((alpha_d * ed + 128) / 256))``, ``vd' = clamp26(vd + floor((beta_d * ed + 128) / 256))``
    - ``xp' = (xp + vp + floor((alpha_p * ep + 128) / 256)) mod 2^16``, ``vp' = clamp16(vp + floor((beta_p * ep + 128) / 256))``
 
-At the apply position each antenna's new ``xd, vd`` replace the old ones if the result is valid and the antenna's DELAY register was not committed at any position from the start of the measured integration up to and including the apply position. The same holds for ``xp, vp`` and the PHASE register. Otherwise the old state is kept, and the result is reported as discarded. An invalid result is reported as discarded for both quantities. Because a tracker result only replaces corrections, a newly committed prediction is never overwritten by a measurement made before it.
+At the apply position each antenna's new ``xd, vd`` replace the old ones if the result is valid and no commit of the antenna's DELAY register has its effective position ``c`` between the start of the measured integration and the apply position, both included. The same holds for ``xp, vp`` and the PHASE register. Otherwise the old state is kept, and the result is reported as discarded. An invalid result is reported as discarded for both quantities. Because a tracker result only replaces corrections, a newly committed prediction is never overwritten by a measurement made before it.
 
 CORDIC
 ~~~~~~
@@ -234,17 +234,17 @@ A separator returns the parser to idle from any state and drops a packet that ha
 
 A packet completed by the configuration word taken at edge ``E0+q`` commits all its words at once, with the **effective position** ``c = q + 8``: a datapath register governs positions ``c`` and later, and a setting taken at an integration start governs the first integration that begins at or after ``c``.
 
-===========  ======  =====  ==========================================================  ========  ==========
-Register     Addr    Words  Fields (word 0 first, each 16 bits)                         Reset     Effect
-===========  ======  =====  ==========================================================  ========  ==========
-CONTROL      0x00    1      bit 0 requests a lag readout; other bits ignored            0         at ``c``
-INTEGRATION  0x01    2      integration length in positions, bits [15:0], [31:16]       8192      next start
-THRESHOLDS   0x02    2      ``T_ant`` in word 0 [10:0], ``T_ref`` in word 1 [12:0]      128, 256  at ``c``
-GAINS        0x03    2      word 0 ``{beta_d, alpha_d}``, word 1 ``{beta_p, alpha_p}``  0         next start
-TRACKER      0x04    3      word 0 [4:0] ``SHIFT``, ``PEAK_MIN`` in words 1 and 2       0, 1      next start
-DELAY_A      0x10+A  4      delay (unsigned, 2^-16 sample) in words 0-1, rate in 2-3    0         at ``c``
-PHASE_A      0x20+A  4      phase (2^-32 turn) in words 0-1, rate in 2-3                0         at ``c``
-===========  ======  =====  ==========================================================  ========  ==========
+===========  ======  =====  ==================================================================================  ========  ==========
+Register     Addr    Words  Fields (word 0 first, each 16 bits)                                                 Reset     Effect
+===========  ======  =====  ==================================================================================  ========  ==========
+CONTROL      0x00    1      bit 0 requests a lag readout; other bits ignored                                    0         at ``c``
+INTEGRATION  0x01    2      integration length in positions, bits [15:0], [31:16]                               8192      next start
+THRESHOLDS   0x02    2      ``T_ant`` in word 0 [10:0], ``T_ref`` in word 1 [12:0]                              128, 256  at ``c``
+GAINS        0x03    2      word 0 ``{beta_d, alpha_d}``, word 1 ``{beta_p, alpha_p}`` (8-bit unsigned, 1/256)  0         next start
+TRACKER      0x04    3      word 0 [4:0] ``SHIFT``, ``PEAK_MIN`` in words 1 and 2                               0, 1      next start
+DELAY_A      0x10+A  4      delay (unsigned, 2^-16 sample) in words 0-1, rate in 2-3                            0         at ``c``
+PHASE_A      0x20+A  4      phase (2^-32 turn) in words 0-1, rate in 2-3                                        0         at ``c``
+===========  ======  =====  ==================================================================================  ========  ==========
 
 Multi-word fields are little-endian: word 0 holds bits [15:0]. A delay above 500 samples, with or without the tracker's correction, is clamped to 500. The integration length counts every position, frozen or not. A commit and a tracker result for one antenna at one position: the commit wins and the result is discarded.
 
@@ -269,11 +269,11 @@ Word    Content
 
 From release 1.3.1, bit 20 of word ``2+3a`` is ``saturated``, and the word is ``{3'b0, saturated, valid, discarded_d, discarded_p, edge, m[15:0]}``. Release 1.3 and earlier send it as 0. ``saturated`` is set when at least one dump into a lag sum of antenna ``a`` (cells ``a * LAGS`` to ``a * LAGS + LAGS - 1``) in the integration whose ``number`` the header gives had to be saturated to 32 bits, in its real or its imaginary part, the drain's dumps included (see Lag sums). A sum that lands exactly on a limit does not count, and a first dump into a bank, which replaces the sum, never saturates. The packet takes the bits with its other fields at the apply position, when every dump of that integration has been written.
 
-**Lag readout.** Writing CONTROL bit 0 requests a readout of the finished bank, in lag order: antenna 0 lags ``-H`` to ``H-1``, then antennas 1, 2 and 3. The packet is a header ``{4'h2, number[7:0], 12'(12 * LAGS + 1)}``, three words per lag sum ``{re[23:0]}``, ``{im[15:0], re[31:24]}``, ``{8'h00, im[31:16]}``, and a trailer ``{4'h3, number[7:0], aborted, 4'b0, lags_sent[6:0]}``.
+**Lag readout.** Writing CONTROL bit 0 requests a readout of the finished bank, in lag order: antenna 0 lags ``-H`` to ``H-1``, then antennas 1, 2 and 3. The packet is a header ``{4'h2, number[7:0], 12'(12 * LAGS + 1)}``, three words per lag sum ``{re[23:0]}``, ``{im[15:0], re[31:24]}``, ``{8'h00, im[31:16]}``, and a trailer ``{4'h3, number[7:0], aborted, 4'b0, lags_sent[6:0]}``, where ``number`` is that of the integration held in the finished bank that is read.
 
 - A request while a readout is pending or running, or while its packet is still being sent, is ignored.
-- A request while a drain is requested or running, or before the first swap after reset, is held and the readout starts at the next swap, on the bank that has just finished.
-- Otherwise the readout starts at once.
+- A request while a drain is requested or running, the position of the drain request included, or before the first swap after reset, is held and the readout starts at the next swap, on the bank that has just finished.
+- Otherwise the readout starts at once, at the request's effective position ``c``. When ``c`` is a readout slot (``c mod 4 = 3``), the readout reads in that slot.
 
 The readout slots are the positions ``n`` with ``n mod 4 = 3``. The readout reads one lag sum in a readout slot when its three-word holding register is empty, and the register empties when its third word is sent. A read in slot ``n`` comes before the status word of slot ``n``, and its data can be sent from the next blanked slot after ``n``. A held readout starts at the swap ``s`` and its header is ready at ``s``. The readout is running from its start until its last lag sum is read. An aborted readout sends zero in place of every lag sum it did not read, so every lag packet has the length that its header gives, and the trailer gives ``aborted`` and the number of lag sums read. The zero words do not wait for readout slots and may use any blanked slot from the abort position on, that position's own slot included. An abort at a readout slot comes before that slot's read. Within one position, a configuration request is handled before the slot's status word, so a request at the position whose slot carries a trailer is still ignored.
 
@@ -288,6 +288,7 @@ Configuration commit and tracker result, same antenna       the commit wins, the
 Commit after the measured integration began                 the result for that antenna and quantity is discarded
 Readout requested while one runs                            ignored
 Readout requested during a drain or before the first swap   held, starts at the swap on the newly finished bank
+Readout requested at the position of the drain request      held, starts at the swap on the newly finished bank
 Integration length reached during a readout                 the drain waits for the readout, at most 8192 positions
 Configuration packet cut short by a separator               dropped whole, the parser is idle again
 Gap (``tvalid`` low) inside a packet                        pauses the packet

@@ -93,12 +93,12 @@ The hold slack of the 1.25 GHz grade fell from +8.7 ps to +6.2 ps on the patch's
 Test coverage
 -------------
 
-The 17 spare flops that the change uses stay out of the scan chains, as in release 1.3, so ``make scan_sim`` shifts the base's eight chains unchanged through the routed netlist of each grade. The change costs scan coverage: the 17 flops can be neither loaded nor read by a scan test, so the stuck-at faults of the 75 or 76 patch gates that feed only those flops cannot be observed, and the gates between the sending flags and ``status_word[20]`` can be observed but not controlled. Counted as two stuck-at faults per connected pin, the patch cells hold 648 faults (324 pins) at 1.125 GHz and 652 at 1.25 GHz, against about 505,000 in the block's routed netlist (252,591 connected pins at 1.125 GHz), so about 0.13% of the faults are new and not scan-testable. The spares were already untestable in release 1.3, tied and unloaded, and no base cell loses scan access. No ATPG was run, so this is an estimate by count, not a measured coverage. The saturation cases cover the function of the new logic in simulation of both routed netlists.
+The 17 spare flops that the change uses stay out of the scan chains, as in release 1.3, so ``make scan_sim`` shifts the base's eight chains unchanged through the routed netlist of each grade, but release 1.3.1 needs its test patterns generated again. The scan flop ``u_status_generator.status_word[20]`` captures ``word_bit20 | (sending_word & saturated)``, where ``saturated`` comes from the sending flags. The 17 flops are clocked at every shift edge, so in capture they hold values that no pattern of release 1.3 predicts. A capture with ``estimates_current`` = 1, ``estimates_index`` = 2, 5, 8 or 11, the status reset low and ``word_bit20`` = 0 expects 0 in release 1.3, while a good die whose sending flag for that antenna holds 1 captures 1. The patterns must be generated with the 17 flops as unknown sources, which masks ``status_word[20]`` in the captures that they reach. The change also costs scan coverage: the 17 flops can be neither loaded nor read by a scan test, so the stuck-at faults of the 75 or 76 patch gates that feed only those flops cannot be observed, and the gates between the sending flags and ``status_word[20]`` can be observed but not controlled. Counted as two stuck-at faults per connected pin, the patch cells hold 648 faults (324 pins) at 1.125 GHz and 652 at 1.25 GHz, against about 505,000 in the block's routed netlist (252,591 connected pins at 1.125 GHz), so about 0.13% of the faults are new and not scan-testable. The spares were already untestable in release 1.3, tied and unloaded, and no base cell loses scan access. No ATPG was run, so this is an estimate by count, not a measured coverage. The saturation cases cover the function of the new logic in simulation of both routed netlists.
 
 Known limitations
 -----------------
 
-- The new logic is not scan-tested (Test coverage above).
+- The new logic is not scan-tested, and test patterns must be generated again with the 17 flops as unknown sources (Test coverage above).
 - The sign-off's frozen check does not hold M1, since it counts each new VIA12 as an M1 change. The project's ``make check_mask`` compares the M1 and V0 masks instead. From release 1.4 the check names M1 again and stands open on it, with a 'tool:' row in signoff/pending (doc/release_1.4.rst).
 - The sign-off's equivalence check compares the routed netlist with the base's synthesized netlist and the patch spliced in, not with a fresh synthesis of the RTL, which it left undecided in the farrow filters. ``make equiv_eco`` proves the routed netlist against the RTL itself.
 - The antenna decode of the patch relies on ``LAGS`` = 12, where each antenna starts at a multiple of four cells. The RTL is written for any ``LAGS``, but a base with another ``LAGS`` would need another patch.

@@ -68,7 +68,7 @@ A write takes every other cycle of a delay-buffer SRAM, so reads deliver exactly
 Correlator
 ----------
 
-For antenna ``a`` and lag ``l`` from ``-LAGS/2`` to ``LAGS/2 - 1`` the lag cell multiplies the antenna's 4-level sample, delayed by ``LAGS/2``, with the conjugate of the 4-level sum of the other three antennas, delayed by ``l + LAGS/2``. The levels weigh 1 and 3, as in the 4-level product tables of the reference documents (Australia Telescope Correlator Chip, two-bit mode; MMA Correlator ASIC Specification, section 2.2), so each real and imaginary product lies in -18 to 18.
+For antenna ``a`` and lag ``l`` from ``-LAGS/2`` to ``LAGS/2 - 1`` the lag cell multiplies the antenna's 4-level sample, delayed by ``LAGS/2``, with the conjugate of the 4-level sum of the other three antennas, delayed by ``l + LAGS/2``. The levels weigh 1 and 3, so each real and imaginary product lies in -18 to 18. Both reference chips multiply 4-level by 4-level samples too (MMA Correlator ASIC Specification, section 2.2; Australia Telescope Correlator Chip, two-bit mode), the Australia Telescope chip with weights 1 and 4.
 
 Each cell has two 14-bit pre-accumulators that add and hold in one cycle. The short synchronous accumulator emptied into wider storage follows both reference documents (MMA Correlator ASIC Specification, section 2.2; Australia Telescope Correlator Chip, accumulator and result registers). The dump sequencer empties one cell into the lag-sum SRAM every four cycles, so a cell is emptied every ``16 x LAGS`` cycles and holds at most 18 x 16 x 24 = 6,912, inside the 14-bit range of 8,191.
 
@@ -755,7 +755,7 @@ SRAM clock          every cycle                            gated, only in cycles
 Delay clamp
 ~~~~~~~~~~~
 
-The delay generator is the release's with the bound of 500 samples replaced by 1,000 and ``D`` one bit wider, so the load path takes bits [25:0] of the DELAY value and ``D`` is bits [25:16] of both sums, against [24:0] and [24:16] in the release. A committed DELAY register sets ``P = min(delay, 1000 * 2^16) << 16``, which fits the 44-bit ``P`` (1000 x 2^32 is below 2^43). Every position then uses ``t16 = clamp((P >>> 16) + xd, 0, 1000 * 2^16)``, so the tracker's correction is added to the prediction before the clamp, and a correction that carries the sum past 1,000 samples gives ``D = 1000`` with ``f = 0``. The correction ``xd`` keeps its 26 bits (up to 512 samples either way).
+The delay generator is the release's with the bound of 500 samples replaced by 1,000 and ``D`` one bit wider. The load path compares the whole 32-bit DELAY value with the clamp, and its sum then takes bits [25:0] of the value. ``D`` is bits [25:16] of both sums, against [24:0] and [24:16] in the release. A committed DELAY register sets ``P = min(delay, 1000 * 2^16) << 16``, which fits the 44-bit ``P`` (1000 x 2^32 is below 2^43). Every position then uses ``t16 = clamp((P >>> 16) + xd, 0, 1000 * 2^16)``, so the tracker's correction is added to the prediction before the clamp, and a correction that carries the sum past 1,000 samples gives ``D = 1000`` with ``f = 0``. The correction ``xd`` keeps its 26 bits (up to 512 samples either way).
 
 Write schedule
 ~~~~~~~~~~~~~~
