@@ -16,7 +16,7 @@ endif
 GRADE_SUFFIX := $(if $(filter 1125,$(GRADE)),,_$(GRADE))
 
 # OUTLINES
-# OUTLINE chooses the block's outline: release is the L of releases 1.0 to 1.3.1, and
+# OUTLINE chooses the block's outline: release is the L of the two grades, and
 # compact the 15% smaller L of release 1.4, laid out for the 1.125 GHz grade. The core
 # box of each stands in the OUTLINE section of flow/settings.tcl. The compact outline has
 # its own build folder and sign-off configuration.
@@ -75,20 +75,6 @@ BENCH_TOP := gonzales_fsc_deep_tb
 CORE_INSTANCE := u_core
 endif
 
-# LAYOUT SOURCE
-# Release 1.3.1 is a metal-only change of the routed base of release 1.3, so by default
-# final.odb of the release outline is the base's final.odb with the grade's patch mapped
-# onto its spares and routed. LAYOUT=full builds it from the netlist through every stage,
-# as the compact outline and the derivative always do. It is set here, ahead of the
-# recipes whose conditionals read it.
-LAYOUT := $(if $(and $(filter release,$(OUTLINE)),$(filter release,$(DERIVATIVE))),metal_eco,full)
-LAYOUTS := metal_eco full
-ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
-$(error LAYOUT must be one of $(LAYOUTS))
-endif
-ifeq ($(DERIVATIVE)$(LAYOUT),deepmetal_eco)
-$(error DERIVATIVE=deep has no routed base for a metal-only change: LAYOUT must be full)
-endif
 BUILD_DIR := build/$(DESIGN)$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 NETLIST := $(BUILD_DIR)/synth.v
@@ -175,13 +161,11 @@ early: $(PLACED).odb
 early_synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff_early_synth
 
-# The derivative's bench leaves out the coverage and mutant checks, so that CI keeps
-# within its time. The derivative's whole sign-off (make signoff) runs them.
-BENCH_CHECKS_release := lock,design,bench,coverage,mutants
-BENCH_CHECKS_deep := lock,design,bench
+# The bench with its coverage and mutant checks, for the release and the derivative alike.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS_$(DERIVATIVE)) --out build/signoff_bench$(DERIVATIVE_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff_bench$(DERIVATIVE_SUFFIX)
 
 # Holds the placed layout and the flow's settings to the floorplan and scan plan.
 check_floorplan: $(PLACED).def
@@ -235,15 +219,13 @@ check_derivative_pins:
 
 # CI runs three groups side by side, each on its own build folders, with the output of
 # each group printed when it ends. Within a group the goals run in order (-j1), since
-# some read files that an earlier goal writes as a side effect. The first runs the benches and the simulations of the
-# RTL: the release's bench with coverage and mutants, the unit bench, the sustained run,
-# the saturation cases and the derivative's bench. The second checks the generated
-# constraints and, for each grade, runs synthesis of the RTL with its proof, the placed
-# base of release 1.3 and the mapping of the patch on its spares, which must pick the
-# spares of the run record. The third places the compact outline and the long-baseline
-# derivative from their own synthesis, holds them to their floorplan and spare plan,
-# gives them the early sign-off and proves the derivative's placed netlist. Routing, and
-# the sign-off of the routed layouts, are left to make signoff.
+# some read files that an earlier goal writes as a side effect. The first runs the
+# simulations of the RTL: the release's bench and the derivative's, each with coverage and
+# mutants, the unit bench, the sustained run and the saturation cases. The second checks
+# the generated constraints and, for each grade in the release L, runs synthesis,
+# placement, the floorplan and spare checks, the early sign-off and the proof of the placed
+# netlist. The third does the same for the compact outline and the long-baseline
+# derivative. Routing, and the sign-off of the routed layouts, are left to make signoff.
 CI_GROUPS := ci_rtl ci_grades ci_layouts
 
 .PHONY: $(CI_GROUPS)
@@ -261,19 +243,16 @@ ci_rtl:
 ci_grades:
 	$(MAKE) -j1 check_grade_sdc
 	for grade in $(GRADES); do \
-	  $(MAKE) -j1 GRADE=$$grade synth equiv patch_map || exit 1; \
-	  $(MAKE) -j1 -C $(BASE_SOURCE) GRADE=$$grade check_floorplan || exit 1; \
-	  $(MAKE) -j1 GRADE=$$grade check_spares SPARE_DEF=$(BASE_SOURCE)/build/$(BLOCK)$$([ $$grade = 1125 ] || echo _$$grade)/5_detail_place.def || exit 1; \
+	  $(MAKE) -j1 GRADE=$$grade synth place check_floorplan check_spares early equiv || exit 1; \
 	done
 
 ci_layouts:
-	$(MAKE) -j1 OUTLINE=compact synth place check_floorplan check_spares early
-	$(MAKE) -j1 DERIVATIVE=deep synth place check_floorplan check_spares early
-	$(MAKE) -j1 DERIVATIVE=deep equiv
+	$(MAKE) -j1 OUTLINE=compact synth place check_floorplan check_spares early equiv
+	$(MAKE) -j1 DERIVATIVE=deep synth place check_floorplan check_spares early equiv
 
 # The whole sign-off: every result of each configuration rebuilt from the sources, the
 # sign-off command, then the project's own checks of what the command does not measure.
-# The configurations are the two grades of release 1.3.1 in the release outline, the
+# The configurations are the two grades in the release outline, the
 # compact outline of release 1.4 and the long-baseline derivative. The checks of the
 # release's RTL alone run once, since the first three share it. With make -j 4 they run
 # side by side, each at its own THREADS.
@@ -285,8 +264,7 @@ signoff: $(GRADE_SIGNOFFS) signoff_compact signoff_deep
 	$(MAKE) check_grade_sdc check_grade_pins check_outline_pins check_derivative_pins
 	$(MAKE) rtl_checks
 
-# The base source is unpacked once, before the grades run side by side.
-$(GRADE_SIGNOFFS): signoff_%: base_source
+$(GRADE_SIGNOFFS): signoff_%:
 	$(MAKE) GRADE=$* signoff_grade
 
 signoff_compact:
@@ -299,40 +277,31 @@ signoff_deep:
 	$(MAKE) check_cases_deep
 	$(MAKE) GRADE=1125 DERIVATIVE=deep sustained_rtl latency_rtl saturation_rtl
 
-# A metal-only change keeps the placement of its base, whose own floorplan check runs
-# in the base's folder. Its routed netlist is also proved against the RTL here, and the
-# frozen check's list of the patch's nets is held to the patch before the sign-off runs.
 signoff_grade: route
-ifeq ($(LAYOUT),metal_eco)
-	$(MAKE) check_frozen_except_grade
-endif
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
-ifeq ($(LAYOUT),metal_eco)
-	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) check_floorplan
-	$(MAKE) check_spares scan_sim xcheck broadcast_report check_abstract check_views check_mask
-	$(MAKE) sustained_netlist latency_netlist saturation_netlist
-	$(MAKE) equiv_eco
-else
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
 	$(MAKE) sustained_netlist latency_netlist saturation_netlist
-endif
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. The
-# long-baseline derivative adds DELAY_DEPTH to the top and the delay generator, and
-# equiv_release_rtl proves the release's netlist of the two equal to that commit's RTL.
-# Any other change to a file of the design's list, or to the list, fails here until it is
-# tied to a run and proved.
+# long-baseline derivative adds DELAY_DEPTH to the top and the delay generator, and the
+# delay buffer empties a slot whose word the SRAM has overwritten. equiv_release_rtl proves
+# the release's netlist of the working RTL equal to that commit's RTL with the working
+# delay buffer in place of its own, so the parameters change nothing else; the bench's
+# stale_window case tests the delay buffer. Any other change to a file of the design's
+# list, or to the list, fails here until it is tied to a run and proved.
 RTL_RELEASE := 1fb057c
 RTL_PARAMETERIZED := rtl/gonzales_fsc.v rtl/delay_generator.v
+RTL_MENDED := rtl/delay_buffer.v
 
 rtl_release_check:
 	git rev-parse --verify --quiet "$(RTL_RELEASE)^{commit}" > /dev/null \
 	  || { echo "rtl_release_check: commit $(RTL_RELEASE) is not in the git history"; exit 1; }
-	git diff --exit-code --stat $(RTL_RELEASE) -- design.json $(filter-out $(RTL_PARAMETERIZED),$(RTL_FILES)) \
+	git diff --exit-code --stat $(RTL_RELEASE) -- $(filter-out $(RTL_PARAMETERIZED) $(RTL_MENDED),$(RTL_FILES)) \
 	  || { echo "rtl_release_check: the RTL differs from $(RTL_RELEASE)"; exit 1; }
-	echo "rtl_release_check: $(words $(filter-out $(RTL_PARAMETERIZED),$(RTL_FILES))) RTL files and design.json equal those of $(RTL_RELEASE)"
-	$(MAKE) GRADE=1125 OUTLINE=compact equiv_release_rtl
+	python3 -c 'import json,subprocess,sys; old=json.loads(subprocess.check_output(["git","show","$(RTL_RELEASE):design.json"]))["files"]; sys.exit(0 if old == json.load(open("design.json"))["files"] else "rtl_release_check: the design list differs from $(RTL_RELEASE)")'
+	echo "rtl_release_check: $(words $(filter-out $(RTL_PARAMETERIZED) $(RTL_MENDED),$(RTL_FILES))) RTL files and the design list equal those of $(RTL_RELEASE)"
+	$(MAKE) GRADE=1125 OUTLINE=compact equiv_release_rtl EQUIV_RELEASE_OVERLAY="$(RTL_MENDED)"
 
 # equiv_units and equiv_top prove the units and top of release 1.1 equal to release 1.0.
 # The saturation flag changes the function of the lag accumulator, the status generator
@@ -340,35 +309,6 @@ rtl_release_check:
 rtl_checks:
 	$(MAKE) rtl_release_check
 	$(MAKE) sustained_rtl latency_rtl saturation_rtl freeze_check unit mutants gating_check
-
-# RELEASE 1.3 BASE
-# A metal-only change starts from the routed layouts of release 1.3 exactly. They are
-# rebuilt from a git archive of that commit by its own flow, in a folder of their own,
-# and each routed DEF must have the MD5 sum that the release record gives.
-BASE_RELEASE := 403cec2
-BASE_MD5_1125 := e06f1851531443642ac2408ee3efdafb
-BASE_MD5_1250 := 9c346cb29b75a5a4e09484d41988e33b
-BASE_SOURCE := build/base_1_3
-BASE_BUILD_DIR := $(BASE_SOURCE)/build/$(BLOCK)$(GRADE_SUFFIX)
-BASE_DEF := $(BASE_BUILD_DIR)/final.def
-
-.PHONY: base_source base check_base
-
-base_source:
-	git rev-parse --verify --quiet "$(BASE_RELEASE)^{commit}" > /dev/null \
-	  || { echo "base: commit $(BASE_RELEASE) is not in the git history"; exit 1; }
-	test -s $(BASE_SOURCE)/Makefile || { rm -rf $(BASE_SOURCE).part && mkdir -p $(BASE_SOURCE).part \
-	  && git archive $(BASE_RELEASE) | tar -x -C $(BASE_SOURCE).part && mv $(BASE_SOURCE).part $(BASE_SOURCE); }
-	test -s $(BASE_SOURCE)/Makefile
-
-base: base_source
-	$(MAKE) -C $(BASE_SOURCE) GRADE=$(GRADE) finish gds
-	$(MAKE) check_base
-
-check_base:
-	test -s $(BASE_DEF)
-	echo "$(BASE_MD5_$(GRADE))  $(BASE_DEF)" | md5sum --check --strict \
-	  || { echo "check_base: $(BASE_DEF) is not the routed layout of release 1.3"; exit 1; }
 
 # HAND-OFF
 # The views for chip integration, gathered in one folder a configuration with the pin
