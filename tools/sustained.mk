@@ -1,7 +1,7 @@
 # Set by the Makefile, tools.mk and checks.mk: BUILD_DIR, RTL_FILES, GEN_SUSTAINED, GEN_LATENCY,
-# LATENCY_DELAYS, BENCH_TB, BENCH_TOP, DESIGN_JSON, THREADS, SIM, CHECK_DIR, CHECK_SEED, NETLIST_MODELS, SRAM_MODELS.
+# LATENCY_DELAYS, WINDOW_RUN_CASES, BENCH_TB, BENCH_TOP, DESIGN_JSON, THREADS, SIM, CHECK_DIR, CHECK_SEED, NETLIST_MODELS, SRAM_MODELS.
 
-.PHONY: sustained sustained_rtl sustained_netlist latency latency_rtl latency_netlist freeze_check
+.PHONY: sustained sustained_rtl sustained_netlist latency latency_rtl latency_netlist freeze_check window window_rtl window_netlist
 
 ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
 SUSTAINED_CASES ?= $(CHECK_DIR)/sustained
@@ -70,6 +70,20 @@ latency_netlist_%: $(LATENCY_CASES)/latency_0.hdr $(NETLIST_MODELS) FORCE
 	test -s $(ROUTED_NETLIST)
 	$(call run_bench,$@,$(BENCH_NETLIST),-nospecify +test=latency_$* +cases=$(LATENCY_CASES))
 	$(call check_latency,$@,$*)
+
+# STALE WINDOW CASE
+# The committed stale_window case on the RTL and the routed netlist. The release's bench
+# runs at most twelve cases in the sign-off, so the release's case runs here.
+window: window_rtl window_netlist
+
+window_rtl: $(CHECK_DIR)/cells_L.v
+	test -s $(WINDOW_RUN_CASES)/stale_window.stim
+	$(call run_bench,window_rtl,$(BENCH_RTL),$(RTL_OPTIONS) +test=stale_window +cases=$(WINDOW_RUN_CASES),$(FREEZE_PASS))
+
+window_netlist: $(NETLIST_MODELS)
+	test -s $(ROUTED_NETLIST)
+	test -s $(WINDOW_RUN_CASES)/stale_window.stim
+	$(call run_bench,window_netlist,$(BENCH_NETLIST),-nospecify +test=stale_window +cases=$(WINDOW_RUN_CASES))
 
 # FREEZE CHECK
 # The committed scenarios on the RTL with the freeze check bound into the correlator.
