@@ -53,6 +53,7 @@ GEN_SUSTAINED := tests/gen_sustained.py
 GEN_LATENCY := tests/gen_latency.py
 GEN_SATURATION := tests/gen_saturation.py
 LATENCY_DELAYS := 0 1 17 500
+WINDOW_RUN_CASES := tests/cases_window
 BENCH_TB := tb/gonzales_fsc_tb.sv
 BENCH_TOP := gonzales_fsc_tb
 CORE_INSTANCE :=
@@ -70,6 +71,7 @@ GEN_SUSTAINED := tests/gen_deep.py sustained
 GEN_LATENCY := tests/gen_deep.py latency
 GEN_SATURATION := tests/gen_deep.py saturation
 LATENCY_DELAYS := $(shell python3 tests/gen_deep.py latency --list)
+WINDOW_RUN_CASES := tests/cases_deep
 BENCH_TB := tb/gonzales_fsc_deep_tb.sv
 BENCH_TOP := gonzales_fsc_deep_tb
 CORE_INSTANCE := u_core
@@ -221,10 +223,10 @@ check_derivative_pins:
 # each group printed when it ends. Within a group the goals run in order (-j1), since
 # some read files that an earlier goal writes as a side effect. The first runs the
 # simulations of the RTL: the release's bench and the derivative's, each with coverage and
-# mutants, the unit bench, the sustained run and the saturation cases. The second checks
-# the generated constraints and, for each grade in the release L, runs synthesis,
-# placement, the floorplan and spare checks, the early sign-off and the proof of the placed
-# netlist. The third does the same for the compact outline and the long-baseline
+# mutants, the release's stale_window case, the unit bench, the sustained run and the
+# saturation cases. The second checks the generated constraints and, for each grade in the
+# release L, runs synthesis, placement, the floorplan and spare checks, the early sign-off
+# and the proof of the placed netlist. The third does the same for the compact outline and the long-baseline
 # derivative. Routing, and the sign-off of the routed layouts, are left to make signoff.
 CI_GROUPS := ci_rtl ci_grades ci_layouts
 
@@ -235,6 +237,7 @@ ci:
 
 ci_rtl:
 	$(MAKE) -j1 bench
+	$(MAKE) -j1 check_cases_window window_rtl
 	$(MAKE) -j1 unit
 	$(MAKE) -j1 sustained_rtl
 	$(MAKE) -j1 saturation_rtl
@@ -280,7 +283,7 @@ signoff_deep:
 signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
-	$(MAKE) sustained_netlist latency_netlist saturation_netlist
+	$(MAKE) sustained_netlist latency_netlist saturation_netlist window_netlist
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. The
@@ -308,6 +311,7 @@ rtl_release_check:
 # and the top, so they no longer apply to the working tree and stay out of this list.
 rtl_checks:
 	$(MAKE) rtl_release_check
+	$(MAKE) check_cases_window window_rtl
 	$(MAKE) sustained_rtl latency_rtl saturation_rtl freeze_check unit mutants gating_check
 
 # HAND-OFF
@@ -342,7 +346,7 @@ clean:
 # LONG-BASELINE DERIVATIVE CASES
 # The derivative's bench cases are made by tests/gen_deep.py with the reference model at
 # depth 1024 (a delay buffer of 1,024 samples) into tests/cases_deep: the twelve scenarios
-# of tests/cases and the small, reach, reach2, early_step and rate_clamp cases.
+# of tests/cases and the small, reach, reach2, early_step, rate_clamp and stale_window cases.
 # check_cases_deep makes them again in the build folder and fails on any difference from
 # the folder. The derivative's sustained, latency and saturation cases are made by the
 # same script in the check folder.
@@ -364,6 +368,29 @@ check_cases_deep:
 	diff -r $(DEEP_CASES) $(DEEP_CASES_CHECK) > $(DEEP_CASES_CHECK).diff \
 	  || { echo "check_cases_deep: $(DEEP_CASES) differs from the model's cases:"; diff -rq $(DEEP_CASES) $(DEEP_CASES_CHECK); exit 1; }
 	echo "check_cases_deep: the $$(ls $(DEEP_CASES) | wc -l) files of $(DEEP_CASES) equal the model's"
+
+# STALE WINDOW CASE
+# The release's case of a window slot whose tag comes round again is made by
+# tests/gen_window.py into tests/cases_window, for the bench's stale_window run.
+# check_cases_window makes it again in the build folder and fails on any difference.
+WINDOW_CASES := tests/cases_window
+WINDOW_CASES_CHECK := build/cases_window_check
+
+.PHONY: cases_window check_cases_window
+
+cases_window:
+	rm -rf $(WINDOW_CASES).part
+	python3 tests/gen_window.py --out $(WINDOW_CASES).part
+	rm -rf $(WINDOW_CASES)
+	mv $(WINDOW_CASES).part $(WINDOW_CASES)
+
+check_cases_window:
+	test -d $(WINDOW_CASES) || { echo "check_cases_window: $(WINDOW_CASES) is missing"; exit 1; }
+	rm -rf $(WINDOW_CASES_CHECK)
+	python3 tests/gen_window.py --out $(WINDOW_CASES_CHECK)
+	diff -r $(WINDOW_CASES) $(WINDOW_CASES_CHECK) > $(WINDOW_CASES_CHECK).diff \
+	  || { echo "check_cases_window: $(WINDOW_CASES) differs from the model's cases:"; diff -rq $(WINDOW_CASES) $(WINDOW_CASES_CHECK); exit 1; }
+	echo "check_cases_window: the $$(ls $(WINDOW_CASES) | wc -l) files of $(WINDOW_CASES) equal the model's"
 
 include tools/checks.mk
 include tools/sustained.mk

@@ -57,7 +57,7 @@
       "+test=readout",
       "+test=unwritten +also=early_step",
       "+test=commit_race",
-      "+test=sweeps",
+      "+test=sweeps +also=stale_window",
       "+test=numbering",
       "+test=commit_freeze",
       "+test=reset_gating"

@@ -553,3 +553,8 @@ The cases below were worked through the plan of section Long-baseline derivative
      - low
      - Plan change: the interface note gains the derivative's values. These are ``D`` from 0 to 1,000 and the clamp to 1,000; four-sample words with the fill rule of the specification and the tap check on ``floor(s/4)``; positions 0 to ``D`` blanked after reset (DR1); the step table by ``p mod 4``; and the bound of DR11.
      - the interface note's section Long-baseline derivative; the derivative's testbench, written from the specification and the interface note.
+   * - DR14
+     - A slot whose residue is never filled again keeps its word and 10-bit tag while the reads advance by 1,024 words, so the word of the same tag passes the tap check with the old samples (in the derivative it also counts as held and is never fetched). DELAY commits every 6 positions do it in the release, and commits 6 to 10 positions apart at about half a sample per position in the derivative.
+     - medium
+     - Rule change: the SRAM write of word ``w + 256`` empties the slot that holds word ``w`` (interface note, Delay buffer and tap check, and Long-baseline derivative). The model follows it.
+     - case ``stale_window`` of the release (tests/cases_window, run by ``make window_rtl`` and ``make window_netlist``, position 2,787 blanked) and of the derivative (played after ``sweeps`` in its bench, position 4,684 blanked).

@@ -845,4 +845,4 @@ Budgets
 
 The derivative adds 1,404.4 um2 of SRAM (4 x 351.1 um2) to the release's 2,106.7 um2. The first synthesis of the derivative's RTL (commit 190c098, the release's script and rules) gave 62,058 cells with 12,243 registers and 8,908.8 um2 of standard cells, against 56,454 cells and 8,197.6 um2 for the release. Each lane's buffer takes 424.8 um2 against 256.3 um2: the window doubles to 256 bits, the write register holds 64 bits and the fill choice compares three candidates with four slot tags and two fills in flight. The synthesized cells and SRAMs therefore fill 63.7% of the L, above the compact L's 62.5%, and the floorplan must be judged at placement and global route. The power goal is that of the release, at most 51.0 mW at TT on the workload run, and the SRAM clock gating is expected to pay for the wider window and the added logic. Spare cells follow the release's rules, about 1% of the placed cells in groups of 19 within 50 um of every unit.
 
-The cases of the design review's section Long-baseline derivative review work the plan through small delays, word boundaries, the clamp and reset.
+The cases of the design review's section Long-baseline derivative review work the plan through small delays, word boundaries, the clamp and reset. Case ``stale_window``, in the release's bench and the derivative's, leaves one slot unfilled while the taps advance by 1,024 words and must blank the position whose tap lies in the word of the slot's tag (review row DR14).

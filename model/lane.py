@@ -4,6 +4,7 @@ MARKER = (-128, 0)
 
 MASK32 = (1 << 32) - 1
 MAX_T16 = 500 << 16
+ADDRESSES = 256                                # delay SRAM words, both depths
 
 # DELAY DEPTH
 # The buffer's size in samples per antenna selects the delay clamp and the buffer:
@@ -109,16 +110,28 @@ class DelayBuffer:
         # Reset leaves every slot empty rather than tagged with word 0, which
         # keeps positions 1 and 2 blanked after reset at zero delay.
         self.slot_tag = [None] * 4
+        self.slot_word = [None] * 4            # word number, unbounded
         self.slot_data = [None] * 4
 
     def write(self, sample):
         self.samples.append(sample)
+
+        # The write of word w + 256 overwrites word w at its address, so a slot holding
+        # word w is emptied. Its tag would otherwise match again 1,024 words later.
+        if len(self.samples) % 2 == 0:
+            old = len(self.samples) // 2 - 1 - ADDRESSES
+            slot = old & 3
+            if self.slot_word[slot] == old:
+                self.slot_tag[slot] = None
+                self.slot_word[slot] = None
+                self.slot_data[slot] = None
 
     def read_pair(self, p, next_delay):
         """Window read for the pair (p, p+1), p even, using D of p+1."""
         word = (p + 3 - next_delay) // 2
         slot = word & 3
         self.slot_tag[slot] = word & 1023
+        self.slot_word[slot] = word
         if word >= 0:
             self.slot_data[slot] = (self.samples[2 * word], self.samples[2 * word + 1])
         else:
@@ -171,6 +184,7 @@ class QuadBuffer:
         # Reset clears the valid bits and the fills in flight.
         self.slot_valid = [False] * self.SLOTS
         self.slot_tag = [0] * self.SLOTS
+        self.slot_word = [0] * self.SLOTS      # word number, unbounded
         self.slot_data = [None] * self.SLOTS
         self.pending = []                      # fills not yet landed: (position, word, data), in order
         self.next_choice = 0
@@ -198,11 +212,21 @@ class QuadBuffer:
             slot = word % self.SLOTS
             self.slot_valid[slot] = True
             self.slot_tag[slot] = word & self.TAG_MASK
+            self.slot_word[slot] = word
             self.slot_data[slot] = data
+
+    def emptied(self, word, edge):
+        """True once word + 256, written at edge E0+4(word+256)+5, has overwritten `word` by edge E0+`edge`.
+
+        A fill always lands before the write that empties it, since no word older than B - 255 is read.
+        """
+        return 4 * (word + self.ADDRESSES) + 5 <= edge
 
     def held(self, q, word):
         slot = word % self.SLOTS
-        if self.slot_valid[slot] and self.slot_tag[slot] == word & self.TAG_MASK:
+        # The choice of q sees the slots as they stand after edge E0+q+3.
+        if (self.slot_valid[slot] and self.slot_tag[slot] == word & self.TAG_MASK
+                and not self.emptied(self.slot_word[slot], q + 3)):
             return True
         return any(position >= q - 2 and chosen == word for position, chosen, _ in self.pending)
 
@@ -245,9 +269,10 @@ class QuadBuffer:
         return None
 
     def window(self, upto):
-        """Slots (valid, tag, data) as they stand once the fills chosen up to `upto` have landed."""
+        """Slots (valid, tag, data) after edge E0+upto+6, when the fills chosen up to `upto` have landed."""
         valid = list(self.slot_valid)
         tag = list(self.slot_tag)
+        word_of = list(self.slot_word)
         data = list(self.slot_data)
         for position, word, words_data in self.pending:
             if position > upto:
@@ -255,7 +280,11 @@ class QuadBuffer:
             slot = word % self.SLOTS
             valid[slot] = True
             tag[slot] = word & self.TAG_MASK
+            word_of[slot] = word
             data[slot] = words_data
+        for slot in range(self.SLOTS):
+            if self.emptied(word_of[slot], upto + 6):
+                valid[slot] = False
         return valid, tag, data
 
     def taps(self, q, delay):

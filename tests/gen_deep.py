@@ -14,7 +14,7 @@ samples, and adds the derivative's own scenarios:
 
 cases       the release's twelve scenarios, with delays and unwritten taken to the
             derivative's reach in place of 500 samples, and small, reach, reach2,
-            early_step and rate_clamp
+            early_step, rate_clamp and stale_window
 latency     one impulse per programmed delay, at 0, 1, 3, 4, 5, 17, 500, 999 and 1,000
 sustained   the sustained workload with the delays spread over 0 to 1,000 samples
 saturation  the release's lag-sum saturation cases
@@ -23,6 +23,7 @@ Every case says in its banner which script wrote it.
 """
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -32,8 +33,8 @@ import gen_latency  # noqa: E402
 import gen_saturation  # noqa: E402
 import gen_sustained  # noqa: E402
 from gen_cases import (COMMIT_OFFSET, DELAY, FIRST_SWAP, LAGS, LATENCY, ROOT, SWEEP, after_swap,  # noqa: E402
-                       control, estimates, gains, integration, quiet_end, readouts, require, start, tracker,
-                       words32)
+                       commit_on, control, estimates, gains, integration, pack, quiet_end, readouts, require, start,
+                       tracker, words32)
 from model import lane  # noqa: E402
 from model.gonzales_fsc_model import Block  # noqa: E402
 
@@ -670,6 +671,131 @@ def rate_clamp_case():
     return case
 
 
+# STALE WINDOW SLOT
+# A slot whose residue is never filled again keeps its word and tag while the taps advance
+# by 1,024 words, so the tag comes round again. Word c is a candidate of the positions whose
+# m = q - D lies in 4c-6 to 4c+4. While m keeps to the other five values of every 16
+# (stale_free), or the position is 0 mod 4, no word of residue STALE_RESIDUE is fetched.
+# ant1 goes to 500 samples, and from STALE_FIRST, where m enters such a stretch, DELAY_1 is
+# committed every 6 to 10 positions at the rate 0x7fffffff, close to half a sample per
+# position. Each commit either sets m back to the start of its stretch or moves it to the
+# next one, whichever leaves D nearer 500 samples. The slot keeps word w0, the last of its
+# residue fetched before the train, until the SRAM write of word w0 + 256 empties it. After
+# 256 stretches the last commit puts tap x[m] into word w0 + 1024, which has the tag of w0.
+# That word is fetched at the next position, ahead of the word of the newer taps, so the
+# position of the jump is blanked. Had the slot stayed valid, the word would count as held
+# and never be fetched, and that position and the next few would carry samples of word w0,
+# 4,096 positions old.
+#
+# The configuration words on ant0 are blanked samples, so the port is blanked through most
+# of the train and shows ant1 from its last separator on.
+STALE_RESIDUE = 1
+STALE_DELAY = 500
+STALE_START = 30                              # effective position of DELAY_1 = 500 samples
+STALE_FIRST = 605                             # effective position of the first commit of the train
+STALE_RATE = 0x7FFFFFFF
+STALE_SPACING = range(6, 11)
+STALE_STRETCHES = 256
+STALE_LAST = (6, 2)                           # last commit: spacing, and its m - 4 (w0 + 1024)
+STALE_TAIL = 120                              # positions after the last commit
+
+
+def stale_free(m):
+    """True when no candidate of a position at m = q - D is a word of residue STALE_RESIDUE."""
+    return (m - 4 * STALE_RESIDUE + 6) % 16 > 10
+
+
+def rate_delays(samples, count):
+    """D of the first `count` positions from a commit of `samples` at the rate STALE_RATE."""
+    generator = lane.DelayGenerator(reach() << 16)
+    generator.load_delay(samples << 16, STALE_RATE)
+    return [generator.advance()[0] for _ in range(count)]
+
+
+def stale_train():
+    """(effective position, D) of every commit of the train, and the word w0 + 1024."""
+    bottom = STALE_FIRST - STALE_DELAY
+    if not stale_free(bottom) or stale_free(bottom - 1):
+        raise SystemExit("stale_window: position %d does not start a stretch" % STALE_FIRST)
+    target = (bottom - 5) // 4 + 1024
+    position = STALE_FIRST
+    stretch = 0
+    train = []
+    while stretch < STALE_STRETCHES - 1:
+        options = []
+        for start_m in (bottom, bottom + 16):
+            samples = position - start_m
+            for spacing in STALE_SPACING:
+                delays = rate_delays(samples, spacing)
+                if all(stale_free(n - d) or n % 4 == 0 for n, d in enumerate(delays, position)):
+                    # Nearest D first, then the longest spacing
+                    options.append((abs(delays[-1] - STALE_DELAY), -spacing, spacing, start_m, samples))
+        if not options:
+            raise SystemExit("stale_window: no commit keeps the residue out at position %d" % position)
+        _, _, spacing, start_m, samples = min(options)
+        train.append((position, samples))
+        position += spacing
+        if start_m != bottom:
+            bottom = start_m
+            stretch += 1
+
+    # The last commit of the train keeps the residue out up to the jump.
+    spacing, offset = STALE_LAST
+    last, samples = train[-1]
+    delays = rate_delays(samples, spacing)
+    if not all(stale_free(n - d) or n % 4 == 0 for n, d in enumerate(delays, last)):
+        raise SystemExit("stale_window: the jump at %d follows a position with the residue in reach" % (last + spacing))
+    train.append((last + spacing, last + spacing - (4 * target + offset)))
+    return train, target
+
+
+def stale_window_case():
+    train, target = stale_train()
+    last = train[-1][0]
+    case = Case("stale_window", last + STALE_TAIL + 20, 33, "DELAY_1 committed every 6 to 10 positions at half a sample "
+                "per position so that no word of one residue is fetched, then taps in the word 1,024 words after the "
+                "one its slot keeps")
+    start(case)
+    samples_rng = random.Random(33)
+    buffer = case.model.lanes[1].buffer
+    slot = target % 4
+    formed = []                               # ant1 from the last commit on: (q, D, blanked)
+    taps = buffer.taps
+
+    def taps_watch(q, delay):
+        values = taps(q, delay)
+        if q >= last:
+            formed.append((q, delay, values is None))
+        return values
+
+    buffer.taps = taps_watch
+
+    commit_on(case, STALE_START, DELAY + 1, words32(STALE_DELAY << 16) + words32(0))
+    for position, samples in train:
+        commit_on(case, position, DELAY + 1, words32(samples << 16) + words32(STALE_RATE))
+    for edge in range(case.cycles):
+        for antenna in range(4):
+            if case.data[antenna][edge] is None:
+                case.data[antenna][edge] = pack(samples_rng.randint(-127, 127), samples_rng.randint(-127, 127))
+    case.finish()
+
+    spacings = [b - a for (a, _), (b, _) in zip(train, train[1:])]
+    require(case, min(spacings) >= 6 and max(spacings) <= 10, "commits 6 to 10 positions apart")
+    require(case, all(0 <= samples <= reach() for _, samples in train), "delays within the reach")
+    fetched = [(q, word) for q, word in sorted(buffer.chosen.items()) if word % 4 == slot and q < last]
+    require(case, fetched and fetched[-1][0] < STALE_FIRST and fetched[-1][1] == target - 1024,
+            "word %d the last of its residue fetched, before the train (%s)" % (target - 1024, fetched[-3:]))
+    require(case, buffer.word_data(target) != buffer.word_data(target - 1024), "words %d and %d differ" % (
+        target - 1024, target))
+
+    # Positions whose tap x[m] lies in word w0 + 1024, blanked by ant1 alone
+    stale = [q for q, delay, blanked in formed if blanked and (q - delay) // 4 == target
+             and not any(q in case.model.tap_blanked[a] for a in (0, 2, 3))]
+    require(case, stale and stale[0] == last, "the jump's position blanked by ant1 alone (%s)" % formed[:6])
+    require(case, all(case.outputs[case.e0 + q + LATENCY][1] & 1 for q in stale), "blanked at the port")
+    require(case, not case.status, "no status word")
+    return case
+
 # MAIN
 DEEP_SCENARIOS = {
     "reach": reach_case,
@@ -677,6 +803,7 @@ DEEP_SCENARIOS = {
     "reach2": reach2_case,
     "early_step": early_step_case,
     "rate_clamp": rate_clamp_case,
+    "stale_window": stale_window_case,
 }
 LATENCY_DELAYS = (0, 1, 3, 4, 5, 17, 500, 999, 1000)
 # The impulse's output at D = 1000 leaves at edge 2031, past the release's 2,000 cycles.
