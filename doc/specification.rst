@@ -144,26 +144,27 @@ Gate                       Unit, copies                  Bits       Power (uW)  
 
 Bits are per gate and power is for all copies, 2,310 uW in all. The enables are existing RTL signals:
 
-===================  ======  =========================================  ==============================================================================
-Gate                 Duty    Enable                                     Opens
-===================  ======  =========================================  ==============================================================================
-``u_slot_gate``      12.5%   ``rst | (fetch & (fetch_tag[1:0] == s))``  at the read that fills slot ``s``, every fourth read, so once per eight cycles
-``u_delay_gate``     < 0.1%  ``rst | delay_load | take_delay``          at a delay commit (stage 3 of its effective position) and at an apply pulse
-                                                                        whose delay is taken, once per integration
-``u_phase_gate``     < 0.1%  ``rst | phase_load | take_phase``          as ``u_delay_gate``, for the phase
-``u_settings_gate``  < 0.1%  ``rst | settings_load``                    only on a packet commit for register 01, 03 or 04, at its stage-18 pulse
-``u_start_gate``     < 0.1%  ``rst | start_now``                        at an integration start, the first live position and every swap position
-``u_drain_gate``     < 0.1%  ``rst | (live & drain_start)``             at the sweep boundary where a drain starts, once per integration
-``u_swap_gate``      < 0.1%  ``rst | swap_next``                        in the cycle before the swap pulse, once per integration
-``u_hold_gate``      25%     ``rst | take_accumulate``                  once per four-cycle round, when a dump is taken
-``u_write_gate``     25%     ``rst | accumulate_stage[2]``              once per round, in the cycle after the dump's read data is registered
-``u_shadow_gate``    0.3%    ``rst | data_word``                        only at the data words of a packet, at the framer's tap
-===================  ======  =========================================  ==============================================================================
+===================  ======  ================================================  ==============================================================================
+Gate                 Duty    Enable                                            Opens
+===================  ======  ================================================  ==============================================================================
+``u_slot_gate``      12.5%   ``rst | (fetch & (fetch_tag[1:0] == s))``         at the read that fills slot ``s``, every fourth read, so once per eight cycles,
+                             ``| (write_empties & (sram_address[1:0] == s))``  and at the SRAM write that empties it
+``u_delay_gate``     < 0.1%  ``rst | delay_load | take_delay``                 at a delay commit (stage 3 of its effective position) and at an apply pulse
+                                                                               whose delay is taken, once per integration
+``u_phase_gate``     < 0.1%  ``rst | phase_load | take_phase``                 as ``u_delay_gate``, for the phase
+``u_settings_gate``  < 0.1%  ``rst | settings_load``                           only on a packet commit for register 01, 03 or 04, at its stage-18 pulse
+``u_start_gate``     < 0.1%  ``rst | start_now``                               at an integration start, the first live position and every swap position
+``u_drain_gate``     < 0.1%  ``rst | (live & drain_start)``                    at the sweep boundary where a drain starts, once per integration
+``u_swap_gate``      < 0.1%  ``rst | swap_next``                               in the cycle before the swap pulse, once per integration
+``u_hold_gate``      25%     ``rst | take_accumulate``                         once per four-cycle round, when a dump is taken
+``u_write_gate``     25%     ``rst | accumulate_stage[2]``                     once per round, in the cycle after the dump's read data is registered
+``u_shadow_gate``    0.3%    ``rst | data_word``                               only at the data words of a packet, at the framer's tap
+===================  ======  ================================================  ==============================================================================
 
 The duties are estimates from the schedule for the workload, which has 17,800 cycles with 3 integrations, one lag readout and 12 configuration packets of about four words. Three kinds of gate mix load conditions:
 
 - ``xd`` loads on ``delay_load`` or ``take_delay`` and ``rate`` on ``delay_load`` alone, so ``rate`` keeps its mux under the OR. Both events are rare, and the OR costs nothing. ``xp`` and ``phase_step`` are alike.
-- ``slot_valid`` has a reset, and ``slot_data`` and ``slot_tag`` have none. These keep their ``fetch`` condition and load in reset only where they did before.
+- ``slot_valid`` has a reset and clears at the SRAM write that empties its slot, and ``slot_data`` and ``slot_tag`` have neither. These keep their ``fetch`` condition, so they load in reset only where they did before and hold when the gate opens for an emptying.
 - Each shadow word loads on ``data_word`` with its own ``index``, and the gate takes the OR, which is ``data_word``. The framer's own gate keeps ``state`` and the registers that share its block (``index``, ``size``, ``register_number``).
 
 ``swap_next`` is the deepest of the new enables, through the length compare and the abort count. Its check is the setup at the ENA pin of ``u_swap_gate``, whose clock the tree builder makes early. On the release 1.0 layout at SS the D pins of ``finished_number``, which ``swap_next`` selects, had 255 ps of slack at a required time of 1,039.73 ps, while the ENA of an existing gate (``u_data_gate``) had a required time of 944.37 ps. About 160 ps would therefore be left at the new ENA, and its slack must be read after placement. If it fails, ``aligned_next`` can take the place of ``swap_next`` in the enable, since ``swap_next`` implies it. The group keeps ``swap_next`` as its load condition, and the gate then opens once per sweep (192 cycles).
@@ -212,9 +213,9 @@ The SRAM's gate is the one functional gate without ``rst`` in its enable. The ma
 Reset, freeze and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst`` is set every new register gate is open, and reset values load at the same edges as before. Registers without a reset branch (``slot_data``, ``slot_tag``, the ``hold_re`` group, ``memory_write_data``, ``write_address``) keep their load conditions and load in reset only where they did before. In the first cycle after ``rst`` falls, each enable is its load condition alone, and every one of them is clear. ``fetch``, ``delay_load``, ``phase_load``, ``apply``, ``settings_load``, ``dump_valid`` and ``accumulate_stage`` come out of reset clear, ``start_now``, ``drain_start`` and ``swap_next`` wait for ``live`` 18 positions later, and ``data_word`` needs a valid word at the tap.
+While ``rst`` is set every new register gate is open, and reset values load at the same edges as before. Registers without a reset branch (``slot_data``, ``slot_tag``, the ``hold_re`` group, ``memory_write_data``, ``write_address``) keep their load conditions and load in reset only where they did before. In the first cycle after ``rst`` falls, each enable is its load condition alone, and every one of them is clear. ``fetch``, ``write_empties``, ``delay_load``, ``phase_load``, ``apply``, ``settings_load``, ``dump_valid`` and ``accumulate_stage`` come out of reset clear, ``start_now``, ``drain_start`` and ``swap_next`` wait for ``live`` 18 positions later, and ``data_word`` needs a valid word at the tap.
 
-The freeze and the lag cells' gates are unchanged, and no new enable depends on the freeze. Dumps are taken in every round, frozen or not, and ``u_hold_gate``, ``u_write_gate`` and the SRAM follow the dump schedule alone. In the delay buffer a blanked sample is stored as the marker. ``sram_address`` and ``sram_write_data`` (ungated) load and the SRAM writes as before, and the reads, and with them the slot gates, follow ``count`` alone.
+The freeze and the lag cells' gates are unchanged, and no new enable depends on the freeze. Dumps are taken in every round, frozen or not, and ``u_hold_gate``, ``u_write_gate`` and the SRAM follow the dump schedule alone. In the delay buffer a blanked sample is stored as the marker. ``sram_address`` and ``sram_write_data`` (ungated) load and the SRAM writes as before, and the reads, and with them the slot gates, follow ``count`` alone. An emptying write depends on ``count`` and its slot's tag, not on the freeze.
 
 In scan shift ``scan_en`` is set and every new gate passes every edge. The sign-off's comparison of the netlist with the RTL holds ``scan_en`` at 0, as for the scan cells, and the new test enables are tied off there like those of the 57 existing gates. The scan enable tree gains 34 SE pins.
 
@@ -767,7 +768,7 @@ The SRAM port serves one access per cycle. Its cycles come in frames of four pos
 Window and fill schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window has four slots of 64 bits. Slot ``c mod 4`` holds word ``c`` with the tag ``c mod 1024`` and a valid bit, which reset clears. The stages of the release stay: the delay of position ``q`` is known at stage 3, a fill is chosen for it at stage 4, and its taps are selected at stage 8.
+The window has four slots of 64 bits. Slot ``c mod 4`` holds word ``c`` with the tag ``c mod 1024`` and a valid bit, which reset and the SRAM write of word ``c + 256`` clear. The stages of the release stay: the delay of position ``q`` is known at stage 3, a fill is chosen for it at stage 4, and its taps are selected at stage 8.
 
 In the cycle in which position ``q`` is at stage 3, with ``m = q - D_q``, three candidate words are considered in this order:
 

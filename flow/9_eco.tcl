@@ -52,11 +52,22 @@ proc limit_violations {} {
     fanout [sta::max_fanout_violation_count]]
 }
 
+# MARGINS
+# Setup is repaired to 0 and functional hold to 1 ps, because sign-off read hold 0.4 ps
+# lower and setup 4 ps higher than this extraction on the same layout. Shift hold is
+# repaired to 6 ps: its worst ends are the scan enable's sinks, fed from a port with no
+# minimum input delay, and at 1 ps they came out at +2.2 ps in sign-off on the 1.25 GHz
+# trial. The stage repairs whenever an end misses its margin.
+set setup_margin 0
+set hold_margin(func) 1
+set hold_margin(shift) 6
+
 proc violated {slacks limits} {
   foreach mode $::modes {
     foreach corner $::corners {
       foreach check {setup hold} {
-        if {[lindex [dict get $slacks $mode $corner $check] 0] < 0} {
+        set margin [expr {$check eq "setup" ? $::setup_margin : $::hold_margin($mode)}]
+        if {[lindex [dict get $slacks $mode $corner $check] 0] < $margin} {
           return 1
         }
       }
@@ -212,14 +223,7 @@ set_routing_layers -signal $signal_layers -clock $clock_route_layers
 
 # REPAIR
 # Sizing comes first in every mode, and buffers are added only where it falls
-# short. Unchanged cells keep their place and pins. Setup is repaired to 0 and
-# functional hold to 1 ps, because sign-off read hold 0.4 ps lower and setup 4 ps
-# higher than this extraction on the same layout. Shift hold is repaired to 6 ps:
-# its worst ends are the scan enable's sinks, fed from a port with no minimum input
-# delay, and at 1 ps they came out at +2.2 ps in sign-off on the 1.25 GHz trial.
-set setup_margin 0
-set hold_margin(func) 1
-set hold_margin(shift) 6
+# short. Unchanged cells keep their place and pins.
 set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves}
 
 global_route -start_incremental

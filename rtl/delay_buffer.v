@@ -46,7 +46,7 @@ module delay_buffer (
   // that D = 0 can need, so writes and reads alternate.
   wire write_slot = !count[0] && (age >= 10'd2);
   wire read_slot = count[0] && (age >= 10'd5);
-  wire [7:0] write_word = count[8:1] - 8'd1;
+  wire [9:0] write_word = count[10:1] - 10'd1;
   wire [10:0] read_offset = count - 11'd2 - {2'b00, delay};
   wire [9:0] read_word = read_offset[10:1];
   wire word_written = age >= ({1'b0, delay} + 10'd2);
@@ -67,7 +67,7 @@ module delay_buffer (
       sram_enable <= write_slot || read_slot;
       sram_write <= write_slot;
     end
-    sram_address <= write_slot ? write_word : read_word[7:0];
+    sram_address <= write_slot ? write_word[7:0] : read_word[7:0];
     sram_write_data <= {sample_i, sample_q, pair};
     read_tag <= read_word;
     read_written <= word_written;
@@ -101,17 +101,35 @@ module delay_buffer (
     fetch_written <= read_written;
   end
 
+  // EMPTYING
+  // The write of word w + 256 empties the slot that holds word w, so a tag that comes
+  // round again 1,024 words later cannot match it. The match is taken in the cycle before
+  // the write, in which fetch is always clear, and write_empties names the slot by sram_address.
+  wire [9:0] overwritten = write_word - 10'd256;
+  wire stale = slot_valid[write_word[1:0]] && (slot_tag[10*write_word[1:0] +: 10] == overwritten);
+  reg  write_empties;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_empties <= 1'b0;
+    end else begin
+      write_empties <= write_slot && stale;
+    end
+  end
+
   // SLOTS
-  // Each slot has a gate of its own, open only at the read that fills it.
+  // Each slot has a gate of its own, open only at the read that fills it and at the write
+  // that empties it. A fill at the same edge takes precedence.
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
       wire fill = fetch && (fetch_tag[1:0] == s);
+      wire empty = write_empties && (sram_address[1:0] == s);
       wire slot_clk;
 
       clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (rst | fill),
+        .enable      (rst | fill | empty),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -121,6 +139,8 @@ module delay_buffer (
           slot_valid[s] <= 1'b0;
         end else if (fill) begin
           slot_valid[s] <= fetch_written;
+        end else if (empty) begin
+          slot_valid[s] <= 1'b0;
         end
       end
 

@@ -40,7 +40,7 @@ module delay_buffer_deep (
   // SRAM write at edge E0+4w+5 and for the bypass. Their gates are open in reset, as every
   // register gate is, but they have no reset and load only at their own edges.
   wire write_slot = (count[1:0] == 2'd0) && (age >= 11'd4);
-  wire [7:0] write_word = count[9:2] - 8'd1;
+  wire [9:0] write_word = count[11:2] - 10'd1;
 
   reg [47:0] assembly;                      // x[4w+k] in [16k+15:16k]
   reg [63:0] sram_write_data;               // the write register
@@ -173,7 +173,7 @@ module delay_buffer_deep (
       request <= choose;
       fetch <= request;
     end
-    sram_address <= write_slot ? write_word : chosen[7:0];
+    sram_address <= write_slot ? write_word[7:0] : chosen[7:0];
     request_tag <= chosen;
     request_bypass <= chosen_bypass;
     fetch_tag <= request_tag;
@@ -190,20 +190,40 @@ module delay_buffer_deep (
     .read_data   (sram_read_data)
   );
 
+  // EMPTYING
+  // The write of word w + 256 at edge E0+4w+5 empties the slot that holds word w, so a tag
+  // that comes round again 1,024 words later is neither held nor good. The match is taken
+  // one cycle earlier, and a fill that lands in that slot at edge E0+4w+4 replaces the word
+  // instead. write_empties names the slot by sram_address.
+  wire [9:0] overwritten = write_word - 10'd256;
+  wire landing = fetch && (fetch_tag[1:0] == write_word[1:0]);
+  wire stale = slot_valid[write_word[1:0]] && (slot_tag[10*write_word[1:0] +: 10] == overwritten) && !landing;
+  reg  write_empties;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_empties <= 1'b0;
+    end else begin
+      write_empties <= write_slot && stale;
+    end
+  end
+
   // SLOTS, stage 5
   // A fill lands at edge E0+q+6, from the write register (the bypass) or from the read data.
-  // Each slot has a gate of its own, open only at the fill that loads it.
+  // Each slot has a gate of its own, open only at the fill that loads it and at the write
+  // that empties it. A fill at the same edge takes precedence.
   wire [63:0] fill_data = fetch_bypass ? sram_write_data : sram_read_data;
 
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
       wire fill = fetch && (fetch_tag[1:0] == s);
+      wire empty = write_empties && (sram_address[1:0] == s);
       wire slot_clk;
 
       clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (rst | fill),
+        .enable      (rst | fill | empty),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -213,6 +233,8 @@ module delay_buffer_deep (
           slot_valid[s] <= 1'b0;
         end else if (fill) begin
           slot_valid[s] <= 1'b1;
+        end else if (empty) begin
+          slot_valid[s] <= 1'b0;
         end
       end
 

@@ -120,7 +120,7 @@ set stage_rules {
   delay_buffer {
     {^pair\[}                                         1
     {^sram_write_data\[}                              2
-    {^(?:sram_enable|sram_write|sram_address)(?:\[|\$)}   4
+    {^(?:sram_enable|sram_write|sram_address|write_empties)(?:\[|\$)}   4
     {^(?:read_tag|read_written)(?:\[|\$)}                 4
     {^first_(\d)\[}                                   0
     {^oldest_taken_delayed\[(\d)\]}                   4
@@ -135,7 +135,7 @@ set stage_rules {
   delay_buffer_deep {
     {^(?:assembly|sram_write_data)\[}                1
     {^(?:g_assembly\[\d\]\.u_assembly_gate|u_write_gate)\.} 1
-    {^(?:sram_enable|sram_write|sram_address)(?:\[|\$)}   4
+    {^(?:sram_enable|sram_write|sram_address|write_empties)(?:\[|\$)}   4
     {^(?:request|request_tag|request_bypass)(?:\[|\$)}    4
     {^first_(\d)\[}                                   0
     {^oldest_taken_delayed\[(\d)\]}                   4
