@@ -282,7 +282,7 @@ signoff_deep:
 
 signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views
+	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views check_handoff_sdc
 	$(MAKE) sustained_netlist latency_netlist saturation_netlist window_netlist
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
@@ -335,7 +335,7 @@ handoff_grade: route
 	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).def
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_FILES) $(SHIFT_VIEW_FILES) $(HANDOFF_DIR)/
-	cp $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
 	python3 scripts/pin_order.py $(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN)_pins.csv
 	cp $(SCAN_CHAINS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	ls $(HANDOFF_DIR)

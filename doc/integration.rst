@@ -14,7 +14,7 @@ Item                                1.125 GHz grade                         1.25
 functional period                   889 ps                                  800 ps
 hand-off folder                     ``build/gonzales_fsc/handoff/``         ``build/gonzales_fsc_1250/handoff/``
 timing view libraries               ``gonzales_fsc_ss`` and so on           ``gonzales_fsc_1250_ss`` and so on
-functional constraints              ``gonzales_fsc_func.sdc``, 889 ps       ``gonzales_fsc_func.sdc``, 800 ps
+functional constraints              ``gonzales_fsc_func_ss.sdc``, 889 ps    ``gonzales_fsc_func_ss.sdc``, 800 ps
 clock insertion delay, SS and FF    184.9 ps and 117.3 ps                   185.1 ps and 116.2 ps
 register arrival spread at SS       52.5 ps                                 54.5 ps
 block power at TT, workload run     50.5 mW                                 55.8 mW
@@ -40,11 +40,17 @@ File                               Content                                      
 ``gonzales_fsc.v``                 routed netlist without fill cells              the finish stage
 ``gonzales_fsc.spef``              parasitics of the routed layout                extraction with the kit's rules in the views stage
 ``gonzales_fsc.def``               routed layout with fill                        the finish stage
-``gonzales_fsc_func.sdc``          functional constraints, 889 or 800 ps          the grade's functional constraints as committed
-``gonzales_fsc_shift.sdc``         scan shift constraints, 10 ns                  ``constraints/gonzales_fsc_shift.sdc`` as committed
+``gonzales_fsc_func_ss.sdc``       functional constraints at SS, 889 or 800 ps    the grade's functional constraints, port budgets as the SS view's
+``gonzales_fsc_func_ff.sdc``       functional constraints at FF                   as the SS file, port budgets as the FF view's
+``gonzales_fsc_shift_ss.sdc``      scan shift constraints at SS, 10 ns            ``constraints/gonzales_fsc_shift.sdc``, port budgets as the SS view's
+``gonzales_fsc_shift_ff.sdc``      scan shift constraints at FF                   as the shift SS file, port budgets as the FF view's
 ``gonzales_fsc_pins.csv``          pin order: edge, index, layer, position        the routed DEF (``scripts/pin_order.py``)
 ``gonzales_fsc_scan_chains.txt``   scan chains in shift order                     the scan stitching of the layout stage
 =================================  =============================================  ==============================================================
+
+The committed constraints take every port budget from the mean clock arrival at the registers, through a helper of the block team's sign-off installation that picks the register clock pin nearest that mean in the session that reads them. A chip session has neither the helper nor the block's clock arrivals, so the hand-off constraints are written by the views stage instead, one file for each mode and corner. Each is the mode's committed file with the port driving cell kept, the helper's ``source`` line left out and its call replaced by the reference pin that the view's own session chose on the routed layout and its parasitics (``set outside {-clock clk -reference_pin PIN}``). Every other line is as committed. The files read in any SDC timer, and the budgets stay those that the block was timed with, whatever clock arrivals the reading session has. The pin can differ between SS and FF, so each file must be read at its own corner. ``clock_tree_built`` must be set to 1 before a file is read, so that the clock is propagated.
+
+``make check_handoff_sdc`` reads each file in OpenROAD's ``sta`` with its corner's Liberty, the routed netlist and the SPEF. It fails on a ``source`` or an ``at_mean_arrival`` in the file, on any warning or error while the file is read, and on a worst setup or hold slack more than 1 ps away from the one that the view's own session reports for the same file.
 
 Each timing view is written in a session with only its own corner loaded, from constraints without the port driving cell, so the views carry neither the slow corner's delays at FF nor the driver's delay. The SRAMs inside have a typical Liberty view only, so every figure that passes through them is an estimate.
 

@@ -38,26 +38,10 @@ foreach lef $cell_lefs {
 }
 read_db $::env(IN_DB)
 
-# CONSTRAINTS
-# The views take the mode's constraints less set_driving_cell, since the
-# timing model would add the port driver to every arc and the top brings its own.
-set source [open $mode_sdc]
-set lines [split [read $source] \n]
-close $source
-set view_sdc $view_dir/${view_name}_views.sdc
-set target [open $view_sdc w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $target $line
-  }
-}
-close $target
-set ::clock_tree_built 1
-read_sdc $view_sdc
-
 # PARASITICS
 # The kit has one set of extraction rules, so both corners read the parasitics
-# that the slow session extracts.
+# that the slow session extracts. They are read ahead of the constraints, so that
+# the port budgets' reference pin is chosen on the routed clock arrivals.
 set spef $::env(BUILD_DIR)/final.spef
 if {$mode eq "func" && $corner eq "ss"} {
   source $platform/setRC.tcl
@@ -68,6 +52,67 @@ if {$mode eq "func" && $corner eq "ss"} {
 }
 read_spef $spef
 
+# CONSTRAINTS
+# The views take the mode's constraints less set_driving_cell, since the
+# timing model would add the port driver to every arc and the top brings its own.
+set source [open $mode_sdc]
+set sdc_lines [split [read $source] \n]
+close $source
+set view_sdc $view_dir/${view_name}_views.sdc
+set target [open $view_sdc w]
+foreach line $sdc_lines {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $target
+set ::clock_tree_built 1
+read_sdc $view_sdc
+# A port load set after the parasitics is timed wrongly until they are read again.
+read_spef $spef
+
+# HAND-OFF CONSTRAINTS
+# The mode's constraints for timing the block alone, driving cells kept, with the port
+# budgets' reference written out as this session resolved it after the tree. A chip
+# session has neither the sign-off helper nor the block's clock arrivals, so the helper
+# is left out and no budget is counted again from the chip's clock.
+set handoff_lines [list \
+  "# $design $mode constraints at $corner_tag($corner): [file tail $mode_sdc] with the reference pin of" \
+  "# the port budgets as the views stage resolved it on the routed layout at this corner." \
+  "# Set clock_tree_built to 1 before reading, so that the clock is propagated." \
+  ""]
+set resolved_count 0
+foreach line $sdc_lines {
+  if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
+    continue
+  }
+  if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent name clock]} {
+    set resolved {}
+    foreach {key value} [set ::$name] {
+      if {$key eq "-reference_pin"} {
+        set value [get_full_name $value]
+      }
+      lappend resolved $key $value
+    }
+    if {[lsearch -exact $resolved -reference_pin] < 0} {
+      error "at_mean_arrival $clock gave no reference pin after the tree in $mode_sdc: $resolved"
+    }
+    set line $indent[list set $name $resolved]
+    puts "$mode port budgets at $corner: $resolved"
+    incr resolved_count
+  }
+  if {[regexp {\m(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
+    error "[file tail $mode_sdc] has a line that the hand-off constraints cannot take as it is: $line"
+  }
+  lappend handoff_lines $line
+}
+if {$resolved_count == 0} {
+  error "no port budget reference to resolve in $mode_sdc"
+}
+set target [open $view_dir/${design}_${mode}_$corner.sdc w]
+puts -nonewline $target [join $handoff_lines \n]
+close $target
+
 # TIMING VIEW
 write_timing_model -library_name $grade_library[string range $view_name [string length $design] end] -cell_name $design $::env(OUT_DB)
 
@@ -76,7 +121,7 @@ write_timing_model -library_name $grade_library[string range $view_name [string 
 # clock-to-output and clock tree arcs at nominal delay, up to 18 ps off flat timing
 # at SS. Those arcs are scaled here by the constraints' own derates, so the view
 # carries the block's OCV in every arc. The early arcs are the groups with an sdf_cond.
-foreach line $lines {
+foreach line $sdc_lines {
   if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay\s*$} $line -> side value kind]} {
     set derate($side,$kind) $value
   }
@@ -143,9 +188,23 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/10_limits_$view_name.rpt
 
-# LAYOUT VIEW AND CONSTRAINTS
-# The abstract and the constraints are the same at every corner and mode, so the
-# functional slow session writes them.
+# HAND-OFF SLACKS
+# The hand-off constraints keep the port driving cells, so they are added here, after
+# the views are written, and the worst slacks are reported again for check_handoff_sdc.
+# The router's own delay settings for a plain timer's reading stand in tools/.
+foreach line $sdc_lines {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    uplevel #0 $line
+  }
+}
+source [file join [file dirname [info script]] .. tools plain_timing.tcl]
+foreach side {max min} {
+  puts "hand-off constraints: worst slack $side [format %.2f [worst_slack -$side]]"
+}
+
+# LAYOUT VIEW
+# The abstract is the same at every corner and mode, so the functional slow session
+# writes it.
 if {$mode eq "func" && $corner eq "ss"} {
   # The abstract writer blocks the whole bounding box, notch included. Its obstructions
   # are clipped to the die outline of the DEF beside the database, and M8 and M9 are
@@ -160,6 +219,4 @@ if {$mode eq "func" && $corner eq "ss"} {
   }
   puts [exec python3 [file join [file dirname [info script]] .. scripts clip_abstract.py] \
     $box_lef $lef --def $layout_def --free-layers M8 M9]
-  file copy -force $::env(SDC_FUNC) $view_dir/${design}_func.sdc
-  file copy -force $::env(SDC_SHIFT) $view_dir/${design}_shift.sdc
 }

@@ -9,6 +9,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 SHIFT_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+HANDOFF_SDC_FILES := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 cts: $(BUILD_DIR)/6_cts.odb
@@ -74,15 +75,15 @@ congestion_map: $(BUILD_DIR)/7_global_route.odb
 	  --out $(CONGESTION_MAP)_wires.png --report $(BUILD_DIR)/reports/congestion_wires.txt --width 1000 --wires-only --title "$(BUILD_DIR) at global route"
 
 # VIEWS
-# Each corner and mode is written in a session of its own. The functional slow
-# session also extracts the parasitics and writes the abstract and the constraints.
-# The abstract is clipped to the die outline of final.def.
+# Each corner and mode is written in a session of its own, which also writes that
+# mode's hand-off constraints at its corner. The functional slow session extracts the
+# parasitics and writes the abstract, which is clipped to the die outline of final.def.
 $(VIEW_FILES): export VIEW_MODE := func
 $(VIEWS_DIR)/$(DESIGN)_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 
-$(VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl scripts/clock_report.tcl scripts/sram_neighbours.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
+$(VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(call stamp,flow/11_views.tcl tools/plain_timing.tcl scripts/clock_report.tcl scripts/sram_neighbours.tcl scripts/clip_abstract.py) $(BACKEND_INPUTS)
 	$(call run_stage,11_views,$<,$@)
 	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_$*.log
 
@@ -92,7 +93,7 @@ $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib: export CORNER := ss
 $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: export CORNER := ff
 $(VIEWS_DIR)/$(DESIGN)_shift_ff.lib: $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib
 
-$(SHIFT_VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/final.odb $(call stamp,flow/11_views.tcl) $(BACKEND_INPUTS)
+$(SHIFT_VIEW_FILES): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/final.odb $(call stamp,flow/11_views.tcl tools/plain_timing.tcl) $(BACKEND_INPUTS)
 	$(call run_stage,11_views,$(BUILD_DIR)/final.odb,$@)
 	cp $(BUILD_DIR)/logs/11_views.log $(BUILD_DIR)/logs/11_views_shift_$*.log
 
