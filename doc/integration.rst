@@ -48,7 +48,7 @@ File                               Content                                      
 ``gonzales_fsc_scan_chains.txt``   scan chains in shift order                     the scan stitching of the layout stage
 =================================  =============================================  ==============================================================
 
-The committed constraints take every port budget from the mean clock arrival at the registers, through a helper of the block team's sign-off installation that picks the register clock pin nearest that mean in the session that reads them. A chip session has neither the helper nor the block's clock arrivals, so the hand-off constraints are written by the views stage instead, one file for each mode and corner. Each is the mode's committed file with the port driving cell kept, the helper's ``source`` line left out and its call replaced by the reference pin that the view's own session chose on the routed layout and its parasitics (``set outside {-clock clk -reference_pin PIN}``). Every other line is as committed. The files read in any SDC timer, and the budgets stay those that the block was timed with, whatever clock arrivals the reading session has. The pin can differ between SS and FF, so each file must be read at its own corner. ``clock_tree_built`` must be set to 1 before a file is read, so that the clock is propagated.
+The committed constraints take every port budget from the mean clock arrival at the registers, through a Tcl procedure of the sign-off installation that picks the register clock pin nearest that mean in the session that reads them. A chip session has neither that procedure nor the block's clock arrivals, so the views stage writes the hand-off constraints instead, one file for each mode and corner. Each is the mode's committed file with the port driving cell kept, the ``source`` line of that procedure left out and its call replaced by the reference pin that the view's own session chose on the routed layout and its parasitics (``set outside {-clock clk -reference_pin PIN}``). Every other line is as committed. The files read in any SDC timer, and the budgets stay those that the block was timed with, whatever clock arrivals the reading session has. The pin can differ between SS and FF, so each file must be read at its own corner. ``clock_tree_built`` must be set to 1 before a file is read, so that the clock is propagated.
 
 ``make check_handoff_sdc`` reads each file in OpenROAD's ``sta`` with its corner's Liberty, the routed netlist and the SPEF. It fails on a ``source`` or an ``at_mean_arrival`` in the file, on any warning or error while the file is read, and on a worst setup or hold slack more than 1 ps away from the one that the view's own session reports for the same file.
 

@@ -74,8 +74,8 @@ read_spef $spef
 # HAND-OFF CONSTRAINTS
 # The mode's constraints for timing the block alone, driving cells kept, with the port
 # budgets' reference written out as this session resolved it after the tree. A chip
-# session has neither the sign-off helper nor the block's clock arrivals, so the helper
-# is left out and no budget is counted again from the chip's clock.
+# session has neither the sign-off's Tcl procedures nor the block's clock arrivals, so
+# their source line is left out and no budget is counted again from the chip's clock.
 set handoff_lines [list \
   "# $design $mode constraints at $corner_tag($corner): [file tail $mode_sdc] with the reference pin of" \
   "# the port budgets as the views stage resolved it on the routed layout at this corner." \

@@ -11,7 +11,7 @@ check_abstract:
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/final.def --free-layers M8 M9
 
 # HAND-OFF CONSTRAINTS
-# Each mode and corner's hand-off SDC must be free of the sign-off helper, load in
+# Each mode and corner's hand-off SDC must be free of the sign-off's Tcl procedures, load in
 # OpenROAD's sta with that corner's Liberty, the routed netlist and its SPEF without a
 # message, and give there the worst setup and hold slack of its own views session.
 # HANDOFF_SDC_DIR can point at other constraints of the same names.

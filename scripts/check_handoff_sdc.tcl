@@ -21,7 +21,7 @@ set sdc_name [file tail $sdc]
 set tolerance 1.0
 set failures {}
 
-# HELPER CALLS
+# SIGN-OFF PROCEDURES
 set handle [open $sdc]
 set text [read $handle]
 close $handle
