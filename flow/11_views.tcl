@@ -101,7 +101,7 @@ foreach line $sdc_lines {
     puts "$mode port budgets at $corner: $resolved"
     incr resolved_count
   }
-  if {[regexp {\m(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
+  if {![regexp {^\s*#} $line] && [regexp {\m(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
     error "[file tail $mode_sdc] has a line that the hand-off constraints cannot take as it is: $line"
   }
   lappend handoff_lines $line

@@ -25,6 +25,8 @@ set failures {}
 set handle [open $sdc]
 set text [read $handle]
 close $handle
+# Comments may name them.
+set text [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*#}] \n]
 foreach word {source at_mean_arrival mean_clock_arrival} {
   set count [regexp -all "\\m$word\\M" $text]
   if {$count > 0} {
