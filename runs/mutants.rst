@@ -162,3 +162,22 @@ What is left open
 - Mutant 4 is proved for the rotator only. The readers' proof ended undecided, so ``make mutant_004`` fails and no other target runs it.
 - Mutant 98 is argued from the fill rule and DR3, and not proved.
 - ``early_step`` makes its steps from 50 samples alone, and it and ``rate_clamp`` were run against the mutants of this draw only.
+
+Mutant 32
+~~~~~~~~~
+
+The delay-buffer mend (the SRAM write of word ``w + 256`` empties the slot that holds word ``w``) changed the derivative's RTL, and with it the draw. The sign-off's mutant check on the mended RTL (``make DERIVATIVE=deep bench``) catches 28 of 30 mutants (93.3%) and 19 of 20 control mutants (95%). Mutant 4 of the draw and control mutant 98 survive as above, and mutant 32 is new:
+
+======  ================================  =====================================================================  =====================================
+Mutant  Place                             Change                                                                 Outcome
+======  ================================  =====================================================================  =====================================
+32      rtl/lag_accumulator.v:491         reset value of ``tracker_stage`` inverted (1 in place of 0)            no port-level effect, not proved
+======  ================================  =====================================================================  =====================================
+
+With the mutant, ``tracker_stage`` holds 1 through the reset, and ``tracker_data_valid``, which reset clears, is set in the first cycle after it. Its two readers take no notice of that cycle, as read from the RTL:
+
+- The tracker samples ``tracker_data_valid`` only on ``run_clk``, whose gate opens on ``rst | swap | running | early_read`` (rtl/tracker.v). In the first cycle after the reset ``running`` and ``early_count`` are still at their reset values of 0 and no swap can come, so the gate passes no edge, and ``loaded``, ``sum_re`` and ``sum_im`` keep their values. Every unit's reset comes from the same third level of the reset tree, so the tracker's reset falls at the same edge as the accumulator's.
+- The status generator takes it only while ``snoop_armed`` is set (rtl/status_generator.v), which reset clears and only a swap sets.
+
+So no output of the block differs, and no bench can catch the mutant. It is argued here, not proved.
+
