@@ -101,7 +101,7 @@ Outline and pins
 
 The block is a 206.064 x 129.6 um rectangle with its northeast quarter (x above 104.112 um, y above 65.88 um) left for the chip's timing and time-tag block. The DEF outline is the L itself. The compact L of release 1.4 is given under Compact outline (release 1.4) below.
 
-LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release runs of release 1.3 (commit 403cec2) and release 1.3.1 (commit 484c46b) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. No result of it on the layouts of commit 070029f is recorded. Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
+LEF gives a block a rectangle only, and the kit's technology file has no overlap layer, so the abstract's SIZE is the bounding box and the L is drawn by the obstructions alone. They cover the L on M1 to M7 and on the implant layers and leave the notch free on every layer. M8 and M9 carry no obstruction anywhere, for the chip's grid. The chip places its timing block in the notch by the obstructions, so its placer must allow that block to overlap the abstract's box, and its router may use the notch on every layer. ``make check_abstract`` reads the written abstract and the routed DEF. In the release runs of release 1.3 (commit 403cec2) and release 1.3.1 (commit 484c46b) it found, in both grades, no obstruction or pin in the notch and none on M8 or M9, and every wire, via, pin and cell shape of the layout under an obstruction or pin on its own layer. In the whole sign-off of commit 070029f it found the same in all four configurations (runs/signoff_release_1_5.rst). Cut layers are not compared, since the abstract blocks the metal on both sides of each cut. No chip-level placement or route over the notch has been tried.
 
 The pin order file is written from the routed DEF by ``scripts/pin_order.py``. The pins are placed by the floorplan stage. On the layouts of commit 070029f the file is the same for both grades and the derivative, and it gives, as for commits 484c46b, 403cec2, 4017200, ef84b12 and cd533c3:
 
@@ -156,7 +156,7 @@ Release 1.5 lays out all four configurations afresh from the RTL of commit 07002
 - Each folder holds the hand-off constraints for each mode and corner, with resolved port budgets (Views).
 - Each configuration has fresh spare cells, none used (Spare cells).
 
-``make handoff`` has not been run on these layouts, so the four hand-off folders have not been gathered. Their files are in each configuration's build folder.
+``make handoff`` gathered the four folders from the build of the whole sign-off of commit 070029f, fifteen files each (runs/signoff_release_1_5.rst).
 
 Release 1.3.1
 -------------

@@ -56,3 +56,7 @@ frozen_except_1250,release 1.3 base at 800 ps with the saturation patch,sign-off
 signoff_3a41f81_1125,release 1.3 base at 889 ps with the saturation patch (56305 cells in the netlist of the change),sign-off (PASS with --record) and release run (PASS) (release 1.3.1 layout rebuilt in a clean checkout; frozen M1 excepted by net; commit 3a41f81),25.6,0.0,8.3,not read,0,9763,62940,metal_eco.rst,50.48
 signoff_3a41f81_1250,release 1.3 base at 800 ps with the saturation patch (58014 cells in the netlist of the change),sign-off (PASS with --record) and release run (PASS) (release 1.3.1 layout rebuilt in a clean checkout; frozen M1 excepted by net; commit 3a41f81),15.4,0.0,6.2,not read,0,9938,64855,metal_eco.rst,55.79
 signoff_a41fad5_compact,synthesis at 889 ps (56449 cells),sign-off (PASS with --record) and release run (PASS) (compact L 22633 um2; rebuilt from the sources; commit a41fad5),16.9,0.0,6.8,not read,0,9746,62845,signoff_release_1_4.rst,50.42
+signoff_070029f_1125,synthesis at 889 ps (56645 cells),sign-off (PASS with --record) and release run (PASS) (full layout in the release L; clean checkout; commit 070029f),11.7,0.0,6.9,not read,0,9823,63520,signoff_release_1_5.rst,50.94
+signoff_070029f_1250,synthesis at 800 ps (58190 cells),sign-off (PASS with --record) and release run (PASS) (full layout in the release L; clean checkout; commit 070029f),14.9,0.0,8.1,not read,0,10022,65385,signoff_release_1_5.rst,56.57
+signoff_070029f_compact,synthesis at 889 ps (56645 cells),sign-off (PASS with --record) and release run (PASS) (compact L; clean checkout; commit 070029f),23.9,0.0,8.6,not read,0,9800,63377,signoff_release_1_5.rst,50.55
+signoff_070029f_deep,synthesis at 889 ps (61816 cells),sign-off (PASS with --record) and release run (PASS) (derivative in the release L; clean checkout; commit 070029f),26.5,0.0,7.2,not read,0,10679,69724,signoff_release_1_5.rst,44.49
