@@ -161,7 +161,7 @@ Release 1.5 lays out all four configurations afresh from the RTL of commit 07002
 Release 1.3.1
 -------------
 
-Release 1.3.1 added the saturation flag in metal alone on the base of release 1.3, with its 17 new flops in spare cells outside the scan chains (doc/release_1.3.1.rst). Release 1.5 replaces it with full layouts, so a chip that took release 1.3 or 1.3.1 must take all masks of release 1.5 and generate its test patterns again.
+Release 1.3.1 added the saturation flag in metal alone on the base of release 1.3, with its 17 new flops in spare cells outside the scan chains (doc/release_1.3.1.rst). Release 1.5 replaces it with full layouts, so a chip that took release 1.3 or 1.3.1 must take all masks of release 1.5 and generate its test patterns again. A chip that stays on release 1.3.1 cannot use the test patterns of release 1.3: the 17 flops are clocked at every shift edge and reach the scan flop ``u_status_generator.status_word[20]`` through the sending flags, so its patterns must be generated again with the 17 flops as unknown sources, which masks ``status_word[20]`` in the captures that they reach (doc/release_1.3.1.rst, Test coverage).
 
 Software reads bit 20 of word ``2+3a`` of each estimates packet as ``saturated``: at least one of antenna ``a``'s lag sums was clipped to 32 bits during the integration that the packet's header numbers, so its delay and phase estimates were interpolated on clipped sums. The usual remedy is a shorter integration length or a lower gain. Release 1.3 and earlier send the bit as 0. The lag readout does not change (interface note, Status packets).
 
