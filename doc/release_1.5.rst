@@ -6,7 +6,7 @@ Release 1.5 has four configurations, laid out afresh from one RTL at commit 0700
 - The long-baseline derivative, the 1.125 GHz block with a delay buffer of 1,024 samples per antenna, so the programmed delay reaches 1,000 samples instead of 500. Each antenna's buffer is one ``fakeram_256x64`` holding four samples a word, in place of one ``fakeram7_256x32``. It keeps the release L (206.064 x 129.6 um), the pins in the same places and order, the clock, the modes, the port budgets, the DELAY register's format and the latency of 20 cycles of the 1.125 GHz grade, so it drops into the same place in the chip. It is built with ``DERIVATIVE=deep`` and signed off by ``signoff/gonzales_fsc_deep.toml``.
 - The delay buffers of every configuration empty a window slot when the SRAM writes the word 256 words after the slot's own (interface note, Delay buffer and tap check; design review, DR14). Before, a slot whose residue was not read again kept its word and its 10-bit tag, and a tap in the word 1,024 words later, which has the same tag, passed the tap check with the old samples (in the derivative the stale slot also counted as held, so the word was never fetched). Only commit sequences that keep one residue unread for 1,024 words reach this, and no delay in force up to 500 (1,000) samples meets an emptied word, so the change shows only where the old block sent wrong data: those positions are now blanked.
 - The hand-off constraints are written per mode and corner with the port budgets' reference pin resolved on the routed layout, so they read without the sign-off installation's Tcl (doc/integration.rst, Views).
-- Both speed grades are full layouts of the RTL, like the compact L and the derivative, with new masks on every layer, fresh spare cells and every register on the scan chains. They replace the metal-only change of release 1.3.1 on the base of release 1.3, whose flow left the working tree; that release is rebuilt from its own commit (3a41f81).
+- Both speed grades are full layouts of the RTL, like the compact L and the derivative, with new masks on every layer, fresh spare cells and every register on the scan chains. They replace the metal-only change of release 1.3.1 on the base of release 1.3, which is rebuilt from its own commit (3a41f81).
 
 Every figure below is from the whole sign-off of commit 070029f in a clean checkout with an empty build folder (``make -j 2 signoff SIGNOFF_OPTIONS=--record``), and the release runs (``signoff run --release``) of each configuration on the same build. The run record is runs/signoff_release_1_5.rst.
 
