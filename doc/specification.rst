@@ -789,7 +789,7 @@ Reads catch up
 
 The release reads one word per two positions, exactly what a constant delay uses, so after a step down the skipped words are never read and a few outputs are blanked. Here a constant delay uses one word in four positions, and three cycles in four can read. After a step the words of the new taps are fetched in the following cycles, oldest first, one per position, and a write cycle can hold an SRAM read back by one position. A word whose slot an in-flight fill is about to overwrite still counts as held, so a position that needs it right after that fill lands is blanked, and the next position fetches it again. The fill chosen for the first position at the new delay can also evict a word that the last position at the old delay needs, so a step blanks at most the positions from one before it to two after it.
 
-The table gives the positions blanked by a single step of ``k`` samples from a constant delay ``D`` of 100 to 103, by ``p mod 4`` of the first position ``p`` that uses the new delay, counted from ``p - 8`` on (``python3 model/step_blanking.py --depth 1024``). Steps of up to six samples either way blank nothing.
+The table gives the positions blanked by a single step of ``k`` samples from a constant delay ``D`` of 100 to 103, by ``p mod 4`` of the first position ``p`` that uses the new delay, counted from ``p - 8`` on (``python3 model/step_blanking.py --depth 1024``). From a delay of 13 samples on, steps of up to six samples either way blank nothing. Below that, a step from 0 to 6 (``p mod 4 = 3``) or from 11 to 5, 11 to 6 or 12 to 6 (``p mod 4 = 0``) blanks one position.
 
 +--------------+-----------------------+-----------------------+-----------------------+-----------------------+
 | Step ``k``   | ``D`` = 100           | ``D`` = 101           | ``D`` = 102           | ``D`` = 103           |
