@@ -171,13 +171,79 @@ The delay-buffer mend (the SRAM write of word ``w + 256`` empties the slot that 
 ======  ================================  =====================================================================  =====================================
 Mutant  Place                             Change                                                                 Outcome
 ======  ================================  =====================================================================  =====================================
-32      rtl/lag_accumulator.v:491         reset value of ``tracker_stage`` inverted (1 in place of 0)            no port-level effect, not proved
+32      rtl/lag_accumulator.v:491         reset value of ``tracker_stage`` inverted (1 in place of 0)            no functional effect, partly proved
 ======  ================================  =====================================================================  =====================================
 
-With the mutant, ``tracker_stage`` holds 1 through the reset, and ``tracker_data_valid``, which reset clears, is set in the first cycle after it. Its two readers take no notice of that cycle, as read from the RTL:
+With the mutant, ``tracker_stage`` holds 1 through the reset, and ``tracker_data_valid``, which reset clears, is set in the first cycle after it. We call that cycle the release cycle. Its two readers take no notice of it while ``scan_en`` is low:
 
-- The tracker samples ``tracker_data_valid`` only on ``run_clk``, whose gate opens on ``rst | swap | running | early_read`` (rtl/tracker.v). In the first cycle after the reset ``running`` and ``early_count`` are still at their reset values of 0 and no swap can come, so the gate passes no edge, and ``loaded``, ``sum_re`` and ``sum_im`` keep their values. Every unit's reset comes from the same third level of the reset tree, so the tracker's reset falls at the same edge as the accumulator's.
+- The tracker samples ``tracker_data_valid`` only on ``run_clk``, whose gate opens on ``rst | swap | running | early_read`` or on its test enable (rtl/tracker.v). In the release cycle ``running`` and ``early_count`` are still at their reset values of 0, and the accumulator's ``swap`` is low because it waits for the warm-up of 18 positions. So the gate passes no edge, and ``loaded``, ``sum_re`` and ``sum_im`` keep their values.
+- A reset in the release cycle does open the gate. ``loaded`` is then cleared, but the mutant loads ``sum_re`` and ``sum_im``, which have no reset. They are read only in the cycle after a load that also sets ``loaded``, so that value is never used.
 - The status generator takes it only while ``snoop_armed`` is set (rtl/status_generator.v), which reset clears and only a swap sets.
 
-So no output of the block differs, and no bench can catch the mutant. It is argued here, not proved.
+The first form of this argument missed the gate's test enable. With ``scan_en`` high in the release cycle, ``run_clk`` has an edge, ``loaded`` takes the mutant's pulse, and the tracker's multiplier gets a different operand a few cycles later. The equivalence checker found this at once. In the layout every register takes its scan input while ``scan_en`` is high, so the RTL does not describe the block in that cycle, and only functional mode matters for the mutant. The tracker's proof therefore holds ``scan_en`` at 0, as ``make equiv`` does. The other proofs leave it free.
 
+The check
+^^^^^^^^^
+
+We first tried the natural unit, the lag accumulator, tracker and status generator wired as in rtl/gonzales_fsc.v, with the outputs that leave the three as outputs (a wrapper that is not kept). With every input free it ended not equivalent (exit 1) in 12 s, on the scan path above. With ``scan_en`` at 0 it had no answer, and the checker gave up its search at 792 s (exit 2).
+
+``make mutant_032`` therefore proves the mutant in three parts, each from a reset of two cycles with every other input free:
+
+- The lag accumulator, patched with tests/mutants/032.patch, equals the unchanged one with ``tracker_data_valid`` hidden in the release cycle (tests/mutants/accumulator_released.v).
+- The status generator gives the same outputs whether ``tracker_data_valid`` is taken as given or as 0 in the release cycle (``status_reader`` and ``status_reader_masked`` in tests/mutants/status_reader.v).
+- The tracker does the same (tests/mutants/tracker_reader.v), with ``scan_en`` at 0. Its outputs include the estimates that the status generator reads.
+
+The flags of the two cycles after a reset edge come from tests/mutants/release_cycle.v. The readers' wrappers hold ``swap`` low in those two cycles, and the tracker's also ``generator_swap``, as the accumulator does. In every proof the tracker's divider, CORDIC and multiplier are black boxes, as in the proof of mutant 96.
+
+The split rests on three facts, read from the RTL and not proved:
+
+- ``tracker_data_valid`` goes to the tracker and the status generator only (rtl/gonzales_fsc.v).
+- The three units take their resets from one register stage of the reset tree, so they leave reset at the same edge.
+- The accumulator's ``swap`` and ``generator_swap`` are low in the two cycles after a reset edge. Reset clears both, and their next pulse waits for the warm-up count, which reset sets to 18.
+
+Result
+^^^^^^
+
+The accumulator's and the status generator's parts are proved. The tracker's part had no answer within its budget and is undecided:
+
+===========  ============================  ==================================  =========  ===================  ========
+Part         Netlist                       Proved against                      Registers  Result               Time (s)
+===========  ============================  ==================================  =========  ===================  ========
+three units  mutated units                 unchanged units, every input free   3,211      not equivalent       12
+three units  mutated units                 unchanged units, ``scan_en`` at 0   3,211      no answer            792
+accumulator  mutated accumulator, hidden   unchanged accumulator, hidden       616        equivalent           8.5
+accumulator  mutated accumulator, hidden   mutated accumulator, hidden         616        equivalent           1.1
+status       status generator, masked      status generator                    848        equivalent           6.6
+status       status generator, masked      status generator, masked            848        equivalent           1.1
+tracker      tracker, masked               tracker                             1,753      no answer            786
+tracker      tracker, masked               tracker, masked                     1,753      not run
+===========  ============================  ==================================  =========  ===================  ========
+
+``make mutant_032_accumulator mutant_032_status THREADS=4`` took 20 s. The three units were run at four threads and the tracker at two, each with a budget of 1,200 s. The tracker's job names ``loaded`` and the 64 bits of ``sum_re`` and ``sum_im`` as registers that part in some runs while no output does, and it found no relation that covers them. So ``make mutant_032`` fails, and ``mutants`` does not run it.
+
+Smaller forms of the tracker's part, all with ``scan_en`` at 0 and a budget of 600 s at two threads, had no answer either:
+
+- The tracker and status generator together (2,599 registers) stopped at 788 s, with a budget of 1,200 s at four threads.
+- The tracker masked only while reset is low, so that no register differs between the two sides, stopped at 423 s. With ``generator_swap`` held low as well it stopped at 429 s, and with the clock gates taken as enables at 435 s.
+- The tracker that ignores ``tracker_data_valid`` during reset, against the plain tracker, which is the question of ``sum_re`` alone, stopped at 422 s, and at 426 s with unreset registers left free after the reset.
+
+The tracker's wrapper against its own netlist is proved in 2 s. The checker proves the status generator's form of the invariant in seconds but not the tracker's, even where no register differs, which points at the run gate.
+
+Every part fails on a bad input. Each of the following ended not equivalent (exit 1) within 10 s, and the recipe stopped:
+
+- A patch that sets ``tracker_data_valid`` itself at reset. The accumulator's proof named ``tracker_data_valid``.
+- A patch that makes ``tracker_stage`` follow ``take_tracker`` in place of ``tracker_taken``. The accumulator's proof named ``tracker_data_valid`` and the ``tracker_stage`` register.
+- A status wrapper that does not hold ``swap`` low after a reset. The status generator's proof named ``status_word``.
+- The tracker's proof with ``scan_en`` free. It named the multiplier's operand, as on the three units.
+
+The patches and the wrapper were given through ``MUTANT_PATCHES``, ``STATUS_FILES`` and ``MUTANT_CONSTANTS`` on the make command line and are not kept.
+
+What is left open
+^^^^^^^^^^^^^^^^^
+
+- The tracker's part is undecided, so mutant 32 is proved for the accumulator and the status generator only, and the sign-off's check still lists it as a survivor.
+- In scan mode the mutated RTL differs, as shown above. Only functional mode is claimed.
+- The three facts that the split rests on are not proved.
+- The proofs are at ``LAGS`` = 12, and the tracker's divider, CORDIC and multiplier are taken to give equal outputs for equal inputs.
+- Every mutant proof now has a wall budget of 1,200 s (``MUTANT_BUDGET``, 1,800 s before), so the readers' proof of mutant 4 also stops itself at 20 minutes.
+- Mutant 98 was not tried, since mutant 32 is not proved.
