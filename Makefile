@@ -226,7 +226,8 @@ check_derivative_pins:
 # mutants, the release's stale_window case, the unit bench, the sustained run and the
 # saturation cases. The second checks the generated constraints and, for each grade in the
 # release L, runs synthesis, placement, the floorplan and spare checks, the early sign-off
-# and the proof of the placed netlist. The third does the same for the compact outline and the long-baseline
+# and the proof of the placed netlist, then the stuck-at ATPG of the 1.125 GHz grade's placed
+# netlist with 64 of its patterns and the pattern check's two bad inputs in the simulator. The third does the same for the compact outline and the long-baseline
 # derivative. Routing, and the sign-off of the routed layouts, are left to make signoff.
 CI_GROUPS := ci_rtl ci_grades ci_layouts
 
@@ -248,6 +249,7 @@ ci_grades:
 	for grade in $(GRADES); do \
 	  $(MAKE) -j1 GRADE=$$grade synth place check_floorplan check_spares early equiv || exit 1; \
 	done
+	$(MAKE) -j1 GRADE=1125 ATPG_SIM_COUNT=64 atpg atpg_sim atpg_sim_faulty
 
 ci_layouts:
 	$(MAKE) -j1 OUTLINE=compact synth place check_floorplan check_spares early equiv
@@ -284,6 +286,7 @@ signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views check_handoff_sdc
 	$(MAKE) sustained_netlist latency_netlist saturation_netlist window_netlist
+	$(MAKE) atpg atpg_sim atpg_sim_faulty
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. The
@@ -343,6 +346,31 @@ handoff_grade: route
 clean:
 	rm -rf $(BUILD_DIR)
 
+# STUCK-AT PATTERNS
+# ATPG of the capture cycle under full scan on the routed netlist (the placed one before
+# routing) with its scan chains: the report, the fault list and the patterns go into
+# ATPG_DIR. The fault simulator is built into the same folder. make atpg_sim applies the
+# patterns to the netlist in the simulator (tools/atpg.mk).
+ATPG_DIR = $(BUILD_DIR)/atpg
+ATPG_SEED := 1
+ATPG_LIBRARY = $(ATPG_DIR)/faultsim.so
+ATPG_SOURCES := $(wildcard scripts/atpg/*.py) scripts/scan_chains_to_hex.py
+
+.PHONY: atpg
+
+$(ATPG_LIBRARY): scripts/atpg/faultsim.cpp
+	mkdir -p $(dir $@)
+	g++ -O2 -std=c++17 -Wall -shared -fPIC -pthread -o $@ $<
+
+atpg: $(ATPG_LIBRARY) $(ATPG_SOURCES)
+	test -s $(CHECK_NETLIST)
+	test -s $(SCAN_CHAINS)
+	mkdir -p $(BUILD_DIR)/logs
+	python3 scripts/atpg/atpg.py --netlist $(CHECK_NETLIST) --top $(DESIGN) --chains $(SCAN_CHAINS) \
+	  --liberty $(LIBERTY_EQUIV) --library $(ATPG_LIBRARY) --out $(ATPG_DIR) --threads $(THREADS) --seed $(ATPG_SEED) \
+	  > $(BUILD_DIR)/logs/atpg.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/atpg.log; exit 1; }
+	cat $(ATPG_DIR)/report.txt
+
 # LONG-BASELINE DERIVATIVE CASES
 # The derivative's bench cases are made by tests/gen_deep.py with the reference model at
 # depth 1024 (a delay buffer of 1,024 samples) into tests/cases_deep: the twelve scenarios
@@ -393,6 +421,7 @@ check_cases_window:
 	echo "check_cases_window: the $$(ls $(WINDOW_CASES) | wc -l) files of $(WINDOW_CASES) equal the model's"
 
 include tools/checks.mk
+include tools/atpg.mk
 include tools/sustained.mk
 include tools/gating.mk
 include tools/units.mk

@@ -141,6 +141,8 @@ Clock, reset and test
 
 Scan is full scan on eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. In the layouts of commit 070029f (scan chain files) every one of the 11,487 registers of either grade is on a chain, seven chains of 1,436 flops and one of 1,435. The scan flops have only an inverting output, so a chain inverts its data when its length of inverting links is odd. The chains are stitched by placement, so each grade has its own. ``gonzales_fsc_scan_chains.txt`` in each grade's hand-off folder lists each chain in order, and ``make scan_sim`` shifts through every chain of each grade's routed netlist. Test patterns must be generated for the grade placed.
 
+Stuck-at patterns for the block's capture cycle come from ``make atpg`` (runs/atpg.rst). On the routed netlists of the layouts of commit 070029f it gave a test coverage of 99.98% in both grades (93.8% and 94.2% of all faults) with 2,933 and 2,927 patterns, and ``make atpg_sim`` shifted every pattern through the chains of the routed netlist in the simulator without a mismatch. The SRAMs' outputs are unknown in capture and their pins carry no faults, so the memories need a test of their own. The patterns test no delay faults and are in the project's own text format (``build/.../atpg/patterns.txt``), not in a tester's format.
+
 Spare cells
 -----------
 
