@@ -555,7 +555,7 @@ sum landing exactly on a limit                 not counted
 Implementation
 ~~~~~~~~~~~~~~
 
-Release 1.3.1 made this change in metal alone on the spares of release 1.3, as described below. From release 1.5 both grades are full layouts of the RTL, the 17 registers are ordinary scan flops, and the patches and scripts named below stand in the tree as they were at commit 3a41f81, where they run on the base of commit 403cec2; the current flow reads none of them (README, Layout of the repository).
+Release 1.3.1 made this change in metal alone on the spares of release 1.3, as described below. From release 1.5 both grades are full layouts of the RTL, the 17 registers are ordinary scan flops, and the patches and scripts named below stand in the tree as they were at commit 3a41f81, where they run on the base of commit 403cec2. The current flow reads none of them (README, Layout of the repository).
 
 The RTL adds 17 registers, none of them with a reset, since the spare flops have no reset pin and a reset by logic would cost a gate each. The first clear of bank 0 removes whatever a reset leaves, and no estimates packet starts before ``take_results`` loads the pending flags.
 
