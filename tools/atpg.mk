@@ -1,7 +1,7 @@
-# Set by the Makefile, tools.mk and checks.mk: DESIGN, ATPG_DIR, CHECK_DIR, CHECK_NETLIST,
-# NETLIST_MODELS, SRAM_MODELS, SIM, THREADS and the simulate call.
+# Set by the Makefile, tools.mk and checks.mk: DESIGN, BUILD_DIR, ATPG_DIR, CHECK_DIR, CHECK_NETLIST,
+# NETLIST_MODELS, SRAM_MODELS, LIBERTY_EQUIV, SIM, EQUIV, THREADS and the simulate call.
 
-.PHONY: atpg_sim atpg_sim_faulty
+.PHONY: atpg_sim atpg_sim_faulty atpg_redundant_check
 
 # PATTERNS ON THE NETLIST
 # The bench shifts each pattern in through the eight chains, applies the inputs, gives
@@ -44,3 +44,47 @@ atpg_sim_faulty: $(NETLIST_MODELS)
 	python3 tests/atpg/corrupt.py patterns --patterns $(ATPG_PATTERNS) --out $(ATPG_FLIPPED)
 	printf '%s\n' $(NETLIST_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tests/atpg/atpg_tb.sv > $(CHECK_DIR)/atpg_flipped.f
 	$(call expect_failure,atpg_flipped,$(CHECK_DIR)/atpg_flipped.f,-nospecify -D ATPG_TOP=$(DESIGN) +count=$(ATPG_FAULTY_COUNT) +patterns=$(ATPG_FLIPPED))
+
+# REDUNDANT FAULTS BY EQUIVALENCE
+# Each drawn fault of the redundant class is written into a copy of the netlist with its
+# pin tied to the stuck value, and the copy must equal the netlist from the first cycle,
+# with scan_en at 0 and the SRAMs compared at their pins. ATPG_REDUNDANT_DETECTED adds
+# that many detected faults to the sample, which must then fail.
+# The clock gates are taken as enables of their flops, as in the capture model. With
+# registers paired the checker compares the D pin of a gated flop while its gate is off,
+# and fails hold paths that no capture can observe.
+ATPG_REDUNDANT_COUNT ?= 8
+ATPG_REDUNDANT_SEED ?= 1
+ATPG_REDUNDANT_DETECTED ?= 0
+ATPG_REDUNDANT_BUDGET ?= 600
+ATPG_REDUNDANT_DIR = $(realpath $(BUILD_DIR))/atpg_redundant
+ATPG_REDUNDANT_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(LIBERTY_EQUIV),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; \
+  s|@TOP@|$(DESIGN)|; s|@BUDGET@|$(ATPG_REDUNDANT_BUDGET)|; s|@FAULT@|$$fault|g" $(CURDIR)/tools/atpg_redundant.yaml
+
+# The checker is stopped from outside two minutes after its own budget, in case it
+# overruns it. Every exit but 0 fails the fault, undecided (2) included.
+atpg_redundant_check:
+	test -d $(BUILD_DIR)
+	test -s $(CHECK_NETLIST)
+	test -s $(ATPG_DIR)/faults.txt.gz
+	rm -rf $(ATPG_REDUNDANT_DIR)
+	mkdir -p $(ATPG_REDUNDANT_DIR)/in
+	tclsh tools/remove_port.tcl $(CHECK_NETLIST) $(ATPG_REDUNDANT_DIR)/in/net.v scan_out
+	python3 tests/atpg/corrupt.py sample --netlist $(ATPG_REDUNDANT_DIR)/in/net.v --faults $(ATPG_DIR)/faults.txt.gz \
+	  --liberty $(LIBERTY_EQUIV) --count $(ATPG_REDUNDANT_COUNT) --detected $(ATPG_REDUNDANT_DETECTED) \
+	  --seed $(ATPG_REDUNDANT_SEED) --out $(ATPG_REDUNDANT_DIR)/in > $(ATPG_REDUNDANT_DIR)/sample.txt
+	test $$(wc -l < $(ATPG_REDUNDANT_DIR)/sample.txt) -eq $$(($(ATPG_REDUNDANT_COUNT) + $(ATPG_REDUNDANT_DETECTED)))
+	cd $(ATPG_REDUNDANT_DIR) || exit 1; failed=0; \
+	  while read -r fault class instance pin value cell direction net; do \
+	    $(ATPG_REDUNDANT_JOB) > $$fault.yaml; \
+	    start=$$(date +%s.%N); \
+	    timeout $$(($(ATPG_REDUNDANT_BUDGET) + 120)) $(EQUIV) --config $$fault.yaml > $$fault.run.log 2>&1 < /dev/null; \
+	    status=$$?; \
+	    seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	    case $$status in 0) verdict=equivalent ;; 1) verdict="not equivalent" ;; 2) verdict=undecided ;; *) verdict="exit $$status" ;; esac; \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	    printf '%s %s %s.%s stuck-at-%s (%s, %s) %s in %s s\n' "$$fault" "$$class" "$$instance" "$$pin" "$$value" "$$cell" "$$direction" "$$verdict" "$$seconds" \
+	      | tee -a results.txt; \
+	  done < sample.txt; \
+	  if [ $$failed -ne 0 ]; then echo "atpg_redundant_check: $$failed of $$(wc -l < sample.txt) faults not proved equivalent, logs in $(ATPG_REDUNDANT_DIR)"; exit 1; fi
+	echo "atpg_redundant_check: $$(wc -l < $(ATPG_REDUNDANT_DIR)/sample.txt) redundant faults of $(ATPG_DIR) proved equivalent"
