@@ -350,7 +350,8 @@ clean:
 # ATPG of the capture cycle under full scan on the routed netlist (the placed one before
 # routing) with its scan chains: the report, the fault list and the patterns go into
 # ATPG_DIR. The fault simulator is built into the same folder. make atpg_sim applies the
-# patterns to the netlist in the simulator (tools/atpg.mk).
+# patterns to the netlist in the simulator, and make atpg_redundant_check proves a sample
+# of the redundant faults in the equivalence checker (tools/atpg.mk).
 ATPG_DIR = $(BUILD_DIR)/atpg
 ATPG_SEED := 1
 ATPG_LIBRARY = $(ATPG_DIR)/faultsim.so

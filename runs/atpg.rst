@@ -85,12 +85,22 @@ Most redundant faults are on one pin of a cell whose inputs share a net. In the 
 
 Of the 90 clock gates of the 1.125 GHz grade with SE faults of shift alone, 88 had the enable low in a random state. The two others, ``u_config_parser.u_line_gate.u_cell`` and ``u_config_parser.u_word_gate.u_cell``, can have their enable low (SAT), but no random state showed it, so their two faults are counted as aborted. The same two gates are left in each configuration.
 
-Fault simulation of 4,096 further random patterns, from another seed, detected none of 400 redundant faults and 400 blocked faults drawn at random, nor any of the 82 aborted faults, of the 1.125 GHz grade. That does not prove the classes, but a wrong proof of a fault that random patterns find easily would have shown there.
+Fault simulation of 4,096 further random patterns, from another seed, detected none of 400 redundant faults and 400 blocked faults drawn at random, nor any of the 82 aborted faults, of the 1.125 GHz grade. That does not prove the classes, but a wrong proof of a fault that random patterns find easily would have shown there. A sample of the redundant class is proved in the equivalence checker, as described below.
 
 Repeatability
 -------------
 
-The 1.125 GHz grade ran five times with seed 1 at four threads over an hour and a half, once from a scratch folder and then through ``make atpg``, while the classes of the ``scan_en`` tree were corrected and the code was tidied between runs. The five pattern files are identical (SHA-1 ``0c4f39af704ef9eccd8fcf8af4b99ea5a891e6a8``), and the last two fault lists too. The 1.25 GHz grade ran twice through ``make atpg`` with the same code, the second time into ``ATPG_DIR=build/gonzales_fsc_1250/atpg_repeat``, and gave the same patterns (``b2acac4885a5b917684631e705551c1a6b42f4d1``), the same fault list and the same report but for the times. A different thread count splits the faults differently over the threads but does not change any fault's result, and the SAT workers each solve whole faults, so the patterns should not depend on it. That was not run.
+The 1.125 GHz grade ran five times with seed 1 at four threads over an hour and a half, once from a scratch folder and then through ``make atpg``, while the classes of the ``scan_en`` tree were corrected and the code was tidied between runs. The five pattern files are identical (SHA-1 ``0c4f39af704ef9eccd8fcf8af4b99ea5a891e6a8``), and the last two fault lists too. The 1.25 GHz grade ran twice through ``make atpg`` with the same code, the second time into ``ATPG_DIR=build/gonzales_fsc_1250/atpg_repeat``, and gave the same patterns (``b2acac4885a5b917684631e705551c1a6b42f4d1``), the same fault list and the same report but for the times. A different thread count splits the faults differently over the threads but does not change any fault's result, and the SAT workers each solve whole faults, so the patterns should not depend on it. The 1.125 GHz grade then ran once at eight threads from the same ``final.v`` and scan chain file (``make atpg THREADS=8 ATPG_DIR=build/gonzales_fsc/atpg_threads8``, with no other run of ours beside it but other jobs on the machine) and gave the same patterns (``0c4f39af704ef9eccd8fcf8af4b99ea5a891e6a8``) and the same fault list as the four-thread run above. The reports differ in three lines only:
+
+==========================  ===========================  ===========================
+Report line                 4 threads                    8 threads
+==========================  ===========================  ===========================
+threads                     4                            8
+time                        sat 245 s, total 296 s       sat 129 s, total 178 s
+memory                      0.58 GB peak resident        0.59 GB peak resident
+==========================  ===========================  ===========================
+
+The model, random and compaction times were 11 s, 8 s and 8 s at four threads and 11 s, 8 s and 6 s at eight, and ``make atpg`` took 3 min 4 s.
 
 Patterns in the simulator
 -------------------------
@@ -146,6 +156,50 @@ The pin is the middle one, in name order, of the input pins of logic cells that 
     atpg: fault _062691_/Y stuck-at-0 left unclassified
 
 The last was run from a short script that calls the report directly, since no input of the flow leaves a fault without a class.
+
+Redundant faults in the equivalence checker
+-------------------------------------------
+
+Random patterns give no proof of the redundant class, so ``make atpg_redundant_check`` proves a sample of it again with the equivalence checker, a different tool from the ATPG's SAT stage. It draws ``ATPG_REDUNDANT_COUNT`` faults of class RE (8 by default, seed ``ATPG_REDUNDANT_SEED`` 1) from the fault list in ``ATPG_DIR`` with ``tests/atpg/corrupt.py sample`` and writes one copy of the netlist for each:
+
+- At an input pin, the pin is connected to the stuck value (``.A2(1'b1)``), so only that branch of the net is faulty.
+- At an output pin, the pin is left open and the net is driven by an assign of the stuck value, so every load of the net and a port on it see the fault.
+
+``scan_out`` is made a wire in the netlist and in every copy, as ``make equiv`` does. Each copy must equal the netlist from the first cycle on, with ``scan_en`` held at 0, the SRAMs compared at their pins (outputs free, inputs compared) and each clock gate taken as the enable of the flops that it clocks, as in the capture model. Each proof has a wall budget of ``ATPG_REDUNDANT_BUDGET`` (600 s), and every result but equivalent fails the target, no answer included.
+
+The first job paired the registers one to one and compared each pin of each flop. It proved seven of the eight faults below and found fault 3 not equivalent. The inverter ``_069558_`` takes the QN of ``u_lag_accumulator.pending_length[1]`` into the hold term of the flop's D (``_094355_``, an ``AO32x1`` whose B2 is the inverse of the enable of ``u_lag_accumulator.u_settings_gate``). The hold term is selected only while that gate stops the flop's clock, so no capture can observe it, but a paired proof compares the D pin in every cycle. With the gates taken as enables the fault was proved equivalent, and the target keeps that job.
+
+We ran the target on the 1.125 GHz grade at four threads, with the files of "What was run" and the fault list of the four-thread run. All eight faults were proved equivalent, in 49 s for the whole target. The time of a fault is the wall time of its proof:
+
+=====  ==================  ==============  =====  ==========  ======
+Fault  Pin                 Cell            Stuck  Verdict     Time
+=====  ==================  ==============  =====  ==========  ======
+1      ``_076801_.A2``     ``AO32x1``      1      equivalent  3.4 s
+2      ``_102803_.A2``     ``AO32x1``      1      equivalent  3.1 s
+3      ``_069558_.A``      ``INVx1``       1      equivalent  18.2 s
+4      ``_083450_.A2``     ``AO32x1``      1      equivalent  3.3 s
+5      ``_075062_.A``      ``OR5x1``       1      equivalent  3.4 s
+6      ``_096653_.A2``     ``OA332x1``     0      equivalent  3.3 s
+7      ``_094470_.A``      ``OR4x1``       1      equivalent  3.5 s
+8      ``_095635_.A2``     ``AO32x1``      1      equivalent  3.8 s
+=====  ==================  ==============  =====  ==========  ======
+
+Since the proofs are quick, the target ran again with ``ATPG_REDUNDANT_COUNT=100``, whose draw begins with the same eight. All 100 were proved equivalent in 6 min 14 s, with the same job. Five of them are output faults: ``rebuffer1254.Y``, ``_094201_.CON`` and ``_067484_.SN`` at 1, ``_100931_.Y`` and ``_103524_.Y`` at 0. Most proofs took 2.4 to 4.1 s, and six took 13.4 to 16.5 s, fault 3 among them. The cells follow the class: 42 of the 100 are on A2 or A3 of an ``AO32x1``.
+
+The target must fail on a fault that is not redundant. ``ATPG_REDUNDANT_DETECTED`` adds that many faults of class DT to the sample, drawn after the redundant ones. With ``ATPG_REDUNDANT_DETECTED=1`` the ninth fault was the D pin of a scan flop::
+
+    fault_09 DT g_lane[1].u_delay_buffer.sram_write_data[13]$_DFF_P_.D stuck-at-1 (SDFHx1_ASAP7_75t_R, input) not equivalent in 5.4 s
+    atpg_redundant_check: 1 of 9 faults not proved equivalent, logs in .../build/gonzales_fsc/atpg_redundant
+    make: *** [tools/atpg.mk:75: atpg_redundant_check] Error 1
+
+With ``ATPG_REDUNDANT_COUNT=0 ATPG_REDUNDANT_DETECTED=8`` all eight detected faults came out not equivalent, in 8.9 to 51.7 s each, two of them output faults (``_072858_.Y`` and ``_096600_.Y`` at 0), and the target failed. With ``ATPG_REDUNDANT_BUDGET=1`` the first proof ended without an answer after 1.1 s, and the target failed with ``undecided``.
+
+This check does not show the following:
+
+- The class as a whole. 100 of 21,261 faults were proved, and a wrong proof of the ATPG that is rare would pass such a sample.
+- Anything of the blocked or aborted faults.
+- The capture model's reading of the clock gates. The check takes the gates as enables, as the model does, so an error in that reading would not be found here.
+- The cell functions. Both tools read them from the same Liberty files.
 
 Not covered
 -----------
