@@ -286,7 +286,7 @@ signoff_grade: route
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) check_floorplan check_spares scan_sim xcheck broadcast_report check_abstract check_views check_handoff_sdc
 	$(MAKE) sustained_netlist latency_netlist saturation_netlist window_netlist
-	$(MAKE) atpg atpg_sim atpg_sim_faulty
+	$(MAKE) -j1 atpg atpg_sim atpg_sim_faulty
 	$(call check_slvt_share,$(BUILD_DIR)/final.v)
 
 # Release 1.3.1 changes the RTL of release 1.1 for the saturation flag alone. The
