@@ -60,3 +60,9 @@ signoff_070029f_1125,synthesis at 889 ps (56645 cells),sign-off (PASS with --rec
 signoff_070029f_1250,synthesis at 800 ps (58190 cells),sign-off (PASS with --record) and release run (PASS) (full layout in the release L; clean checkout; commit 070029f),14.9,0.0,8.1,not read,0,10022,65385,signoff_release_1_5.rst,56.57
 signoff_070029f_compact,synthesis at 889 ps (56645 cells),sign-off (PASS with --record) and release run (PASS) (compact L; clean checkout; commit 070029f),23.9,0.0,8.6,not read,0,9800,63377,signoff_release_1_5.rst,50.55
 signoff_070029f_deep,synthesis at 889 ps (61816 cells),sign-off (PASS with --record) and release run (PASS) (derivative in the release L; clean checkout; commit 070029f),26.5,0.0,7.2,not read,0,10679,69724,signoff_release_1_5.rst,44.49
+signoff_2eb9cfc_1125,synthesis at 889 ps (56645 cells),"sign-off (PASS with --record); make signoff stopped at the ATPG pattern check, started before the patterns existed (release L, 1.125 GHz; clean checkout; commit 2eb9cfc)",11.7,0.0,6.9,not read,0,9823,63520,signoff_ed69891.rst,50.94
+signoff_2eb9cfc_1250,synthesis at 800 ps (58190 cells),"sign-off (PASS with --record); make signoff stopped at the ATPG pattern check, started before the patterns existed (release L, 1.25 GHz; clean checkout; commit 2eb9cfc)",14.9,0.0,8.1,not read,0,10022,65385,signoff_ed69891.rst,56.57
+signoff_ed69891_1125,synthesis at 889 ps (56645 cells),"sign-off (PASS with --record) and every project check with the ATPG (release L, 1.125 GHz; clean checkout; commit ed69891)",11.7,0.0,6.9,not read,0,9823,63520,signoff_ed69891.rst,50.94
+signoff_ed69891_1250,synthesis at 800 ps (58190 cells),"sign-off (PASS with --record) and every project check with the ATPG (release L, 1.25 GHz; clean checkout; commit ed69891)",14.9,0.0,8.1,not read,0,10022,65385,signoff_ed69891.rst,56.57
+signoff_ed69891_compact,synthesis at 889 ps (56645 cells),sign-off (PASS with --record) and every project check with the ATPG (compact L; clean checkout; commit ed69891),23.9,0.0,8.6,not read,0,9800,63377,signoff_ed69891.rst,50.55
+signoff_ed69891_deep,synthesis at 889 ps (61816 cells),sign-off (PASS with --record) and every project check with the ATPG (derivative in the release L; clean checkout; commit ed69891),26.5,0.0,7.2,not read,0,10679,69724,signoff_ed69891.rst,44.49
