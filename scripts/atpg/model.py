@@ -221,7 +221,7 @@ class CaptureModel:
         self.trace_chains()
         self.make_elements()
 
-    # HELPERS
+    # NET AND PIN LOOKUPS
     def single_input(self, instance_name):
         # A buffer or an inverter: (input pin, inverts), else None.
         instance = self.instances[instance_name]
